@@ -125,47 +125,43 @@ reason    = "synthesis renames the multiplier pipeline registers and shares the 
 # The partition is fed over its TopMetal1 supply straps, which the top's
 # TopMetal2 straps cross at an 80 um pitch. Each feed point is one such
 # crossing, in partition coordinates: VDD straps at x = 18.4 + 75.6 i and
-# y = 41.5 + 80 k, VSS straps at x = 56.2 + 75.6 i and y = 81.5 + 80 k.
+# y = 15.66 + 80 k, VSS straps at x = 56.2 + 75.6 i and y = 55.66 + 80 k.
 [power]
 sources.VDD = [
-    ["TopMetal1", 18.40, 41.50], ["TopMetal1", 94.00, 41.50], ["TopMetal1", 169.60, 41.50], ["TopMetal1", 245.20, 41.50], ["TopMetal1", 320.80, 41.50], ["TopMetal1", 396.40, 41.50],
-    ["TopMetal1", 472.00, 41.50], ["TopMetal1", 547.60, 41.50], ["TopMetal1", 623.20, 41.50], ["TopMetal1", 698.80, 41.50], ["TopMetal1", 774.40, 41.50], ["TopMetal1", 850.00, 41.50],
-    ["TopMetal1", 18.40, 121.50], ["TopMetal1", 94.00, 121.50], ["TopMetal1", 169.60, 121.50], ["TopMetal1", 245.20, 121.50], ["TopMetal1", 320.80, 121.50], ["TopMetal1", 396.40, 121.50],
-    ["TopMetal1", 472.00, 121.50], ["TopMetal1", 547.60, 121.50], ["TopMetal1", 623.20, 121.50], ["TopMetal1", 698.80, 121.50], ["TopMetal1", 774.40, 121.50], ["TopMetal1", 850.00, 121.50],
-    ["TopMetal1", 18.40, 201.50], ["TopMetal1", 94.00, 201.50], ["TopMetal1", 169.60, 201.50], ["TopMetal1", 245.20, 201.50], ["TopMetal1", 320.80, 201.50], ["TopMetal1", 396.40, 201.50],
-    ["TopMetal1", 472.00, 201.50], ["TopMetal1", 547.60, 201.50], ["TopMetal1", 623.20, 201.50], ["TopMetal1", 698.80, 201.50], ["TopMetal1", 774.40, 201.50], ["TopMetal1", 850.00, 201.50],
-    ["TopMetal1", 18.40, 281.50], ["TopMetal1", 94.00, 281.50], ["TopMetal1", 169.60, 281.50], ["TopMetal1", 245.20, 281.50], ["TopMetal1", 320.80, 281.50], ["TopMetal1", 396.40, 281.50],
-    ["TopMetal1", 472.00, 281.50], ["TopMetal1", 547.60, 281.50], ["TopMetal1", 623.20, 281.50], ["TopMetal1", 698.80, 281.50], ["TopMetal1", 774.40, 281.50], ["TopMetal1", 850.00, 281.50],
-    ["TopMetal1", 18.40, 361.50], ["TopMetal1", 94.00, 361.50], ["TopMetal1", 169.60, 361.50], ["TopMetal1", 245.20, 361.50], ["TopMetal1", 320.80, 361.50], ["TopMetal1", 396.40, 361.50],
-    ["TopMetal1", 472.00, 361.50], ["TopMetal1", 547.60, 361.50], ["TopMetal1", 623.20, 361.50], ["TopMetal1", 698.80, 361.50], ["TopMetal1", 774.40, 361.50], ["TopMetal1", 850.00, 361.50],
-    ["TopMetal1", 18.40, 441.50], ["TopMetal1", 94.00, 441.50], ["TopMetal1", 169.60, 441.50], ["TopMetal1", 245.20, 441.50], ["TopMetal1", 320.80, 441.50], ["TopMetal1", 396.40, 441.50],
-    ["TopMetal1", 472.00, 441.50], ["TopMetal1", 547.60, 441.50], ["TopMetal1", 623.20, 441.50], ["TopMetal1", 698.80, 441.50], ["TopMetal1", 774.40, 441.50], ["TopMetal1", 850.00, 441.50],
-    ["TopMetal1", 18.40, 521.50], ["TopMetal1", 94.00, 521.50], ["TopMetal1", 169.60, 521.50], ["TopMetal1", 245.20, 521.50], ["TopMetal1", 320.80, 521.50], ["TopMetal1", 396.40, 521.50],
-    ["TopMetal1", 472.00, 521.50], ["TopMetal1", 547.60, 521.50], ["TopMetal1", 623.20, 521.50], ["TopMetal1", 698.80, 521.50], ["TopMetal1", 774.40, 521.50], ["TopMetal1", 850.00, 521.50],
-    ["TopMetal1", 18.40, 601.50], ["TopMetal1", 94.00, 601.50], ["TopMetal1", 169.60, 601.50], ["TopMetal1", 245.20, 601.50], ["TopMetal1", 320.80, 601.50], ["TopMetal1", 396.40, 601.50],
-    ["TopMetal1", 472.00, 601.50], ["TopMetal1", 547.60, 601.50], ["TopMetal1", 623.20, 601.50], ["TopMetal1", 698.80, 601.50], ["TopMetal1", 774.40, 601.50], ["TopMetal1", 850.00, 601.50],
-    ["TopMetal1", 18.40, 681.50], ["TopMetal1", 94.00, 681.50], ["TopMetal1", 169.60, 681.50], ["TopMetal1", 245.20, 681.50], ["TopMetal1", 320.80, 681.50], ["TopMetal1", 396.40, 681.50],
-    ["TopMetal1", 472.00, 681.50], ["TopMetal1", 547.60, 681.50], ["TopMetal1", 623.20, 681.50], ["TopMetal1", 698.80, 681.50], ["TopMetal1", 774.40, 681.50], ["TopMetal1", 850.00, 681.50],
-    ["TopMetal1", 18.40, 761.50], ["TopMetal1", 94.00, 761.50], ["TopMetal1", 169.60, 761.50], ["TopMetal1", 245.20, 761.50], ["TopMetal1", 320.80, 761.50], ["TopMetal1", 396.40, 761.50],
-    ["TopMetal1", 472.00, 761.50], ["TopMetal1", 547.60, 761.50], ["TopMetal1", 623.20, 761.50], ["TopMetal1", 698.80, 761.50], ["TopMetal1", 774.40, 761.50], ["TopMetal1", 850.00, 761.50],
+    ["TopMetal1", 18.40, 15.66], ["TopMetal1", 94.00, 15.66], ["TopMetal1", 169.60, 15.66], ["TopMetal1", 245.20, 15.66], ["TopMetal1", 320.80, 15.66], ["TopMetal1", 396.40, 15.66],
+    ["TopMetal1", 472.00, 15.66], ["TopMetal1", 547.60, 15.66], ["TopMetal1", 623.20, 15.66], ["TopMetal1", 698.80, 15.66], ["TopMetal1", 774.40, 15.66], ["TopMetal1", 850.00, 15.66],
+    ["TopMetal1", 18.40, 95.66], ["TopMetal1", 94.00, 95.66], ["TopMetal1", 169.60, 95.66], ["TopMetal1", 245.20, 95.66], ["TopMetal1", 320.80, 95.66], ["TopMetal1", 396.40, 95.66],
+    ["TopMetal1", 472.00, 95.66], ["TopMetal1", 547.60, 95.66], ["TopMetal1", 623.20, 95.66], ["TopMetal1", 698.80, 95.66], ["TopMetal1", 774.40, 95.66], ["TopMetal1", 850.00, 95.66],
+    ["TopMetal1", 18.40, 175.66], ["TopMetal1", 94.00, 175.66], ["TopMetal1", 169.60, 175.66], ["TopMetal1", 245.20, 175.66], ["TopMetal1", 320.80, 175.66], ["TopMetal1", 396.40, 175.66],
+    ["TopMetal1", 472.00, 175.66], ["TopMetal1", 547.60, 175.66], ["TopMetal1", 623.20, 175.66], ["TopMetal1", 698.80, 175.66], ["TopMetal1", 774.40, 175.66], ["TopMetal1", 850.00, 175.66],
+    ["TopMetal1", 18.40, 255.66], ["TopMetal1", 94.00, 255.66], ["TopMetal1", 169.60, 255.66], ["TopMetal1", 245.20, 255.66], ["TopMetal1", 320.80, 255.66], ["TopMetal1", 396.40, 255.66],
+    ["TopMetal1", 472.00, 255.66], ["TopMetal1", 547.60, 255.66], ["TopMetal1", 623.20, 255.66], ["TopMetal1", 698.80, 255.66], ["TopMetal1", 774.40, 255.66], ["TopMetal1", 850.00, 255.66],
+    ["TopMetal1", 18.40, 335.66], ["TopMetal1", 94.00, 335.66], ["TopMetal1", 169.60, 335.66], ["TopMetal1", 245.20, 335.66], ["TopMetal1", 320.80, 335.66], ["TopMetal1", 396.40, 335.66],
+    ["TopMetal1", 472.00, 335.66], ["TopMetal1", 547.60, 335.66], ["TopMetal1", 623.20, 335.66], ["TopMetal1", 698.80, 335.66], ["TopMetal1", 774.40, 335.66], ["TopMetal1", 850.00, 335.66],
+    ["TopMetal1", 18.40, 415.66], ["TopMetal1", 94.00, 415.66], ["TopMetal1", 169.60, 415.66], ["TopMetal1", 245.20, 415.66], ["TopMetal1", 320.80, 415.66], ["TopMetal1", 396.40, 415.66],
+    ["TopMetal1", 472.00, 415.66], ["TopMetal1", 547.60, 415.66], ["TopMetal1", 623.20, 415.66], ["TopMetal1", 698.80, 415.66], ["TopMetal1", 774.40, 415.66], ["TopMetal1", 850.00, 415.66],
+    ["TopMetal1", 18.40, 495.66], ["TopMetal1", 94.00, 495.66], ["TopMetal1", 169.60, 495.66], ["TopMetal1", 245.20, 495.66], ["TopMetal1", 320.80, 495.66], ["TopMetal1", 396.40, 495.66],
+    ["TopMetal1", 472.00, 495.66], ["TopMetal1", 547.60, 495.66], ["TopMetal1", 623.20, 495.66], ["TopMetal1", 698.80, 495.66], ["TopMetal1", 774.40, 495.66], ["TopMetal1", 850.00, 495.66],
+    ["TopMetal1", 18.40, 575.66], ["TopMetal1", 94.00, 575.66], ["TopMetal1", 169.60, 575.66], ["TopMetal1", 245.20, 575.66], ["TopMetal1", 320.80, 575.66], ["TopMetal1", 396.40, 575.66],
+    ["TopMetal1", 472.00, 575.66], ["TopMetal1", 547.60, 575.66], ["TopMetal1", 623.20, 575.66], ["TopMetal1", 698.80, 575.66], ["TopMetal1", 774.40, 575.66], ["TopMetal1", 850.00, 575.66],
+    ["TopMetal1", 18.40, 655.66], ["TopMetal1", 94.00, 655.66], ["TopMetal1", 169.60, 655.66], ["TopMetal1", 245.20, 655.66], ["TopMetal1", 320.80, 655.66], ["TopMetal1", 396.40, 655.66],
+    ["TopMetal1", 472.00, 655.66], ["TopMetal1", 547.60, 655.66], ["TopMetal1", 623.20, 655.66], ["TopMetal1", 698.80, 655.66], ["TopMetal1", 774.40, 655.66], ["TopMetal1", 850.00, 655.66],
 ]
 sources.VSS = [
-    ["TopMetal1", 56.20, 81.50], ["TopMetal1", 131.80, 81.50], ["TopMetal1", 207.40, 81.50], ["TopMetal1", 283.00, 81.50], ["TopMetal1", 358.60, 81.50], ["TopMetal1", 434.20, 81.50],
-    ["TopMetal1", 509.80, 81.50], ["TopMetal1", 585.40, 81.50], ["TopMetal1", 661.00, 81.50], ["TopMetal1", 736.60, 81.50], ["TopMetal1", 812.20, 81.50], ["TopMetal1", 887.80, 81.50],
-    ["TopMetal1", 56.20, 161.50], ["TopMetal1", 131.80, 161.50], ["TopMetal1", 207.40, 161.50], ["TopMetal1", 283.00, 161.50], ["TopMetal1", 358.60, 161.50], ["TopMetal1", 434.20, 161.50],
-    ["TopMetal1", 509.80, 161.50], ["TopMetal1", 585.40, 161.50], ["TopMetal1", 661.00, 161.50], ["TopMetal1", 736.60, 161.50], ["TopMetal1", 812.20, 161.50], ["TopMetal1", 887.80, 161.50],
-    ["TopMetal1", 56.20, 241.50], ["TopMetal1", 131.80, 241.50], ["TopMetal1", 207.40, 241.50], ["TopMetal1", 283.00, 241.50], ["TopMetal1", 358.60, 241.50], ["TopMetal1", 434.20, 241.50],
-    ["TopMetal1", 509.80, 241.50], ["TopMetal1", 585.40, 241.50], ["TopMetal1", 661.00, 241.50], ["TopMetal1", 736.60, 241.50], ["TopMetal1", 812.20, 241.50], ["TopMetal1", 887.80, 241.50],
-    ["TopMetal1", 56.20, 321.50], ["TopMetal1", 131.80, 321.50], ["TopMetal1", 207.40, 321.50], ["TopMetal1", 283.00, 321.50], ["TopMetal1", 358.60, 321.50], ["TopMetal1", 434.20, 321.50],
-    ["TopMetal1", 509.80, 321.50], ["TopMetal1", 585.40, 321.50], ["TopMetal1", 661.00, 321.50], ["TopMetal1", 736.60, 321.50], ["TopMetal1", 812.20, 321.50], ["TopMetal1", 887.80, 321.50],
-    ["TopMetal1", 56.20, 401.50], ["TopMetal1", 131.80, 401.50], ["TopMetal1", 207.40, 401.50], ["TopMetal1", 283.00, 401.50], ["TopMetal1", 358.60, 401.50], ["TopMetal1", 434.20, 401.50],
-    ["TopMetal1", 509.80, 401.50], ["TopMetal1", 585.40, 401.50], ["TopMetal1", 661.00, 401.50], ["TopMetal1", 736.60, 401.50], ["TopMetal1", 812.20, 401.50], ["TopMetal1", 887.80, 401.50],
-    ["TopMetal1", 56.20, 481.50], ["TopMetal1", 131.80, 481.50], ["TopMetal1", 207.40, 481.50], ["TopMetal1", 283.00, 481.50], ["TopMetal1", 358.60, 481.50], ["TopMetal1", 434.20, 481.50],
-    ["TopMetal1", 509.80, 481.50], ["TopMetal1", 585.40, 481.50], ["TopMetal1", 661.00, 481.50], ["TopMetal1", 736.60, 481.50], ["TopMetal1", 812.20, 481.50], ["TopMetal1", 887.80, 481.50],
-    ["TopMetal1", 56.20, 561.50], ["TopMetal1", 131.80, 561.50], ["TopMetal1", 207.40, 561.50], ["TopMetal1", 283.00, 561.50], ["TopMetal1", 358.60, 561.50], ["TopMetal1", 434.20, 561.50],
-    ["TopMetal1", 509.80, 561.50], ["TopMetal1", 585.40, 561.50], ["TopMetal1", 661.00, 561.50], ["TopMetal1", 736.60, 561.50], ["TopMetal1", 812.20, 561.50], ["TopMetal1", 887.80, 561.50],
-    ["TopMetal1", 56.20, 641.50], ["TopMetal1", 131.80, 641.50], ["TopMetal1", 207.40, 641.50], ["TopMetal1", 283.00, 641.50], ["TopMetal1", 358.60, 641.50], ["TopMetal1", 434.20, 641.50],
-    ["TopMetal1", 509.80, 641.50], ["TopMetal1", 585.40, 641.50], ["TopMetal1", 661.00, 641.50], ["TopMetal1", 736.60, 641.50], ["TopMetal1", 812.20, 641.50], ["TopMetal1", 887.80, 641.50],
-    ["TopMetal1", 56.20, 721.50], ["TopMetal1", 131.80, 721.50], ["TopMetal1", 207.40, 721.50], ["TopMetal1", 283.00, 721.50], ["TopMetal1", 358.60, 721.50], ["TopMetal1", 434.20, 721.50],
-    ["TopMetal1", 509.80, 721.50], ["TopMetal1", 585.40, 721.50], ["TopMetal1", 661.00, 721.50], ["TopMetal1", 736.60, 721.50], ["TopMetal1", 812.20, 721.50], ["TopMetal1", 887.80, 721.50],
+    ["TopMetal1", 56.20, 55.66], ["TopMetal1", 131.80, 55.66], ["TopMetal1", 207.40, 55.66], ["TopMetal1", 283.00, 55.66], ["TopMetal1", 358.60, 55.66], ["TopMetal1", 434.20, 55.66],
+    ["TopMetal1", 509.80, 55.66], ["TopMetal1", 585.40, 55.66], ["TopMetal1", 661.00, 55.66], ["TopMetal1", 736.60, 55.66], ["TopMetal1", 812.20, 55.66], ["TopMetal1", 887.80, 55.66],
+    ["TopMetal1", 56.20, 135.66], ["TopMetal1", 131.80, 135.66], ["TopMetal1", 207.40, 135.66], ["TopMetal1", 283.00, 135.66], ["TopMetal1", 358.60, 135.66], ["TopMetal1", 434.20, 135.66],
+    ["TopMetal1", 509.80, 135.66], ["TopMetal1", 585.40, 135.66], ["TopMetal1", 661.00, 135.66], ["TopMetal1", 736.60, 135.66], ["TopMetal1", 812.20, 135.66], ["TopMetal1", 887.80, 135.66],
+    ["TopMetal1", 56.20, 215.66], ["TopMetal1", 131.80, 215.66], ["TopMetal1", 207.40, 215.66], ["TopMetal1", 283.00, 215.66], ["TopMetal1", 358.60, 215.66], ["TopMetal1", 434.20, 215.66],
+    ["TopMetal1", 509.80, 215.66], ["TopMetal1", 585.40, 215.66], ["TopMetal1", 661.00, 215.66], ["TopMetal1", 736.60, 215.66], ["TopMetal1", 812.20, 215.66], ["TopMetal1", 887.80, 215.66],
+    ["TopMetal1", 56.20, 295.66], ["TopMetal1", 131.80, 295.66], ["TopMetal1", 207.40, 295.66], ["TopMetal1", 283.00, 295.66], ["TopMetal1", 358.60, 295.66], ["TopMetal1", 434.20, 295.66],
+    ["TopMetal1", 509.80, 295.66], ["TopMetal1", 585.40, 295.66], ["TopMetal1", 661.00, 295.66], ["TopMetal1", 736.60, 295.66], ["TopMetal1", 812.20, 295.66], ["TopMetal1", 887.80, 295.66],
+    ["TopMetal1", 56.20, 375.66], ["TopMetal1", 131.80, 375.66], ["TopMetal1", 207.40, 375.66], ["TopMetal1", 283.00, 375.66], ["TopMetal1", 358.60, 375.66], ["TopMetal1", 434.20, 375.66],
+    ["TopMetal1", 509.80, 375.66], ["TopMetal1", 585.40, 375.66], ["TopMetal1", 661.00, 375.66], ["TopMetal1", 736.60, 375.66], ["TopMetal1", 812.20, 375.66], ["TopMetal1", 887.80, 375.66],
+    ["TopMetal1", 56.20, 455.66], ["TopMetal1", 131.80, 455.66], ["TopMetal1", 207.40, 455.66], ["TopMetal1", 283.00, 455.66], ["TopMetal1", 358.60, 455.66], ["TopMetal1", 434.20, 455.66],
+    ["TopMetal1", 509.80, 455.66], ["TopMetal1", 585.40, 455.66], ["TopMetal1", 661.00, 455.66], ["TopMetal1", 736.60, 455.66], ["TopMetal1", 812.20, 455.66], ["TopMetal1", 887.80, 455.66],
+    ["TopMetal1", 56.20, 535.66], ["TopMetal1", 131.80, 535.66], ["TopMetal1", 207.40, 535.66], ["TopMetal1", 283.00, 535.66], ["TopMetal1", 358.60, 535.66], ["TopMetal1", 434.20, 535.66],
+    ["TopMetal1", 509.80, 535.66], ["TopMetal1", 585.40, 535.66], ["TopMetal1", 661.00, 535.66], ["TopMetal1", 736.60, 535.66], ["TopMetal1", 812.20, 535.66], ["TopMetal1", 887.80, 535.66],
+    ["TopMetal1", 56.20, 615.66], ["TopMetal1", 131.80, 615.66], ["TopMetal1", 207.40, 615.66], ["TopMetal1", 283.00, 615.66], ["TopMetal1", 358.60, 615.66], ["TopMetal1", 434.20, 615.66],
+    ["TopMetal1", 509.80, 615.66], ["TopMetal1", 585.40, 615.66], ["TopMetal1", 661.00, 615.66], ["TopMetal1", 736.60, 615.66], ["TopMetal1", 812.20, 615.66], ["TopMetal1", 887.80, 615.66],
 ]

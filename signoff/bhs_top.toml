@@ -158,24 +158,24 @@ extra_rules = false
 
 [power]
 macro_mw.bhs_phy = 14.4
-sources.VDDA = [["TopMetal2", 5101.40, 750.64], ["TopMetal2", 5101.40, 910.64]]
+sources.VDDA = [["TopMetal2", 5101.40, 644.80], ["TopMetal2", 5101.40, 804.80]]
 sources.VDD = [
-    ["TopMetal2", 200.00, 170.64], ["TopMetal2", 1000.00, 170.64], ["TopMetal2", 1800.00, 170.64],
-    ["TopMetal2", 2600.00, 170.64], ["TopMetal2", 3400.00, 170.64], ["TopMetal2", 4200.00, 170.64],
-    ["TopMetal2", 200.00, 410.64], ["TopMetal2", 1000.00, 410.64], ["TopMetal2", 1800.00, 410.64],
-    ["TopMetal2", 2600.00, 410.64], ["TopMetal2", 3400.00, 410.64], ["TopMetal2", 4200.00, 410.64],
-    ["TopMetal2", 200.00, 650.64], ["TopMetal2", 1000.00, 650.64], ["TopMetal2", 1800.00, 650.64],
-    ["TopMetal2", 2600.00, 650.64], ["TopMetal2", 3400.00, 650.64], ["TopMetal2", 4200.00, 650.64],
-    ["TopMetal2", 200.00, 890.64], ["TopMetal2", 1000.00, 890.64], ["TopMetal2", 1800.00, 890.64],
-    ["TopMetal2", 2600.00, 890.64], ["TopMetal2", 3400.00, 890.64], ["TopMetal2", 4200.00, 890.64],
+    ["TopMetal2", 200.00, 144.80], ["TopMetal2", 1000.00, 144.80], ["TopMetal2", 1800.00, 144.80],
+    ["TopMetal2", 2600.00, 144.80], ["TopMetal2", 3400.00, 144.80], ["TopMetal2", 4200.00, 144.80],
+    ["TopMetal2", 200.00, 384.80], ["TopMetal2", 1000.00, 384.80], ["TopMetal2", 1800.00, 384.80],
+    ["TopMetal2", 2600.00, 384.80], ["TopMetal2", 3400.00, 384.80], ["TopMetal2", 4200.00, 384.80],
+    ["TopMetal2", 200.00, 624.80], ["TopMetal2", 1000.00, 624.80], ["TopMetal2", 1800.00, 624.80],
+    ["TopMetal2", 2600.00, 624.80], ["TopMetal2", 3400.00, 624.80], ["TopMetal2", 4200.00, 624.80],
+    ["TopMetal2", 200.00, 864.80], ["TopMetal2", 1000.00, 864.80], ["TopMetal2", 1800.00, 864.80],
+    ["TopMetal2", 2600.00, 864.80], ["TopMetal2", 3400.00, 864.80], ["TopMetal2", 4200.00, 864.80],
 ]
 sources.VSS = [
-    ["TopMetal2", 600.00, 210.64], ["TopMetal2", 1400.00, 210.64], ["TopMetal2", 2200.00, 210.64],
-    ["TopMetal2", 3000.00, 210.64], ["TopMetal2", 3800.00, 210.64], ["TopMetal2", 4600.00, 210.64],
-    ["TopMetal2", 600.00, 450.64], ["TopMetal2", 1400.00, 450.64], ["TopMetal2", 2200.00, 450.64],
-    ["TopMetal2", 3000.00, 450.64], ["TopMetal2", 3800.00, 450.64], ["TopMetal2", 4600.00, 450.64],
-    ["TopMetal2", 600.00, 690.64], ["TopMetal2", 1400.00, 690.64], ["TopMetal2", 2200.00, 690.64],
-    ["TopMetal2", 3000.00, 690.64], ["TopMetal2", 3800.00, 690.64], ["TopMetal2", 4600.00, 690.64],
-    ["TopMetal2", 600.00, 930.64], ["TopMetal2", 1400.00, 930.64], ["TopMetal2", 2200.00, 930.64],
-    ["TopMetal2", 3000.00, 930.64], ["TopMetal2", 3800.00, 930.64], ["TopMetal2", 4600.00, 930.64],
+    ["TopMetal2", 600.00, 184.80], ["TopMetal2", 1400.00, 184.80], ["TopMetal2", 2200.00, 184.80],
+    ["TopMetal2", 3000.00, 184.80], ["TopMetal2", 3800.00, 184.80], ["TopMetal2", 4600.00, 184.80],
+    ["TopMetal2", 600.00, 424.80], ["TopMetal2", 1400.00, 424.80], ["TopMetal2", 2200.00, 424.80],
+    ["TopMetal2", 3000.00, 424.80], ["TopMetal2", 3800.00, 424.80], ["TopMetal2", 4600.00, 424.80],
+    ["TopMetal2", 600.00, 664.80], ["TopMetal2", 1400.00, 664.80], ["TopMetal2", 2200.00, 664.80],
+    ["TopMetal2", 3000.00, 664.80], ["TopMetal2", 3800.00, 664.80], ["TopMetal2", 4600.00, 664.80],
+    ["TopMetal2", 600.00, 904.80], ["TopMetal2", 1400.00, 904.80], ["TopMetal2", 2200.00, 904.80],
+    ["TopMetal2", 3000.00, 904.80], ["TopMetal2", 3800.00, 904.80], ["TopMetal2", 4600.00, 904.80],
 ]

@@ -29,8 +29,7 @@ SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 UTILIZATION = 0.52
-PLANNED_CELLS = 17000
-CELL_AREA_PER_CELL = 15.0      # um2, planned mean of a placed cell with scan
+PLACED_CELL_AREA = 214527.0    # um2, placed with scan flops at RTL freeze (specification 13.1)
 SOUTH_PIN_STEP = 10            # tracks between out_data pins
 GAP_MARGIN = 4.8               # um kept clear of each SRAM edge
 
@@ -68,9 +67,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--sram-lef", required=True)
-    parser.add_argument("--die", nargs=4, type=float, default=[0, 0, 910, 780])
-    parser.add_argument("--core", nargs=4, type=float, default=[4.80, 3.78, 905.28, 774.90])
-    parser.add_argument("--cell-area", type=float, default=PLANNED_CELLS * CELL_AREA_PER_CELL)
+    parser.add_argument("--die", nargs=4, type=float, default=[0, 0, 910, 676.62])
+    parser.add_argument("--core", nargs=4, type=float, default=[4.80, 3.78, 905.28, 672.84])
+    parser.add_argument("--cell-area", type=float, default=PLACED_CELL_AREA)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 

@@ -7,16 +7,16 @@
 # and run make -f tools/flow.mk floorplan-include to renew this file.
 
 # Die and core
-set ::floorplan(die)              {0.00 0.00 910.00 780.00}
-set ::floorplan(core)             {4.80 3.78 905.28 774.90}
-set ::floorplan(utilization)      0.510
-set ::floorplan(core_height_need) 755.96
+set ::floorplan(die)              {0.00 0.00 910.00 676.62}
+set ::floorplan(core)             {4.80 3.78 905.28 672.84}
+set ::floorplan(utilization)      0.520
+set ::floorplan(core_height_need) 669.52
 
 # SRAMs, pins facing south
 set ::floorplan(sram_master)      RM_IHPSG13_1P_256x32_c2_bm_bist
 set ::floorplan(sram_size)        {416.64 118.78}
-set ::floorplan(sram_west)        {4.80 653.94}
-set ::floorplan(sram_east)        {488.64 653.94}
+set ::floorplan(sram_west)        {4.80 551.88}
+set ::floorplan(sram_east)        {488.64 551.88}
 set ::floorplan(sram_orient)      R0
 
 # North pins in the gap, two layers on one track

@@ -23,7 +23,7 @@ MARGIN = 10.08                 # die edge to core, rows and pins
 # Regions, west to east
 # ------------------------------------------------------------------------
 
-PARTITION = (910.0, 780.0)
+PARTITION = (910.0, 676.62)
 PARTITIONS = 4
 CHANNEL = 30.0
 WEST_WIDTH = 823.0             # the upper dwell SRAM leaves a 56 um column to the strip
@@ -113,10 +113,12 @@ def main():
     # Partitions on rows, west to east
     port_y = snap(core[1] + SOUTH_CHANNEL, ROW_HEIGHT)
     ports = []
+    # Each origin is snapped down from the last one, so that no channel
+    # grows past its 30 um.
     x = WEST_WIDTH + CHANNEL
     for _ in range(PARTITIONS):
         ports.append((snap(x, SITE_WIDTH), port_y))
-        x += PARTITION[0] + CHANNEL
+        x = ports[-1][0] + PARTITION[0] + CHANNEL
     east_start = ports[-1][0] + PARTITION[0] + CHANNEL
     strip = (ports[0][0], port_y + PARTITION[1], ports[-1][0] + PARTITION[0], core[3])
 

@@ -7,31 +7,31 @@
 # run make -f tools/top.mk floorplan-include to renew this file.
 
 # Die and core
-set ::top(die)            {0.000 0.000 5102.400 982.800}
-set ::top(core)           {10.080 11.340 5092.320 971.460}
-set ::top(north_strip)    {852.960 829.140 4582.960 971.460}
+set ::top(die)            {0.000 0.000 5102.400 876.960}
+set ::top(core)           {10.080 11.340 5092.320 865.620}
+set ::top(north_strip)    {852.960 725.760 4582.480 865.620}
 
 # Partitions, west to east
-set ::top(port_origins)   {{852.960 49.140} {1792.800 49.140} {2732.640 49.140} {3672.960 49.140}}
-set ::top(port_size)      {910.000 780.000}
+set ::top(port_origins)   {{852.960 49.140} {1792.800 49.140} {2732.640 49.140} {3672.480 49.140}}
+set ::top(port_size)      {910.000 676.620}
 set ::top(port_gap_x)     452.640
 set ::top(port_out_x)     {390.240 395.040 399.840 404.640 409.440 414.240 419.040 423.840 428.640 433.440 438.240 443.040 447.840 452.640 457.440 462.240 467.040 471.840 476.640 481.440 486.240 491.040 495.840 500.640 505.440 510.240 515.040 519.840}
 
 # Dwell SRAMs, west region
-set ::top(dwell_upper)    {10.080 650.160}
+set ::top(dwell_upper)    {10.080 544.320}
 set ::top(dwell_lower)    {10.080 18.900}
-set ::top(west_logic)     {137.680 650.160}
+set ::top(west_logic)     {137.680 544.320}
 
 # PHY and its slot buffer, east region
-set ::top(east_x)         4612.960
-set ::top(phy_origin)     {4772.160 710.640}
-set ::top(phy_keepout)    {4752.160 690.640 5092.320 970.640}
-set ::top(slot_upper)     {4675.680 555.660}
-set ::top(slot_lower)     {4675.680 343.980}
-set ::top(link_y)         {link_txp 825.640 link_txn 829.640 link_rxp 833.640 link_rxn 837.640}
-set ::top(vdda_y)         {750.640 910.640}
+set ::top(east_x)         4612.480
+set ::top(phy_origin)     {4772.160 604.800}
+set ::top(phy_keepout)    {4752.160 584.800 5092.320 864.800}
+set ::top(slot_upper)     {4675.680 449.820}
+set ::top(slot_lower)     {4675.680 238.140}
+set ::top(link_y)         {link_txp 719.800 link_txn 723.800 link_rxp 727.800 link_rxn 731.800}
+set ::top(vdda_y)         {644.800 804.800}
 set ::top(vdda_width)     10.000
 
 # Grid
-set ::top(strap2)         {8.000 80.000 79.300}
+set ::top(strap2)         {8.000 80.000 53.460}
 set ::top(strap1)         {4.000 75.600}
