@@ -27,7 +27,10 @@ if {$estimated} {
 
 proc late_arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
-    set path [sta::vertex_worst_arrival_path $vertex max]
+    # The rising transition only: the registers take the rising edge, and
+    # the worst arrival of either transition is the falling edge's, half a
+    # period later.
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
     if {$path eq "NULL" || $path eq ""} {
         return ""
     }

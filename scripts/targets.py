@@ -208,9 +208,13 @@ def main():
     if len(phys) == 1 and routed(top):
         phy, phy_name = phys[0]
         pins = macros.get(PHY, {}).get("pins", {})
-        depth = max([rect[2] for pin in pins.values() if pin["use"] == "SIGNAL" for _, rect in pin["shapes"]] or [0.0])
-        # Wires may reach into the macro only as far as its west face pins.
-        inner = (phy[0] + depth + 0.01, phy[1] + 0.01, phy[2] - 0.01, phy[3] - 0.01)
+        # Wires may reach into the macro only as far as the pins on its west
+        # face (the core side) and on its east face (the link pins).
+        width = phy[2] - phy[0]
+        shapes = [rect for pin in pins.values() if pin["use"] == "SIGNAL" for _, rect in pin["shapes"]]
+        west = max([rect[2] for rect in shapes if rect[0] < width / 2] or [0.0])
+        east = max([width - rect[0] for rect in shapes if rect[0] >= width / 2] or [0.0])
+        inner = (phy[0] + west + 0.01, phy[1] + 0.01, phy[2] - east - 0.01, phy[3] - 0.01)
         over = sorted({net for net, layer, box in signal_wires(top) if boxes_overlap(box, inner)})
         report.item("no signal over the PHY", not over,
                     "%d nets%s" % (len(over), (": " + " ".join(over[:3])) if over else ""))

@@ -58,8 +58,7 @@ proc boundary_point {path_end instance direction} {
     return $found
 }
 
-set launch_latency  {}
-set capture_latency {}
+set register_clocks {}
 set pin_figures     {}
 
 foreach instance $::env(FLAT_INSTANCES) {
@@ -91,9 +90,19 @@ foreach instance $::env(FLAT_INSTANCES) {
         }
         set start [get_full_name [get_property $path_end startpoint]]
         set end   [get_full_name [get_property $path_end endpoint]]
-        dict set launch_latency $start [ns [$path_end source_clk_latency]]
+        # The port registers are the launch register of each path and, where
+        # the path ends in a timing check, its capture register. A path from
+        # or to a die port has no register at that end.
+        set first [get_property [lindex [get_property $path_end points] 0] pin]
+        if {[get_property $first is_register_clock]} {
+            dict set register_clocks [get_full_name $first] 1
+        }
         if {[$path_end is_check]} {
-            dict set capture_latency $end [ns [$path_end target_clk_delay]]
+            foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path_end endpoint]]] {
+                if {[get_property $pin is_register_clock]} {
+                    dict set register_clocks [get_full_name $pin] 1
+                }
+            }
         }
         # Points carry no required time of their own. Along the worst path
         # each point has the path's slack, so its required time follows.
@@ -109,7 +118,20 @@ foreach instance $::env(FLAT_INSTANCES) {
 # Budgets from the mean clock arrival at the port registers
 # ------------------------------------------------------------------------
 
-set latencies [concat [dict values $launch_latency] [dict values $capture_latency]]
+# The mean is taken over the late arrival of the rising clock edge at each
+# port register's clock pin, the same arrival for launch and capture, so
+# that neither the early derate of a capture clock nor the falling edge
+# enters it.
+set latencies {}
+foreach clock_pin [dict keys $register_clocks] {
+    set vertex [lindex [[get_pins $clock_pin] vertices] 0]
+    set clock_path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$clock_path ne "NULL" && $clock_path ne ""} {
+        lappend latencies [ns [$clock_path arrival]]
+    } else {
+        result unparsed $corner $clock_pin
+    }
+}
 if {[llength $latencies] == 0} {
     result unparsed $corner mean_clock_arrival
     close $out
