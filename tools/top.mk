@@ -127,6 +127,18 @@ gds: netlist-in
 do-%:
 	$(ORFS) do-$*
 
+# The whole flow, stage after stage, from synthesis to the GDS.
+.PHONY: all views
+all:
+	for stage in synth floorplan place cts grt route finish gds; do \
+	    $(MAKE) -f $(ROOT)/tools/top.mk $$stage || exit 1; \
+	done
+
+# The top's hand-off views are the final files of the flow.
+views: finish
+	ls -l $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
+	    $(RESULTS)/6_final.sdc
+
 # ------------------------------------------------------------------------
 # Placed database as DEF, timing and picture
 # ------------------------------------------------------------------------
