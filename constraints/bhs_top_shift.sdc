@@ -111,7 +111,10 @@ set_false_path -hold -from [get_clocks rx_clk] -to $receive_capture
 # Gray write pointer into its synchronizer. The receive domain runs on
 # clk here, but the first stage is no scan register, so what it takes
 # while the chains shift is never used: the path keeps the functional
-# bound and its hold check is cut.
+# bound and its hold check is cut. scripts/scan_shift/shift_cut.py proves
+# on the final netlist that the stage's only loads are the functional D
+# pins of scan flops enabled from scan_en (make -f scripts/checks.mk
+# check-shift-cut).
 set write_sync [get_pins {u_phy_rx.u_write_sync.meta*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $write_sync
 set_false_path -hold -from [get_clocks clk] -to $write_sync

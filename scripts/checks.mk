@@ -69,15 +69,15 @@ TOP_PLACED_DEF  ?= $(TOP_BUILD)/bhs_top_placed.def
 need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CHECK FAIL"; exit 1; }; done
 
 .PHONY: checks checks-bad check-scan-top-placed check-vdda-placed check-targets-placed
-.PHONY: check-scan-port check-scan-top check-four-state check-flat-timing check-flat-timing-estimated
+.PHONY: check-scan-port check-scan-top check-shift-cut check-shift-cut-bad check-four-state check-flat-timing check-flat-timing-estimated
 .PHONY: check-utilization check-clocks check-vdda check-targets
 .PHONY: check-scan-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad
 .PHONY: check-vdda-bad check-targets-bad
 
-checks: check-scan-port check-scan-top check-four-state check-flat-timing check-utilization \
+checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
         check-clocks check-vdda check-targets
 
-checks-bad: check-scan-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
+checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
             check-vdda-bad check-targets-bad
 
 # ------------------------------------------------------------------------
@@ -120,6 +120,30 @@ check-scan-bad:
 	    --liberty $(TYP_LIB) $(addprefix --lef ,$(SCAN_LEFS)) --work $(CHECKS_OUT)/scan_bad | tee $(CHECKS_OUT)/scan_bad/report.txt
 	grep -q "^shift .* FAIL .* [1-9][0-9]* mismatches" $(CHECKS_OUT)/scan_bad/report.txt
 	@echo "scan shift failed on the bad netlist, as it must"
+
+# ------------------------------------------------------------------------
+# Shift-mode hold cut
+# ------------------------------------------------------------------------
+
+# The top's shift constraints cut the hold check into the first stage of
+# the receive write pointer's synchronizer. The cut stands only while that
+# stage is unobserved in shift mode, which the final netlist must show.
+SHIFT_CUT_REGISTERS := u_phy_rx.u_write_sync.meta*
+
+check-shift-cut:
+	$(call need,$(TOP_NETLIST))
+	$(CHECKS_PYTHON) scripts/scan_shift/shift_cut.py --netlist $(TOP_NETLIST) --top bhs_top \
+	    --registers '$(SHIFT_CUT_REGISTERS)'
+
+# The second stage feeds the pointer logic and the next scan input, so the
+# proof must fail for it.
+check-shift-cut-bad:
+	$(call need,$(TOP_NETLIST))
+	mkdir -p $(CHECKS_OUT)/shift_cut_bad
+	! $(CHECKS_PYTHON) scripts/scan_shift/shift_cut.py --netlist $(TOP_NETLIST) --top bhs_top \
+	    --registers 'u_phy_rx.u_write_sync.stable*' | tee $(CHECKS_OUT)/shift_cut_bad/report.txt
+	grep -q "^SHIFT CUT FAIL" $(CHECKS_OUT)/shift_cut_bad/report.txt
+	@echo "shift cut proof failed on the second synchronizer stage, as it must"
 
 # ------------------------------------------------------------------------
 # Four-state reset
