@@ -148,13 +148,24 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 extra_rules = false
 
 # ------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------
+
+# The outline fixed at RTL freeze, 5,102.4 x 876.96 um (specification 13.1).
+[[goal]]
+figure = "die_area_um2"
+max = 4474601
+
+# ------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------
 
 # Bump plan: one row of bumps on every third TopMetal2 strap pair, 400 um
 # apart along the row, the columns alternating VDD and VSS, each bump on a
-# strap of its own net. VDDA enters at its two block pins on the east edge.
-# The PHY draws 12 mA from VDD.
+# strap of its own net: a VSS bump on the strap 40 um above its row's VDD
+# strap, in the last row, under the north edge, on the one 40 um below.
+# VDDA enters at its two block pins on the east edge. The PHY draws 12 mA
+# from VDD. flow/floorplan/top_floorplan.py prints these points.
 
 [power]
 macro_mw.bhs_phy = 14.4
@@ -176,6 +187,6 @@ sources.VSS = [
     ["TopMetal2", 3000.00, 424.80], ["TopMetal2", 3800.00, 424.80], ["TopMetal2", 4600.00, 424.80],
     ["TopMetal2", 600.00, 664.80], ["TopMetal2", 1400.00, 664.80], ["TopMetal2", 2200.00, 664.80],
     ["TopMetal2", 3000.00, 664.80], ["TopMetal2", 3800.00, 664.80], ["TopMetal2", 4600.00, 664.80],
-    ["TopMetal2", 600.00, 904.80], ["TopMetal2", 1400.00, 904.80], ["TopMetal2", 2200.00, 904.80],
-    ["TopMetal2", 3000.00, 904.80], ["TopMetal2", 3800.00, 904.80], ["TopMetal2", 4600.00, 904.80],
+    ["TopMetal2", 600.00, 824.80], ["TopMetal2", 1400.00, 824.80], ["TopMetal2", 2200.00, 824.80],
+    ["TopMetal2", 3000.00, 824.80], ["TopMetal2", 3800.00, 824.80], ["TopMetal2", 4600.00, 824.80],
 ]

@@ -180,7 +180,11 @@ def main():
         for column in range(int(die_width // BUMP_PITCH_X)):
             x = BUMP_PITCH_X / 2 + column * BUMP_PITCH_X
             net = "VDD" if column % 2 == 0 else "VSS"
-            bumps[net].append((x, y if net == "VDD" else y + STRAP2_PITCH / 2))
+            # A VSS bump takes the strap above its row, or the one below
+            # where the row is the last strap under the core's north edge.
+            vss_y = y + STRAP2_PITCH / 2 if y + STRAP2_PITCH / 2 + STRAP2_WIDTH / 2 <= core[3] \
+                else y - STRAP2_PITCH / 2
+            bumps[net].append((x, y if net == "VDD" else vss_y))
 
     def box(values):
         return "{%s}" % " ".join("%.3f" % v for v in values)
