@@ -109,6 +109,15 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
         [expr {[$phy_box xMax] - $link_strip}] [$phy_box yMax]
 }
 
+# The TopMetal1 straps would leave stubs in the keep-out north of the
+# macro that no VSS strap reaches, since the TopMetal2 straps stop at the
+# macro. The grid then mended the cut-off VSS stubs with a TopMetal2 strip
+# 4.8 um under the last VDD strap, which broke the kit's TopMetal2 spacing
+# (TM2.bR). No strap is drawn there.
+set core_top [ord::microns_to_dbu [lindex $::top(core) 3]]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer TopMetal1] \
+    [expr {[$phy_box xMin] + $pin_strip}] [$phy_box yMax] [$phy_box xMax] $core_top
+
 # ------------------------------------------------------------------------
 # Channels around the partitions
 # ------------------------------------------------------------------------
