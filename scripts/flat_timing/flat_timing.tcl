@@ -88,8 +88,6 @@ foreach instance $::env(FLAT_INSTANCES) {
             result unparsed $corner $instance/$name
             continue
         }
-        set start [get_full_name [get_property $path_end startpoint]]
-        set end   [get_full_name [get_property $path_end endpoint]]
         # The port registers are the launch register of each path and, where
         # the path ends in a timing check, its capture register. A path from
         # or to a die port has no register at that end.
@@ -97,19 +95,21 @@ foreach instance $::env(FLAT_INSTANCES) {
         if {[get_property $first is_register_clock]} {
             dict set register_clocks [get_full_name $first] 1
         }
+        set capture ""
+        set margin  0.0
         if {[$path_end is_check]} {
             foreach pin [get_pins -of_objects [get_cells -of_objects [get_property $path_end endpoint]]] {
                 if {[get_property $pin is_register_clock]} {
-                    dict set register_clocks [get_full_name $pin] 1
+                    set capture [get_full_name $pin]
+                    dict set register_clocks $capture 1
                 }
             }
+            set margin [ns [$path_end margin]]
         }
-        # Points carry no required time of their own. Along the worst path
-        # each point has the path's slack, so its required time follows.
-        set arrival  [get_property $point arrival]
-        set required [expr {$arrival + [get_property $path_end slack]}]
-        set final    [get_property [lindex [get_property $path_end points] end] arrival]
-        lappend pin_figures [list $instance $name $direction $arrival $required $final [$path_end is_check] \
+        # Point arrivals are read in ns.
+        set arrival [get_property $point arrival]
+        set final   [get_property [lindex [get_property $path_end points] end] arrival]
+        lappend pin_figures [list $instance $name $direction $arrival $final $capture $margin \
                                  [get_property $path_end slack]]
     }
 }
@@ -122,16 +122,17 @@ foreach instance $::env(FLAT_INSTANCES) {
 # port register's clock pin, the same arrival for launch and capture, so
 # that neither the early derate of a capture clock nor the falling edge
 # enters it.
-set latencies {}
+set clock_arrival {}
 foreach clock_pin [dict keys $register_clocks] {
     set vertex [lindex [[get_pins $clock_pin] vertices] 0]
     set clock_path [sta::vertex_worst_arrival_path_rf $vertex rise max]
     if {$clock_path ne "NULL" && $clock_path ne ""} {
-        lappend latencies [ns [$clock_path arrival]]
+        dict set clock_arrival $clock_pin [ns [$clock_path arrival]]
     } else {
         result unparsed $corner $clock_pin
     }
 }
+set latencies [dict values $clock_arrival]
 if {[llength $latencies] == 0} {
     result unparsed $corner mean_clock_arrival
     close $out
@@ -140,17 +141,33 @@ if {[llength $latencies] == 0} {
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 result mean_arrival $corner [format %.3f $mean] [llength $latencies]
 
-# Path points and slacks are read in ns, latencies converted above.
-set setup_uncertainty 0.21
-set usable [expr {[get_property [get_clocks clk] period] - $setup_uncertainty}]
+# A share that ends at a capture register runs from the pin to that
+# register's setup, counted against the same late clock arrival as the
+# mean: the capture clock's early derate and the reconvergence credit are
+# OCV, which the plan keeps outside the budgets with the skew.
+#   input:                top    = pin arrival - mean
+#                         inside = (mean - capture clock) + setup + (D arrival - pin arrival)
+#   output to a register: inside = pin arrival - mean, top as an input's inside
+#   output to a die pin:  inside = pin arrival - mean, top = die pin arrival - pin arrival
 foreach figures $pin_figures {
-    lassign $figures instance name direction arrival required final is_check slack
+    lassign $figures instance name direction arrival final capture margin slack
+    if {$capture ne ""} {
+        if {![dict exists $clock_arrival $capture]} {
+            result unparsed $corner $instance/$name
+            continue
+        }
+        set to_setup [expr {($mean - [dict get $clock_arrival $capture]) + $margin + ($final - $arrival)}]
+    }
     if {$direction eq "input"} {
+        if {$capture eq ""} {
+            result unparsed $corner $instance/$name
+            continue
+        }
         set top    [expr {$arrival - $mean}]
-        set inside [expr {$usable - ($required - $mean)}]
-    } elseif {$is_check} {
+        set inside $to_setup
+    } elseif {$capture ne ""} {
         set inside [expr {$arrival - $mean}]
-        set top    [expr {$usable - ($required - $mean)}]
+        set top    $to_setup
     } else {
         set inside [expr {$arrival - $mean}]
         set top    [expr {$final - $arrival}]
