@@ -379,8 +379,9 @@ The chains are stitched after placement, so the RTL ties ``scan_out`` to zero.
 13 Floorplan
 ============
 
-The die is about 5,100 x 980 um (5.2:1), held between the channelizer and the
-combiner. From west to east it holds the west region, the four partitions in
+The first floorplan, below, was about 5,100 x 980 um (5.2:1); section 13.1
+gives the outline fixed at RTL freeze, which the layouts use. The die is held
+between the channelizer and the combiner. From west to east it holds the west region, the four partitions in
 a row with 30 um channels, and the east region. A north strip runs above the
 partitions between the two end regions. The regions are listed below.
 
@@ -444,12 +445,18 @@ die outline              5,102.4 x 876.96                                      4
 aspect ratio             5,102.4 / 876.96                                      5.8:1
 =======================  ====================================================  ================
 
-The partition came out at about half of the 17,000 cells that were planned,
-so the 52% outline is lower than planned and the aspect ratio rises from 5.2:1
-to 5.8:1, because the width is fixed by the SRAMs and the end regions. The
-layouts of this revision still use the 910 x 780 um partition and the 5,102.4
-x 982.8 um die, at 45.1% partition utilization. Moving them to the derived
-outline is open, and stands in the open-item list with these figures.
+The partition came out at about two thirds of the 17,000 cells that were
+planned, so the 52% outline is lower than planned and the aspect ratio rises
+from 5.2:1 to 5.8:1, because the width is fixed by the SRAMs and the end
+regions. The layouts use this outline. On them the placed partition has 52.5%
+utilization by the project's own count (``scripts/partition_utilization.py``,
+10,727 cells with scan and 98,977 um2 of SRAM over the 900.48 x 669.06 um
+core), and the routed partition 53.9% by the sign-off command's count, which
+includes the clock tree and repair buffers. The partitions stand at x =
+852.96, 1,792.80, 2,732.64 and 3,672.48 um, each origin snapped to the site
+grid from the one before, so that every channel is 29.84 um. The aspect ratio
+of about 5:1 that the requirements name is missed, and stands in the open-item
+list.
 
 The bus cannot cross the partitions, which own Metal1 to Metal5 while
 TopMetal1 is vertical, so it runs in the north strip and drops into each
