@@ -18,3 +18,11 @@ f3-grt-taps5,5_1_grt,0.188,0.00,0.108,0,,324157,11088
 f3-route-taps5,6_final,0.20,0.00,,0,0,324162,11270
 f3-signoff-taps5,signoff,0.241,0.00,0.037,0,0,324162,11270
 signoff-both,signoff,0.241,0.00,0.037,0,0,324162,11270
+f5-port-outline,6_final,0.098,0.00,0.042,0,0,324536,11610
+f5-port-signoff,signoff,0.098,0.00,0.042,0,0,324536,11610
+f5-top-1,6_final,-0.07,-0.17,,,0,,
+f5-top-2,6_final,-0.19,-0.23,,,0,,
+f5-top-3,6_final,-0.29,-1.22,,,0,,
+f5-top-4,6_final,0.30,0.00,,,0,,
+f5-top-5,6_final,0.13,0.00,,16,0,3140668,15713
+f5-top-signoff,signoff,0.307,0.00,0.053,16,0,3140668,15713

@@ -19,39 +19,67 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off** as a whole. Both levels give SIGNOFF PASS
-in whole runs of the sign-off command, the partition `bhs_port` first and the
-top `bhs_top` on it, but two of the project's own checks still miss: flat
-timing across both levels closes at both corners while the split of the
-partition port budgets is missed, and the partition utilization is 45.1%
-against 52%. The RTL is frozen
-(specification section 13.1). The outline derived at the freeze from 52%
-partition utilization is not yet applied to the layouts, which still use the
-first floorplan. Every open item stands in `signoff/pending`, with its figure,
-and `runs/signoff-both.rst` has the report lines.
+Both levels give SIGNOFF PASS in whole runs of the sign-off command on the
+outline fixed at RTL freeze, the partition `bhs_port` first and the top
+`bhs_top` on its report. Flat timing across both levels closes at the slow
+and fast corners and meets every partition port budget. The RTL is frozen
+(specification section 13.1), and the layouts use the outline derived
+there: 910 x 676.62 um partitions at 52.5% placed utilization in a
+5,102.4 x 876.96 um die.
 
-The table below gives the targets against the measured results. Figures come
-from the runs named in `runs/` at commit `13a19c3`, and figures that rest
-on the PHY's views are estimates, since those views are written from the
-mixed-signal team's figures.
+Open items, each in `signoff/pending` with its figure:
+
+- The outline's aspect ratio is 5.82:1, against about 5:1. The partitions
+  came out at about 11,600 placed cells, not the planned 17,000, so 52%
+  utilization gives a lower outline, while the width is fixed by the SRAMs
+  and the end regions.
+- The locked size limits are twice the cell counts that the requirements
+  estimate, and the locked limits carry no die area target. Each level's
+  configuration holds its outline by a die area goal.
+
+Weaknesses that no check fails on:
+
+- Mutant survivors are left without a better test: 12 (a reset synchronizer
+  passing its pin straight through), 19 (read enable of a
+  dwell SRAM stuck high) and 107 (`map_load` not reset) at the top, and 8,
+  17 and 21 (`acc_sos`, `pending` and `wr_en` of a partition not reset).
+  None has been seen to change an output. `acc_sos` and `wr_en` are
+  written in every cycle, and so flushed while the synchronized reset is
+  held. `map_load` and `pending` reach only the pending maps, which every
+  hop loads in full before they are swapped in. A synchronizer changes only
+  the cycle in which the reset ends, and the extra reads of the dwell SRAM
+  are never captured. This reasoning is not a proof.
+- The clock insertion delay of the top, 2.110 ns against a planned 2.5 ns,
+  has varied from 2.11 to 2.64 ns between layout runs, as the tree builder
+  balances a 5 mm trunk from the west clock pin.
+- The partition equivalence check rests on random simulation for 117 of
+  6,955 compare points (`u_fir.low_i` and others), as the sign-off command
+  notes.
+
+The table below gives the targets against the measured results. Figures
+come from the runs named in `runs/`, made at commit `e4731c2`, and figures
+that rest on the PHY's views are estimates, since those views are written
+from the mixed-signal team's figures.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Clock period, slow corner | 7.14 ns | met, setup +0.241 ns | met, setup +0.200 ns | f3-signoff-taps5, signoff-both |
-| Hold, slow and fast corners, both modes | >= 0 ns | +0.037 ns (shift) | +0.040 ns | f3-signoff-taps5, signoff-both |
+| Clock period, slow corner | 7.14 ns | met, setup +0.098 ns | met, setup +0.307 ns | f5-port-signoff, f5-top-signoff |
+| Hold, slow and fast corners, both modes | >= 0 ns | +0.042 ns | +0.053 ns | f5-port-signoff, f5-top-signoff |
 | Throughput (`FIGURE throughput_permille`) | 1000 | 1000 | 1000 | bench, test=workload |
 | Route latency (`FIGURE latency_cycles`) | <= 288 cycles | 287 | 287 | bench, test=workload |
 | Latency spread over 25 routes | 0 cycles | 0 | 0 | bench, test=workload |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 99.3% | signoff coverage |
 | Mutants caught, all and control draws | 26 of 30, 14 of 20 | 27, 20 | 28, 19 | signoff mutants |
-| Router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | signoff-both |
-| Static IR drop | 1.0% / 2.0% | pass | pass | signoff-both |
-| Flat timing, both levels | >= 0 ns | setup +0.273 ns slow | hold +0.031 ns fast | signoff-both |
-| Partition port budgets, flat | plan section 6 | missed (open) | | signoff-both |
-| Port-register skew | 300 ps | 78 ps | 160 ps | f3-signoff-taps5, f4-route |
-| Partition utilization | 52% | 45.1% (open) | | specification 13.1 |
-| Outline | about 5:1 | | 5.2:1 now, 5.8:1 derived (open) | specification 13.1 |
-| Cells with scan, fill apart | planned 17,000 / 13,000 | 11,270 | 15,675 | f3-route-taps5, f4-route |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | f5-port-signoff, f5-top-signoff |
+| Static IR drop | 1.0% / 2.0% | pass | pass | f5-port-signoff, f5-top-signoff |
+| Power, workload | | 25.6 mW | 158 mW | f5-port-signoff, f5-top-signoff |
+| Flat timing, both levels | >= 0 ns | setup +0.188 ns slow | hold +0.060 ns fast | f5-top-5 |
+| Partition port budgets, flat | plan section 6 | met | met | f5-top-5 |
+| Port-register skew | 300 ps | 69 ps | 138 ps | f5-port-signoff, f5-top-5 |
+| Clock insertion delay | 2.5 ns planned | 0.84 ns | 2.110 ns | f5-port-signoff, f5-top-5 |
+| Partition utilization, placed | 52% | 52.5% | | f5-port-outline |
+| Outline | about 5:1 | 910 x 676.62 um | 5,102.4 x 876.96 um, 5.82:1 (open) | specification 13.1 |
+| Cells with scan, fill apart | planned 17,000 / 13,000 | 11,610 | 15,713 | f5-port-signoff, f5-top-signoff |
 
 ## Building and testing
 
