@@ -184,8 +184,8 @@ EQ_IN      := $(EQ_DIR)/in
 EQ_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SYNTH_MACRO_LIBS)
 EQ_WALL_S  ?= 420
 
-.PHONY: ci-eqcheck
-ci-eqcheck:
+.PHONY: ci-equivalence
+ci-equivalence:
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_IN)
 	cp $(EQ_LIBS) $(EQ_IN)/
@@ -223,7 +223,7 @@ ci-floorplan: $(CHECK_DEF)
 	    --floorplan $(FLOORPLAN_INCLUDE) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 .PHONY: ci
-ci: ci-flow ci-eqcheck ci-floorplan ci-early
+ci: ci-flow ci-equivalence ci-floorplan ci-early
 
 # ------------------------------------------------------------------------
 # Pictures (openroad)
