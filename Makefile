@@ -44,13 +44,13 @@ docs-check:
 # CI flow steps
 # ------------------------------------------------------------------------
 
-.PHONY: port-ci-place port-ci-eqcheck port-ci-floorplan port-ci-early top-ci-early
+.PHONY: port-ci-place port-ci-equivalence port-ci-floorplan port-ci-early top-ci-early
 
 port-ci-place:
 	$(MAKE) -f tools/flow.mk ci-flow
 
-port-ci-eqcheck:
-	$(MAKE) -f tools/flow.mk ci-eqcheck
+port-ci-equivalence:
+	$(MAKE) -f tools/flow.mk ci-equivalence
 
 port-ci-floorplan:
 	$(MAKE) -f tools/flow.mk ci-floorplan

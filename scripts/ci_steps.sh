@@ -46,7 +46,7 @@ step docs               make docs-check
 step port-function      signoff_step signoff/bhs_port.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/port_function
 step top-function       signoff_step signoff/bhs_top.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/top_function
 step port-place         make port-ci-place
-step port-eqcheck       make port-ci-eqcheck
+step port-equivalence   make port-ci-equivalence
 step port-floorplan     make port-ci-floorplan
 step port-early         make port-ci-early
 step top-early          make top-ci-early
