@@ -119,16 +119,6 @@ registers = ["u_fir.*"]
 reason    = "synthesis renames the multiplier pipeline registers and shares the delay line flags; proved by the equivalence check with registers free"
 
 # ------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------
-
-# The partition outline fixed at RTL freeze, 910 x 676.62 um (specification
-# 13.1).
-[[goal]]
-figure = "die_area_um2"
-max = 615725
-
-# ------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------
 

@@ -148,15 +148,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 extra_rules = false
 
 # ------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------
-
-# The outline fixed at RTL freeze, 5,102.4 x 876.96 um (specification 13.1).
-[[goal]]
-figure = "die_area_um2"
-max = 4474601
-
-# ------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------
 
