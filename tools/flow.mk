@@ -92,8 +92,28 @@ netlist-in: $(NETLIST)
 	    { cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc && rm -f $(RESULTS)/1_synth.odb; }
 
 .PHONY: floorplan place cts grt route finish
-floorplan place cts grt route finish: netlist-in
+floorplan place cts grt: netlist-in
 	$(ORFS) $@
+
+finish: route
+	$(ORFS) finish
+
+# Routing ends with the post-route repair of flow/scripts/eco_route.tcl,
+# whose database stands in for the flow's routed one. It is made again
+# only when the routed database or the script changes.
+route: netlist-in
+	$(ORFS) route
+	$(MAKE) -f $(ROOT)/tools/flow.mk eco
+
+ECO_SCRIPT := $(ROOT)/flow/scripts/eco_route.tcl
+
+.PHONY: eco
+eco: $(RESULTS)/5_4_eco.odb
+	cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	head -6 $(REPORTS)/5_4_eco.txt
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT)
+	$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
 
 # Steps by name, as do-3_3_place_gp
 do-%:

@@ -113,8 +113,21 @@ place: netlist-in
 cts grt: netlist-in
 	$(ORFS) do-$@
 
+# Routing ends with the post-route repair of flow/scripts/eco_route.tcl,
+# whose database stands in for the flow's routed one.
 route: netlist-in
 	$(ORFS) do-route
+	$(MAKE) -f $(ROOT)/tools/top.mk eco
+
+ECO_SCRIPT := $(ROOT)/flow/scripts/eco_route.tcl
+
+.PHONY: eco
+eco: $(RESULTS)/5_4_eco.odb
+	cmp -s $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb || cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	head -6 $(REPORTS)/5_4_eco.txt
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT)
+	$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
 
 finish: netlist-in
 	$(ORFS) do-finish
