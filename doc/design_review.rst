@@ -79,3 +79,46 @@ reset rules set to the cycle. Its four cases are listed below.
 Case 4 is a system condition and cannot be tested on one chip. The testbench
 checks only that a stream out of step by whole cycles is flagged and never
 used.
+
+3 Floorplan review
+==================
+
+The floorplan of section 13 of the specification was redesigned for an
+outline of about 5:1, with the partition's SRAM pair stacked. Before layout
+it was reviewed against the requirements and that section alone, with
+concrete cases worked through it. Its seven cases are listed below.
+
+==  =====================================================  ========  ================================================  ==============================
+#   Failing case                                           Severity  Fix                                               Covered by
+==  =====================================================  ========  ================================================  ==============================
+1   A stand-in abstract used to derive the top's figures   high      The top is built only on the partition's own      top floorplan figures
+    put each pair of north pins on one Metal2 shape and              abstract from its routed layout, from which the   regenerated from the routed
+    had no obstructions or supply pins.                              top's floorplan script takes pins, size and       partition's abstract, top
+                                                                     feed points.                                      DRC and LVS
+2   A routing blockage over the PHY on every layer would   medium    The blockage covers the signal layers, Metal1     top grid check and LVS
+    cut the TopMetal2 straps that reach its VDD pins.                to TopMetal1. TopMetal2 carries supply only.
+3   The section did not share the IR-drop limit between    medium    The section names the split of section 14,        sign-off ``ir`` at both
+    the top and a partition fed from its feed points.                2.0% top and 1.0% partition.                      levels
+4   The 62.66 um SRAM channel held 10 whole rows inside    low       The lower SRAM moved to y = 438.48 um. The        partition floorplan check
+    the two 10 um halos, not the 11 stated.                          channel is 66.44 um and holds 11 rows.
+5   The bump rule gave 24 VSS bumps, not 20, and the PHY   low       The columns are named, x = 200 to 4,200 um.       sign-off ``ir`` at the top
+    region has no VSS column within 400 um.                          The east region's drop is read from the
+                                                                     sign-off IR-drop map.
+6   ``port_gap_x`` in the top's figures matched no         low       It is the centre of the partition's bus pins,     top floorplan figures
+    figure of the section.                                           taken from the routed abstract.
+7   Derivation lines disagreed with the regions: die       low       The lines were rewritten from the regions,        documents check
+    height, margin in y, aspect sensitivity and the logic            halos included.
+    areas beside the halos.
+==  =====================================================  ========  ================================================  ==============================
+
+The review found the rest to hold: the partition and die areas, utilization
+of 51.9%, the aspect ratio of 5.02:1, channels of 29.76 to 30 um, the site
+and row snapping of every macro and partition, the MX orientation of the
+lower SRAM (the kit's LEF allows X symmetry), routing of both SRAM pin edges
+through the channel (about 150 tracks each on Metal3 and Metal5 for 90 to 152
+nets), the 184 north pins at a 0.96 um step with 0.76 um between them, the
+bus drop from the north strip, ``out_data`` through the south channel, the
+feed points on straps of their own net, the PHY keep-out and the slow-corner
+margin of the SRAM read. It could not check the IR-drop magnitudes, which
+need the layout's currents, or the clock insertion delay to the east
+partition, which section 11 gives from the built tree.

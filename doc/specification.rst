@@ -35,10 +35,26 @@ The four partitions share one netlist, one layout and one set of views. The
 twelve SRAMs are ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (eight in the partitions,
 two in the PHY slot buffer) and ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (the dwell
 schedule). The FIR tap count ``TAPS`` (odd, 3 or 5, default 5) is a parameter
-of ``bhs_port`` and ``bhs_fir``. The partitions, numbered from west to east,
-are planned at about 17,000 cells each and the top at 13,000, estimates until
-the first synthesis. Ports, pins and registers are given in the interface
-document.
+of ``bhs_port`` and ``bhs_fir``. The partitions are numbered from west to
+east. Ports, pins and registers are given in the interface document.
+
+The requirements estimate about 17,000 cells for each partition and 13,000
+for the top, about 81,000 in all. The measured size is smaller, as the table
+below gives for the layouts with scan flops, clock trees and repair buffers,
+fill and tap cells apart.
+
+=========  ===========  ===============
+Level      Estimate     Placed cells
+=========  ===========  ===============
+Partition  17,000       about 11,600
+Top        13,000       about 15,700
+Block      81,000       about 62,000
+=========  ===========  ===============
+
+The FIR tap count moves the size most, but ``TAPS`` stays at 5, because the
+route latency is L = 271 + 8 x (TAPS - 1)/2 cycles (section 3), and TAPS = 7
+gives 295 cycles against the limit of 288. No cell is added to reach the
+estimate.
 
 2 Sample format
 ===============
@@ -379,50 +395,43 @@ The chains are stitched after placement, so the RTL ties ``scan_out`` to zero.
 13 Floorplan
 ============
 
-The first floorplan, below, was about 5,100 x 980 um (5.2:1); section 13.1
-gives the outline fixed at RTL freeze, which the layouts use. The die is held
-between the channelizer and the combiner. From west to east it holds the west region, the four partitions in
-a row with 30 um channels, and the east region. A north strip runs above the
-partitions between the two end regions. The regions are listed below.
+The die is 4,761.6 x 948.78 um (5.02:1) and is held between the channelizer
+on the north edge and the combiner on the south edge. From west to east it
+holds the west region, the four partitions in a row with channels of 29.76 um,
+and the east region. A north strip runs above the partitions between the two
+end regions, and a south channel below them. The regions are listed below.
 
-============  ==============  ==========================================================================
-Region        Size (um)       Contents
-============  ==============  ==========================================================================
-West          800 x 980       west pins, APB registers, hop sequencer, dwell SRAMs facing one channel
-North strip   3,730 x 150     north pins, input stage, bus launch near the middle, the bus
-Partition     910 x 780 each  SRAMs in the north corners (R0, pins south), pin gap, route, FIR to the south
-East          510 x 980       ``u_phy`` at the east edge in the north, PHY paths at its west pins, SRAMs south
-============  ==============  ==========================================================================
+============  ==================  ========================================================================
+Region        Size (um)           Contents
+============  ==================  ========================================================================
+West          823 x 948.78        west pins, APB registers, hop sequencer, dwell SRAMs facing one channel
+North strip   3,389.76 x 139.86   north pins, input stage, bus launch near the middle, the bus
+Partition     825.12 x 748.44     SRAM stack in the north-west corner, north pins beside it, FIR south
+South channel 3,389.76 x 37.80    ``out_data`` from the partitions' south pins to the die's south pins
+East          488.88 x 948.78     ``u_phy`` at the east edge in the north, PHY paths at its west pins,
+                                  PHY slot buffer SRAMs stacked south of it
+============  ==================  ========================================================================
 
-The sizes follow from the kit's LEF, in which the 256x32 SRAM is 416.64 x
-118.78 um and the 256x64 SRAM 784.48 x 118.78 um. The derivations are given
-below.
+Each partition holds its ping-pong SRAM pair as a stack in its north-west
+corner. The upper SRAM is placed R0 with its pins on its south edge, and the
+lower one is mirrored (MX) with its pins on its north edge, so that both pin
+edges face one channel of standard-cell rows between them. That channel holds
+the SRAM address, write data and read data registers. The 184 north pins stand
+on the north edge east of the stack, over the bus capture and route logic, and
+the channel opens towards them. The FIR fills the south half, and
+``out_data`` leaves from pins centred on the south edge. The 256x32 SRAM is
+416.64 x 118.78 um in the kit's LEF, and its 186 signal pins lie along its
+south edge on Metal2. The SRAM is not rotated, because its pins would then
+face a partition edge.
 
-=======================  ====================================================  =============
-Quantity                 Derivation                                            Result
-=======================  ====================================================  =============
-partition width          2 x 4.80 edge + 2 x 416.64 SRAM + 67.20 pin gap       910 um
-partition core           910 - 2 x 4.80 by 780 - 2 x 3.78 (one row each)       900.48 x 771.12
-pin gap tracks           (67.20 - 2 x 4.80) / 0.48 on Metal2 and on Metal4      2 x 120 for 184
-partition SRAM area      2 x 416.64 x 118.78                                   98,977 um2
-partition cell area      0.52 x 900.48 x 771.12 - 98,977                       262,100 um2
-north strip              4 x 910 + 3 x 30                                      3,730 um
-die width                800 west + 30 + 3,730 + 30 + 510 east                 5,100 um
-die height               10.08 edge + 40 south + 780 + 150 strip, whole rows   982.8 um
-dwell SRAM margin        800 - 10.08 edge - 784.48                             5.44 um
-east logic width         510 - 10.08 edge - 320 PHY - 20 keep-out              159.92 um
-east SRAM margin         510 - 10.08 edge - 416.64                             83.28 um
-=======================  ====================================================  =============
-
-The die edge keeps 10.08 um (21 sites) clear for the power ring and pins, and
-the 40 um south channel carries ``out_data`` to the south pins. The pin gap
-has 28 spare tracks on each layer at one pin a track. The planned cell area of
-262,100 um2 is 15.4 um2 for each of the 17,000 planned cells. The outline is
-fixed at RTL freeze so that each partition has 52% utilization, counted as
-standard-cell and SRAM area over the partition core area after placement with
-scan flops. The partition height then follows as
-(A_cells + 98,977 um2) / (0.52 x 900.48 um) plus two rows, and the 780 um
-above rests on the planned cell area.
+The bus cannot cross the partitions, which own Metal1 to Metal5 while
+TopMetal1 is vertical, so it runs in the north strip and drops into each
+partition's north pins. The PHY keep-out is a placement blockage 20 um wide on
+its west, north and south sides and a routing blockage over the macro on every
+signal layer, Metal1 to TopMetal1. TopMetal2 carries only the supply straps,
+which cross the macro to reach its VDD pins. Partitions route on Metal1 to
+Metal5, and the top routes up to TopMetal1. The top's own straps stop at the
+partitions' edges, whose abstracts block every layer up to TopMetal1.
 
 13.1 Outline at RTL freeze
 --------------------------
@@ -430,40 +439,69 @@ above rests on the planned cell area.
 The RTL is frozen at the commit that last changed ``rtl/`` (the register
 file's refusal of partition MAP writes). Later RTL changes need a reason from
 a report, a review or a failing test. The outline is derived below from the
-partition placed with scan flops at that RTL, TAPS = 5.
+partition placed with scan flops at that RTL, TAPS = 5. The partition's
+utilization is counted as standard-cell and SRAM area over its core area.
 
 =======================  ====================================================  ================
 Quantity                 Derivation                                            Result
 =======================  ====================================================  ================
 placed cell area         10,429 cells with scan flops                          214,527 um2
-cell and SRAM area       214,527 + 98,977                                      313,504 um2
-partition core height    313,504 / (0.52 x 900.48), rounded to 177 rows         669.06 um
-partition utilization    313,504 / (900.48 x 669.06)                           52.0%
-partition outline        910 by 669.06 + 2 x 3.78                              910 x 676.62 um
-die height               10.08 + 40 + 676.62 + 150, whole rows                 876.96 um
-die outline              5,102.4 x 876.96                                      4,474,600 um2
-aspect ratio             5,102.4 / 876.96                                      5.8:1
+cell and SRAM area       214,527 + 2 x 416.64 x 118.78                         313,504 um2
+partition core area      313,504 / 0.52                                        602,892 um2
+partition core width     1,699 sites of 0.48 um                                815.52 um
+partition core height    602,892 / 815.52 = 739.3, rounded to 196 rows          740.88 um
+partition utilization    313,504 / (815.52 x 740.88)                           51.9%
+partition outline        815.52 + 2 x 4.80 by 740.88 + 2 x 3.78                825.12 x 748.44
+partition die area       825.12 x 748.44                                       617,554 um2
+SRAM stack               upper R0 at y = 623.70, lower MX at y = 438.48        x = 4.80
+SRAM channel             623.70 - (438.48 + 118.78), 10 um halo each side      66.44 um, 11 rows
+north pins               184 on 92 positions, Metal2 and Metal4, 0.96 um step  x = 440.64 .. 528.00
+pin gap                  stack edge 421.44 to 19.2 um past the last pin        125.76 um
+south pins               28 ``out_data`` pins, 4.80 um step, centred           x = 347.52 .. 477.12
+die width                823 west + 4 x 825.12 + 5 x 30 + 487 east, 10 sites   4,761.6 um
+die height               11.34 + 37.80 + 748.44 + 139.86 + 11.34               948.78 um
+die area                 4,761.6 x 948.78                                      4,517,711 um2
+aspect ratio             4,761.6 / 948.78                                      5.02:1
 =======================  ====================================================  ================
 
-The partition came out at about two thirds of the 17,000 cells that were
-planned, so the 52% outline is lower than planned and the aspect ratio rises
-from 5.2:1 to 5.8:1, because the width is fixed by the SRAMs and the end
-regions. The layouts use this outline. On them the placed partition has 52.5%
-utilization by the project's own count (``scripts/partition_utilization.py``,
-10,727 cells with scan and 98,977 um2 of SRAM over the 900.48 x 669.06 um
-core), and the routed partition 53.9% by the sign-off command's count, which
-includes the clock tree and repair buffers. The partitions stand at x =
-852.96, 1,792.80, 2,732.64 and 3,672.48 um, each origin snapped to the site
-grid from the one before, so that every channel is 29.84 um. The aspect ratio
-of about 5:1 that the requirements name is missed, and stands in the open-item
-list.
+The partition width is chosen for an outline of about 5:1. With the end
+regions and strips unchanged, each 10 um of partition width moves the
+aspect ratio by 0.042. The core height rounds up to whole rows, so the
+utilization lands 0.1% under the 52% target. The SRAMs keep a 10 um halo,
+which leaves 11 whole rows in the channel, 113 rows (427.14 um) of logic
+below the stack and a column 388.80 um wide beside it. The channel holds the
+read data registers of both SRAMs (64 scan flops) and the tie cells of their
+BIST and delay inputs. Over each SRAM, Metal5 straps 1.8 um wide at a 9 um
+pitch join its supply pins on Metal4 to the partition's TopMetal1 straps.
 
-The bus cannot cross the partitions, which own Metal1 to Metal5 while
-TopMetal1 is vertical, so it runs in the north strip and drops into each
-partition's pin gap. The PHY keep-out is a placement blockage 20 um wide on
-its west, north and south sides and a routing blockage over the macro on every
-layer. Partitions route on Metal1 to Metal5, and the top routes up to
-TopMetal1.
+The partitions stand at x = 852.96, 1,707.84, 2,562.72 and 3,417.60 um and
+y = 49.14 um, each origin snapped to the site grid from the one before, so
+that every channel is 29.76 um. The north strip is 139.86 um tall between the
+partitions' north edge at 797.58 um and the core's north edge at 937.44 um,
+and the south channel is 37.80 um tall. The die edge keeps 10.08 um (21
+sites) clear in x and 11.34 um (three rows) in y for the pins. The die's
+``out_data`` pins stand on the south edge under each partition's own pins,
+and its ``in`` pins on the north edge above each partition's north pins.
+
+The end regions keep their earlier sizes. The west region is set by the
+256x64 dwell SRAM (784.48 um wide) with a column of 28.44 um beside it. The
+east region holds the 320 um PHY, its 20 um keep-out and 138.64 um of logic
+west of it, and the two PHY slot buffer SRAMs below the keep-out.
+
+The top's TopMetal2 straps run east to west, 8 um wide, with VDD at y = 56.62
++ 80k um and VSS 40 um above each, so that the PHY's TopMetal2 VDD pins lie
+under a VDD strap. The bumps stand on every third strap pair (VDD rows at y =
+136.62, 376.62, 616.62 and 856.62 um) in the 11 whole 400 um columns of the
+die, x = 200 to 4,200 um, the columns alternating between VDD and VSS, which
+gives 24 VDD and 20 VSS bumps. The bump pads themselves are drawn at chip
+level, where each must stay within its strap's 80 um pitch.
+A partition is fed where these straps cross its TopMetal1 straps (2.2 um wide,
+75.6 um apart), at x = 18.4 + 75.6i and y = 7.48 + 80k um for VDD and x = 56.2
++ 75.6i and y = 47.48 + 80k um for VSS, in partition coordinates. Both sets of
+points are printed by the top's floorplan script and stand in the sign-off
+configurations as the power sources. The static IR-drop limit is shared as
+section 14 gives, 2.0% for the top to the feed points and 1.0% inside a
+partition from them.
 
 14 Power
 ========

@@ -113,21 +113,29 @@ def main():
     srams = sorted((name, location) for name, (master, location) in design["components"].items() if master == sram_master)
     verdict("sram count", len(srams) == 2, "%d of %s" % (len(srams), sram_master))
     sram_width, sram_height = sizes[sram_master]
-    for side, (name, location) in zip(("west", "east"), srams):
+    # The stack stands in the north-west corner: the upper SRAM (first by
+    # name) with its pins facing south, the lower one mirrored so that its
+    # pins face north into the same channel.
+    channel = [float(value) for value in plan["sram_channel"]]
+    wanted = {"upper": ("N", "south"), "lower": ("FS", "north")}
+    for side, (name, location) in zip(("upper", "lower"), srams):
         if location is None:
             verdict("sram %s" % side, False, "%s is not placed" % name)
             continue
         x, y, orient, status = location
-        corner_x = core[0] if side == "west" else core[2] - sram_width
-        at_corner = abs(x - corner_x) <= 0.5 and core[3] - ROW_HEIGHT <= y + sram_height <= core[3]
-        verdict("sram %s corner" % side, at_corner, "%s at %.2f %.2f" % (name, x, y))
-        verdict("sram %s orientation" % side, orient == "N" and status == "FIXED",
-                "%s %s, pins facing %s" % (orient, status, "south" if orient in ("N", "FN") else "away from the logic"))
+        if side == "upper":
+            placed = core[3] - ROW_HEIGHT <= y + sram_height <= core[3] and abs(y - channel[1]) < 0.01
+        else:
+            placed = abs(y + sram_height - channel[0]) < 0.01
+        placed = placed and abs(x - core[0]) <= 0.5
+        verdict("sram %s place" % side, placed, "%s at %.2f %.2f, channel %.2f-%.2f" % (name, x, y, *channel))
+        verdict("sram %s orientation" % side, orient == wanted[side][0] and status == "FIXED",
+                "%s %s, pins facing %s" % (orient, status, wanted[side][1] if orient == wanted[side][0] else "away from the channel"))
 
     # Pins
     die = design["die"]
     gap = [float(value) for value in plan["gap"]]
-    track = float(plan["north_track"][0])
+    track = float(plan["north_step"][0])
     north_bad, south_bad, taken = [], [], {}
     for name, (layer, place) in design["pins"].items():
         if place is None:
@@ -146,7 +154,7 @@ def main():
                                                             gap[0], gap[1], " ".join(north_bad[:4]) or "none"))
     crowded = [layer for layer, xs in taken.items()
                if any(b - a < track - 1e-3 for a, b in zip(sorted(xs), sorted(xs)[1:]))]
-    verdict("north pin pitch", not crowded, "one pin a %.2f um track on each layer" % track)
+    verdict("north pin pitch", not crowded, "one pin every %.2f um on each layer" % track)
     verdict("south pins", not south_bad and any(name.startswith(SOUTH_PORTS) for name in design["pins"]),
             "out_data on the south edge; off: %s" % (" ".join(south_bad[:4]) or "none"))
 

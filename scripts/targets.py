@@ -10,7 +10,7 @@ import sys
 
 from layout_files import LayoutError, core_box, lef_macros, net_wires, placed_box, read_def
 
-OUTLINE_RATIO = (4.5, 5.5)
+OUTLINE_RATIO = (4.75, 5.25)
 CHANNEL_MAX_UM = 30.0
 KEEP_OUT_UM = 20.0
 PARTITION = "bhs_port"
@@ -110,7 +110,7 @@ def main():
     # Outline
     ratio = width / height
     report.item("outline about 5:1", OUTLINE_RATIO[0] <= ratio <= OUTLINE_RATIO[1],
-                "%.1f x %.1f um, %.2f:1 (band %.1f-%.1f)" % (width, height, ratio, *OUTLINE_RATIO))
+                "%.1f x %.1f um, %.2f:1 (band %.2f-%.2f)" % (width, height, ratio, *OUTLINE_RATIO))
 
     # Partitions and channels
     try:

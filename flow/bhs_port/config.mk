@@ -48,10 +48,10 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------------
 
-# Die and core follow from the two SRAMs side by side and 52% utilization;
+# Die and core follow from the SRAM stack, the north pins and 52% utilization;
 # flow/floorplan/bhs_port_floorplan.py derives the rest of the plan.
-export DIE_AREA   = 0 0 910 676.62
-export CORE_AREA  = 4.80 3.78 905.28 672.84
+export DIE_AREA   = 0 0 825.12 748.44
+export CORE_AREA  = 4.80 3.78 820.32 744.66
 
 export FLOORPLAN_INCLUDE  = $(FLOW_ROOT)/flow/floorplan/bhs_port_floorplan.tcl
 export MAKE_TRACKS        = $(FLOW_ROOT)/flow/scripts/make_tracks.tcl

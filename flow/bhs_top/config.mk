@@ -60,8 +60,8 @@ export LIB_FILES      = $(SLOW_LIB_FILES)
 
 # flow/floorplan/top_floorplan.py derives these from the regions of the
 # plan and the macros' abstracts.
-export DIE_AREA  = 0 0 5102.40 876.96
-export CORE_AREA = 10.08 11.34 5092.32 865.62
+export DIE_AREA  = 0 0 4761.60 948.78
+export CORE_AREA = 10.08 11.34 4751.52 937.44
 
 export FLOORPLAN_INCLUDE   = $(FLOW_ROOT)/flow/floorplan/top_floorplan.tcl
 export MAKE_TRACKS         = $(FLOW_ROOT)/flow/scripts/make_tracks.tcl

@@ -30,8 +30,10 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 UTILIZATION = 0.52
 PLACED_CELL_AREA = 214527.0    # um2, placed with scan flops at RTL freeze (specification 13.1)
+SRAM_CHANNEL_ROWS = 17         # shared channel between the stacked SRAMs, halos included
+NORTH_PIN_STEP = 2             # tracks between pins on one layer
 SOUTH_PIN_STEP = 10            # tracks between out_data pins
-GAP_MARGIN = 4.8               # um kept clear of each SRAM edge
+GAP_MARGIN = 19.2              # um from the SRAM stack to the first north pin
 
 # Grid
 TOP_STRAP_WIDTH = 2.2
@@ -67,8 +69,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--sram-lef", required=True)
-    parser.add_argument("--die", nargs=4, type=float, default=[0, 0, 910, 676.62])
-    parser.add_argument("--core", nargs=4, type=float, default=[4.80, 3.78, 905.28, 672.84])
+    parser.add_argument("--die", nargs=4, type=float, default=[0, 0, 825.12, 748.44])
+    parser.add_argument("--core", nargs=4, type=float, default=[4.80, 3.78, 820.32, 744.66])
     parser.add_argument("--cell-area", type=float, default=PLACED_CELL_AREA)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -78,35 +80,35 @@ def main():
     pitch_m4 = lef_layer_pitch(args.tech_lef, "Metal4")
     track = max(pitch_m2, pitch_m4)
     core_llx, core_lly, core_urx, core_ury = args.core
-
-    # Width: two SRAMs side by side and the pin gap between them
-    north_pins = sum(width for _, width in NORTH_GROUPS)
-    tracks_needed = math.ceil(north_pins / 2)
-    gap_needed = tracks_needed * track + 2 * GAP_MARGIN
     core_width = core_urx - core_llx
-    gap = core_width - 2 * sram_width
-    if gap < gap_needed:
-        sys.exit("pin gap %.2f um is short of %.2f um for %d pins" % (gap, gap_needed, north_pins))
+    core_height = core_ury - core_lly
 
-    # Height: cells and SRAMs at the planned utilization
+    # Height from the cells and SRAMs at the planned utilization
     macro_area = 2 * sram_width * sram_height
     core_height_needed = (args.cell_area + macro_area) / UTILIZATION / core_width
-    core_height = core_ury - core_lly
     utilization = (args.cell_area + macro_area) / (core_width * core_height)
 
-    # SRAMs in the north corners, bottom edge on a row boundary
-    rows_below = math.floor((core_height - sram_height) / ROW_HEIGHT + 1e-9)
-    sram_y = core_lly + rows_below * ROW_HEIGHT
-    west_x = core_llx
-    east_x = round(snap(core_urx - sram_width - core_llx, SITE_WIDTH) + core_llx, 3)
-    if east_x + sram_width > core_urx + 1e-6:
-        east_x = round(east_x - SITE_WIDTH, 3)
-    gap_left = west_x + sram_width
-    gap_right = east_x
+    # SRAM stack in the north-west corner. The upper SRAM is R0 with its
+    # pins on its south edge, the lower one MX with its pins on its north
+    # edge, so that both pin edges face one channel of standard cell rows.
+    channel = SRAM_CHANNEL_ROWS * ROW_HEIGHT
+    sram_x = core_llx
+    upper_y = core_lly + math.floor((core_height - sram_height) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
+    lower_y = round(upper_y - channel - sram_height, 3)
+    lower_y = core_lly + math.floor((lower_y - core_lly) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
+    channel = upper_y - (lower_y + sram_height)
+    stack_east = sram_x + sram_width
 
-    # North pins on the gap tracks, centred
-    gap_centre = (gap_left + gap_right) / 2
-    first_track = snap(gap_centre - (tracks_needed - 1) * track / 2, track)
+    # North pins beside the stack, two layers, one pin every NORTH_PIN_STEP
+    # tracks on each layer
+    north_pins = sum(width for _, width in NORTH_GROUPS)
+    positions = math.ceil(north_pins / 2)
+    north_step = NORTH_PIN_STEP * track
+    north_first = snap(stack_east + GAP_MARGIN, track)
+    north_last = north_first + (positions - 1) * north_step
+    gap = (stack_east, snap(north_last + GAP_MARGIN, track))
+    if gap[1] > core_urx:
+        sys.exit("north pins end at %.2f um, past the core edge %.2f um" % (north_last, core_urx))
 
     # South pins centred under the core
     south_pins = sum(width for _, width in SOUTH_GROUPS)
@@ -128,18 +130,19 @@ def main():
         "set ::floorplan(utilization)      %.3f" % utilization,
         "set ::floorplan(core_height_need) %.2f" % core_height_needed,
         "",
-        "# SRAMs, pins facing south",
+        "# SRAM stack, pin edges facing the channel between them",
         "set ::floorplan(sram_master)      %s" % SRAM,
         "set ::floorplan(sram_size)        {%.2f %.2f}" % (sram_width, sram_height),
-        "set ::floorplan(sram_west)        {%.2f %.2f}" % (west_x, sram_y),
-        "set ::floorplan(sram_east)        {%.2f %.2f}" % (east_x, sram_y),
-        "set ::floorplan(sram_orient)      R0",
+        "set ::floorplan(sram_upper)       {%.2f %.2f R0}" % (sram_x, upper_y),
+        "set ::floorplan(sram_lower)       {%.2f %.2f MX}" % (sram_x, lower_y),
+        "set ::floorplan(sram_channel)     {%.2f %.2f}" % (lower_y + sram_height, upper_y),
         "",
-        "# North pins in the gap, two layers on one track",
-        "set ::floorplan(gap)              {%.2f %.2f}" % (gap_left, gap_right),
+        "# North pins beside the stack, alternating between two layers",
+        "set ::floorplan(gap)              {%.2f %.2f}" % gap,
         "set ::floorplan(north_layers)     {Metal2 Metal4}",
         "set ::floorplan(north_track)      %.2f" % track,
-        "set ::floorplan(north_first_x)    %.2f" % first_track,
+        "set ::floorplan(north_step)       %.2f" % north_step,
+        "set ::floorplan(north_first_x)    %.2f" % north_first,
         "set ::floorplan(north_groups)     {%s}" % " ".join("%s %d" % g for g in NORTH_GROUPS),
         "set ::floorplan(north_count)      %d" % north_pins,
         "",
@@ -157,7 +160,8 @@ def main():
     ]
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines))
-    print("pins north %d on %d tracks, gap %.2f um (needs %.2f)" % (north_pins, tracks_needed, gap, gap_needed))
+    print("stack at x %.2f, SRAMs at y %.2f (MX) and %.2f (R0), channel %.2f um" % (sram_x, lower_y, upper_y, channel))
+    print("pins north %d at %.2f-%.2f um, gap %.2f-%.2f um" % (north_pins, north_first, north_last, gap[0], gap[1]))
     print("core %.2f x %.2f um, height needed %.2f um, utilization %.1f%%"
           % (core_width, core_height, core_height_needed, 100 * utilization))
     print("wrote %s" % os.path.relpath(args.output))

@@ -7,30 +7,31 @@
 # and run make -f tools/flow.mk floorplan-include to renew this file.
 
 # Die and core
-set ::floorplan(die)              {0.00 0.00 910.00 676.62}
-set ::floorplan(core)             {4.80 3.78 905.28 672.84}
-set ::floorplan(utilization)      0.520
-set ::floorplan(core_height_need) 669.52
+set ::floorplan(die)              {0.00 0.00 825.12 748.44}
+set ::floorplan(core)             {4.80 3.78 820.32 744.66}
+set ::floorplan(utilization)      0.519
+set ::floorplan(core_height_need) 739.27
 
-# SRAMs, pins facing south
+# SRAM stack, pin edges facing the channel between them
 set ::floorplan(sram_master)      RM_IHPSG13_1P_256x32_c2_bm_bist
 set ::floorplan(sram_size)        {416.64 118.78}
-set ::floorplan(sram_west)        {4.80 551.88}
-set ::floorplan(sram_east)        {488.64 551.88}
-set ::floorplan(sram_orient)      R0
+set ::floorplan(sram_upper)       {4.80 623.70 R0}
+set ::floorplan(sram_lower)       {4.80 438.48 MX}
+set ::floorplan(sram_channel)     {557.26 623.70}
 
-# North pins in the gap, two layers on one track
-set ::floorplan(gap)              {421.44 488.64}
+# North pins beside the stack, alternating between two layers
+set ::floorplan(gap)              {421.44 547.20}
 set ::floorplan(north_layers)     {Metal2 Metal4}
 set ::floorplan(north_track)      0.48
-set ::floorplan(north_first_x)    432.96
+set ::floorplan(north_step)       0.96
+set ::floorplan(north_first_x)    440.64
 set ::floorplan(north_groups)     {clk 1 rst_n 1 scan_en 1 test_mode 1 scan_in 2 scan_out 2 map_load 1 map_index 3 map_entry 6 bus_sos 1 bus_hop 1 bus_sb 3 bus_data 120 cfg_sel 1 cfg_write 1 cfg_addr 7 cfg_wdata 16 cfg_rdata 16}
 set ::floorplan(north_count)      184
 
 # South pins
 set ::floorplan(south_layer)      Metal2
 set ::floorplan(south_step)       4.80
-set ::floorplan(south_first_x)    390.24
+set ::floorplan(south_first_x)    347.52
 set ::floorplan(south_groups)     {out_data 28}
 set ::floorplan(south_count)      28
 

@@ -23,7 +23,6 @@ MARGIN = 10.08                 # die edge to core, rows and pins
 # Regions, west to east
 # ------------------------------------------------------------------------
 
-PARTITION = (910.0, 676.62)
 PARTITIONS = 4
 CHANNEL = 30.0
 WEST_WIDTH = 823.0             # the upper dwell SRAM leaves a 56 um column to the strip
@@ -82,6 +81,17 @@ def lef_pins(path, name):
     return pins
 
 
+def lef_supply_straps(path, name, net):
+    """Rectangles of a macro's supply pin on TopMetal1."""
+    text = open(path).read()
+    body = re.search(r"MACRO\s+%s\b(.*?)\nEND %s" % (re.escape(name), re.escape(name)), text, re.S).group(1)
+    pin = re.search(r"PIN %s\b(.*?)END %s" % (net, net), body, re.S)
+    if not pin:
+        return []
+    return [[float(v) for v in found.group(1).split()]
+            for found in re.finditer(r"RECT ([-\d. ]+);", pin.group(1))]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--kit-sram-lef", nargs=2, required=True)
@@ -92,10 +102,9 @@ def main():
 
     dwell_size = lef_size(args.kit_sram_lef[0], DWELL_SRAM)
     slot_size = lef_size(args.kit_sram_lef[1], SLOT_SRAM)
+    # The partition's size comes from its own abstract.
     port_size = lef_size(args.port_lef, "bhs_port")
     phy_size = lef_size(args.phy_lef, "bhs_phy")
-    if abs(port_size[0] - PARTITION[0]) > 0.01 or abs(port_size[1] - PARTITION[1]) > 0.01:
-        sys.exit("partition abstract is %.2f x %.2f, plan is %.2f x %.2f" % (*port_size, *PARTITION))
     if phy_size != PHY_SIZE:
         sys.exit("PHY abstract is %.2f x %.2f" % phy_size)
 
@@ -103,9 +112,9 @@ def main():
     east_needed = max(PHY_KEEPOUT + PHY_SIZE[0], slot_size[0]) + MARGIN + 2 * CHANNEL
     if EAST_WIDTH < east_needed:
         sys.exit("east region %.2f um is short of %.2f um" % (EAST_WIDTH, east_needed))
-    row_width = PARTITIONS * PARTITION[0] + (PARTITIONS + 1) * CHANNEL
+    row_width = PARTITIONS * port_size[0] + (PARTITIONS + 1) * CHANNEL
     die_width = snap_up(WEST_WIDTH + row_width + EAST_WIDTH, SITE_WIDTH * 10)
-    die_height = snap_up(MARGIN + SOUTH_CHANNEL + PARTITION[1] + NORTH_STRIP, ROW_HEIGHT)
+    die_height = snap_up(MARGIN + SOUTH_CHANNEL + port_size[1] + NORTH_STRIP, ROW_HEIGHT)
     core = (MARGIN, snap_up(MARGIN, ROW_HEIGHT),
             snap(die_width - MARGIN - MARGIN, SITE_WIDTH) + MARGIN,
             snap(die_height - 2 * MARGIN, ROW_HEIGHT) + snap_up(MARGIN, ROW_HEIGHT))
@@ -118,9 +127,9 @@ def main():
     x = WEST_WIDTH + CHANNEL
     for _ in range(PARTITIONS):
         ports.append((snap(x, SITE_WIDTH), port_y))
-        x = ports[-1][0] + PARTITION[0] + CHANNEL
-    east_start = ports[-1][0] + PARTITION[0] + CHANNEL
-    strip = (ports[0][0], port_y + PARTITION[1], ports[-1][0] + PARTITION[0], core[3])
+        x = ports[-1][0] + port_size[0] + CHANNEL
+    east_start = ports[-1][0] + port_size[0] + CHANNEL
+    strip = (ports[0][0], port_y + port_size[1], ports[-1][0] + port_size[0], core[3])
 
     # PHY: east edge of the core, keep-out below the north edge
     phy_x = snap(core[2] - PHY_SIZE[0], SITE_WIDTH)
@@ -205,7 +214,7 @@ def main():
         "",
         "# Partitions, west to east",
         "set ::top(port_origins)   {%s}" % " ".join(box(p) for p in ports),
-        "set ::top(port_size)      %s" % box(PARTITION),
+        "set ::top(port_size)      %s" % box(port_size),
         "set ::top(port_gap_x)     %.3f" % gap_centre,
         "set ::top(port_out_x)     {%s}" % " ".join("%.3f" % v for v in out_x),
         "",
@@ -237,6 +246,18 @@ def main():
     print("PHY at %.2f %.2f, keep-out %s" % (phy_x, phy_y, box(keepout)))
     for net, points in bumps.items():
         print("sources.%s = [%s]" % (net, ", ".join('["TopMetal2", %.2f, %.2f]' % p for p in points)))
+
+    # Partition feed points: where a TopMetal2 strap of the top crosses a
+    # TopMetal1 supply strap of the partition, in partition coordinates
+    for net, offset in (("VDD", 0.0), ("VSS", STRAP2_PITCH / 2)):
+        rows = [y + offset - ports[0][1] for y in vdd_straps]
+        points = []
+        for rect in sorted(lef_supply_straps(args.port_lef, "bhs_port", net)):
+            for y in rows:
+                if rect[1] + STRAP2_WIDTH / 2 <= y <= rect[3] - STRAP2_WIDTH / 2:
+                    points.append(((rect[0] + rect[2]) / 2, y))
+        points.sort(key=lambda p: (p[1], p[0]))
+        print("partition sources.%s = [%s]" % (net, ", ".join('["TopMetal1", %.2f, %.2f]' % p for p in points)))
     print("wrote %s" % os.path.relpath(args.output))
 
 

@@ -12,7 +12,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # SRAMs
 # ------------------------------------------------------------------------
 
-# Both banks are found by their master. The first by name goes west.
+# Both banks are found by their master. The first by name goes on top.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::floorplan(sram_master)} {
@@ -24,13 +24,19 @@ if {[llength $srams] != 2} {
 }
 set srams [lsort -index 0 $srams]
 
-foreach side {west east} entry $srams {
-    lassign $::floorplan(sram_$side) x y
+# The origin moves with a mirrored orientation, so the instance is shifted
+# until its lower left corner stands at the planned point.
+foreach side {upper lower} entry $srams {
+    lassign $::floorplan(sram_$side) x y orient
     set inst [lindex $entry 1]
-    $inst setOrient $::floorplan(sram_orient)
+    $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set box [$inst getBBox]
+    $inst setLocation [expr {2 * round($x * $dbu) - [$box xMin]}] [expr {2 * round($y * $dbu) - [$box yMin]}]
     $inst setPlacementStatus FIRM
-    puts "SRAM [$inst getName] placed $side at $x $y $::floorplan(sram_orient)"
+    set box [$inst getBBox]
+    puts [format "SRAM %s placed %s at %.2f %.2f %s" [$inst getName] $side \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $orient]
 }
 
 # ------------------------------------------------------------------------
@@ -57,12 +63,12 @@ lassign $::floorplan(die) die_llx die_lly die_urx die_ury
 set pin_depth 1.0
 set pin_width 0.20
 
-# North edge: pins alternate between the two layers, so each track holds two.
+# North edge: pins alternate between the two layers, so each position holds two.
 set index 0
 foreach {name width} $::floorplan(north_groups) {
     foreach port [group_ports $name $width] {
         set layer [lindex $::floorplan(north_layers) [expr {$index % 2}]]
-        set x [expr {$::floorplan(north_first_x) + ($index / 2) * $::floorplan(north_track)}]
+        set x [expr {$::floorplan(north_first_x) + ($index / 2) * $::floorplan(north_step)}]
         place_pin -pin_name [get_name $port] -layer $layer \
             -location [list $x [expr {$die_ury - $pin_depth / 2}]] \
             -pin_size [list $pin_width $pin_depth]

@@ -9,17 +9,17 @@ source $::env(FLOORPLAN_INCLUDE)
 # Pin gap capacity
 # ------------------------------------------------------------------------
 
-# All 184 north nets run straight down the gap between the SRAMs, and
-# their pins take every track of Metal2 and Metal4 there. A region can only
+# All 184 north nets run straight down the gap beside the SRAM stack, and
+# their pins take every second track of Metal2 and Metal4 there. A region can only
 # lose capacity, so the adjustments of fastroute.tcl on Metal2 to Metal4
 # move from the whole die to the rows around the gap, which keeps its
-# tracks whole down to 80 um below the SRAMs. The gcells along the die
-# edge hold no cells and keep theirs too, for the few nets that pass the
-# SRAMs there. Regions end 0.1 um short of a gcell edge (15 Metal2
+# tracks whole down to 80 um below the upper SRAM. The gcells along the
+# die edge hold no cells and keep theirs too, for the few nets that pass
+# the SRAMs there. Regions end 0.1 um short of a gcell edge (15 Metal2
 # tracks), because a gcell that two regions touch loses capacity twice.
 set gcell 7.2
 lassign $::floorplan(gap) gap_west gap_east
-lassign $::floorplan(sram_west) sram_x sram_y
+lassign $::floorplan(sram_upper) sram_x sram_y
 lassign $::floorplan(core) core_llx core_lly core_urx core_ury
 set left   [expr {ceil($core_llx / $gcell) * $gcell + 0.1}]
 set lower  [expr {ceil($core_lly / $gcell) * $gcell + 0.1}]
