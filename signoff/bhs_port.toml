@@ -125,43 +125,46 @@ reason    = "synthesis renames the multiplier pipeline registers and shares the 
 # The partition is fed over its TopMetal1 supply straps, which the top's
 # TopMetal2 straps cross at an 80 um pitch. Each feed point is one such
 # crossing, in partition coordinates: VDD straps at x = 18.4 + 75.6 i and
-# y = 15.66 + 80 k, VSS straps at x = 56.2 + 75.6 i and y = 55.66 + 80 k.
+# y = 7.48 + 80 k, VSS straps at x = 56.2 + 75.6 i and y = 47.48 + 80 k.
+# flow/floorplan/top_floorplan.py prints these points.
 [power]
 sources.VDD = [
-    ["TopMetal1", 18.40, 15.66], ["TopMetal1", 94.00, 15.66], ["TopMetal1", 169.60, 15.66], ["TopMetal1", 245.20, 15.66], ["TopMetal1", 320.80, 15.66], ["TopMetal1", 396.40, 15.66],
-    ["TopMetal1", 472.00, 15.66], ["TopMetal1", 547.60, 15.66], ["TopMetal1", 623.20, 15.66], ["TopMetal1", 698.80, 15.66], ["TopMetal1", 774.40, 15.66], ["TopMetal1", 850.00, 15.66],
-    ["TopMetal1", 18.40, 95.66], ["TopMetal1", 94.00, 95.66], ["TopMetal1", 169.60, 95.66], ["TopMetal1", 245.20, 95.66], ["TopMetal1", 320.80, 95.66], ["TopMetal1", 396.40, 95.66],
-    ["TopMetal1", 472.00, 95.66], ["TopMetal1", 547.60, 95.66], ["TopMetal1", 623.20, 95.66], ["TopMetal1", 698.80, 95.66], ["TopMetal1", 774.40, 95.66], ["TopMetal1", 850.00, 95.66],
-    ["TopMetal1", 18.40, 175.66], ["TopMetal1", 94.00, 175.66], ["TopMetal1", 169.60, 175.66], ["TopMetal1", 245.20, 175.66], ["TopMetal1", 320.80, 175.66], ["TopMetal1", 396.40, 175.66],
-    ["TopMetal1", 472.00, 175.66], ["TopMetal1", 547.60, 175.66], ["TopMetal1", 623.20, 175.66], ["TopMetal1", 698.80, 175.66], ["TopMetal1", 774.40, 175.66], ["TopMetal1", 850.00, 175.66],
-    ["TopMetal1", 18.40, 255.66], ["TopMetal1", 94.00, 255.66], ["TopMetal1", 169.60, 255.66], ["TopMetal1", 245.20, 255.66], ["TopMetal1", 320.80, 255.66], ["TopMetal1", 396.40, 255.66],
-    ["TopMetal1", 472.00, 255.66], ["TopMetal1", 547.60, 255.66], ["TopMetal1", 623.20, 255.66], ["TopMetal1", 698.80, 255.66], ["TopMetal1", 774.40, 255.66], ["TopMetal1", 850.00, 255.66],
-    ["TopMetal1", 18.40, 335.66], ["TopMetal1", 94.00, 335.66], ["TopMetal1", 169.60, 335.66], ["TopMetal1", 245.20, 335.66], ["TopMetal1", 320.80, 335.66], ["TopMetal1", 396.40, 335.66],
-    ["TopMetal1", 472.00, 335.66], ["TopMetal1", 547.60, 335.66], ["TopMetal1", 623.20, 335.66], ["TopMetal1", 698.80, 335.66], ["TopMetal1", 774.40, 335.66], ["TopMetal1", 850.00, 335.66],
-    ["TopMetal1", 18.40, 415.66], ["TopMetal1", 94.00, 415.66], ["TopMetal1", 169.60, 415.66], ["TopMetal1", 245.20, 415.66], ["TopMetal1", 320.80, 415.66], ["TopMetal1", 396.40, 415.66],
-    ["TopMetal1", 472.00, 415.66], ["TopMetal1", 547.60, 415.66], ["TopMetal1", 623.20, 415.66], ["TopMetal1", 698.80, 415.66], ["TopMetal1", 774.40, 415.66], ["TopMetal1", 850.00, 415.66],
-    ["TopMetal1", 18.40, 495.66], ["TopMetal1", 94.00, 495.66], ["TopMetal1", 169.60, 495.66], ["TopMetal1", 245.20, 495.66], ["TopMetal1", 320.80, 495.66], ["TopMetal1", 396.40, 495.66],
-    ["TopMetal1", 472.00, 495.66], ["TopMetal1", 547.60, 495.66], ["TopMetal1", 623.20, 495.66], ["TopMetal1", 698.80, 495.66], ["TopMetal1", 774.40, 495.66], ["TopMetal1", 850.00, 495.66],
-    ["TopMetal1", 18.40, 575.66], ["TopMetal1", 94.00, 575.66], ["TopMetal1", 169.60, 575.66], ["TopMetal1", 245.20, 575.66], ["TopMetal1", 320.80, 575.66], ["TopMetal1", 396.40, 575.66],
-    ["TopMetal1", 472.00, 575.66], ["TopMetal1", 547.60, 575.66], ["TopMetal1", 623.20, 575.66], ["TopMetal1", 698.80, 575.66], ["TopMetal1", 774.40, 575.66], ["TopMetal1", 850.00, 575.66],
-    ["TopMetal1", 18.40, 655.66], ["TopMetal1", 94.00, 655.66], ["TopMetal1", 169.60, 655.66], ["TopMetal1", 245.20, 655.66], ["TopMetal1", 320.80, 655.66], ["TopMetal1", 396.40, 655.66],
-    ["TopMetal1", 472.00, 655.66], ["TopMetal1", 547.60, 655.66], ["TopMetal1", 623.20, 655.66], ["TopMetal1", 698.80, 655.66], ["TopMetal1", 774.40, 655.66], ["TopMetal1", 850.00, 655.66],
+    ["TopMetal1", 18.40, 7.48], ["TopMetal1", 94.00, 7.48], ["TopMetal1", 169.60, 7.48], ["TopMetal1", 245.20, 7.48], ["TopMetal1", 320.80, 7.48], ["TopMetal1", 396.40, 7.48],
+    ["TopMetal1", 472.00, 7.48], ["TopMetal1", 547.60, 7.48], ["TopMetal1", 623.20, 7.48], ["TopMetal1", 698.80, 7.48], ["TopMetal1", 774.40, 7.48], ["TopMetal1", 18.40, 87.48],
+    ["TopMetal1", 94.00, 87.48], ["TopMetal1", 169.60, 87.48], ["TopMetal1", 245.20, 87.48], ["TopMetal1", 320.80, 87.48], ["TopMetal1", 396.40, 87.48], ["TopMetal1", 472.00, 87.48],
+    ["TopMetal1", 547.60, 87.48], ["TopMetal1", 623.20, 87.48], ["TopMetal1", 698.80, 87.48], ["TopMetal1", 774.40, 87.48], ["TopMetal1", 18.40, 167.48], ["TopMetal1", 94.00, 167.48],
+    ["TopMetal1", 169.60, 167.48], ["TopMetal1", 245.20, 167.48], ["TopMetal1", 320.80, 167.48], ["TopMetal1", 396.40, 167.48], ["TopMetal1", 472.00, 167.48], ["TopMetal1", 547.60, 167.48],
+    ["TopMetal1", 623.20, 167.48], ["TopMetal1", 698.80, 167.48], ["TopMetal1", 774.40, 167.48], ["TopMetal1", 18.40, 247.48], ["TopMetal1", 94.00, 247.48], ["TopMetal1", 169.60, 247.48],
+    ["TopMetal1", 245.20, 247.48], ["TopMetal1", 320.80, 247.48], ["TopMetal1", 396.40, 247.48], ["TopMetal1", 472.00, 247.48], ["TopMetal1", 547.60, 247.48], ["TopMetal1", 623.20, 247.48],
+    ["TopMetal1", 698.80, 247.48], ["TopMetal1", 774.40, 247.48], ["TopMetal1", 18.40, 327.48], ["TopMetal1", 94.00, 327.48], ["TopMetal1", 169.60, 327.48], ["TopMetal1", 245.20, 327.48],
+    ["TopMetal1", 320.80, 327.48], ["TopMetal1", 396.40, 327.48], ["TopMetal1", 472.00, 327.48], ["TopMetal1", 547.60, 327.48], ["TopMetal1", 623.20, 327.48], ["TopMetal1", 698.80, 327.48],
+    ["TopMetal1", 774.40, 327.48], ["TopMetal1", 18.40, 407.48], ["TopMetal1", 94.00, 407.48], ["TopMetal1", 169.60, 407.48], ["TopMetal1", 245.20, 407.48], ["TopMetal1", 320.80, 407.48],
+    ["TopMetal1", 396.40, 407.48], ["TopMetal1", 472.00, 407.48], ["TopMetal1", 547.60, 407.48], ["TopMetal1", 623.20, 407.48], ["TopMetal1", 698.80, 407.48], ["TopMetal1", 774.40, 407.48],
+    ["TopMetal1", 18.40, 487.48], ["TopMetal1", 94.00, 487.48], ["TopMetal1", 169.60, 487.48], ["TopMetal1", 245.20, 487.48], ["TopMetal1", 320.80, 487.48], ["TopMetal1", 396.40, 487.48],
+    ["TopMetal1", 472.00, 487.48], ["TopMetal1", 547.60, 487.48], ["TopMetal1", 623.20, 487.48], ["TopMetal1", 698.80, 487.48], ["TopMetal1", 774.40, 487.48], ["TopMetal1", 18.40, 567.48],
+    ["TopMetal1", 94.00, 567.48], ["TopMetal1", 169.60, 567.48], ["TopMetal1", 245.20, 567.48], ["TopMetal1", 320.80, 567.48], ["TopMetal1", 396.40, 567.48], ["TopMetal1", 472.00, 567.48],
+    ["TopMetal1", 547.60, 567.48], ["TopMetal1", 623.20, 567.48], ["TopMetal1", 698.80, 567.48], ["TopMetal1", 774.40, 567.48], ["TopMetal1", 18.40, 647.48], ["TopMetal1", 94.00, 647.48],
+    ["TopMetal1", 169.60, 647.48], ["TopMetal1", 245.20, 647.48], ["TopMetal1", 320.80, 647.48], ["TopMetal1", 396.40, 647.48], ["TopMetal1", 472.00, 647.48], ["TopMetal1", 547.60, 647.48],
+    ["TopMetal1", 623.20, 647.48], ["TopMetal1", 698.80, 647.48], ["TopMetal1", 774.40, 647.48], ["TopMetal1", 18.40, 727.48], ["TopMetal1", 94.00, 727.48], ["TopMetal1", 169.60, 727.48],
+    ["TopMetal1", 245.20, 727.48], ["TopMetal1", 320.80, 727.48], ["TopMetal1", 396.40, 727.48], ["TopMetal1", 472.00, 727.48], ["TopMetal1", 547.60, 727.48], ["TopMetal1", 623.20, 727.48],
+    ["TopMetal1", 698.80, 727.48], ["TopMetal1", 774.40, 727.48],
 ]
 sources.VSS = [
-    ["TopMetal1", 56.20, 55.66], ["TopMetal1", 131.80, 55.66], ["TopMetal1", 207.40, 55.66], ["TopMetal1", 283.00, 55.66], ["TopMetal1", 358.60, 55.66], ["TopMetal1", 434.20, 55.66],
-    ["TopMetal1", 509.80, 55.66], ["TopMetal1", 585.40, 55.66], ["TopMetal1", 661.00, 55.66], ["TopMetal1", 736.60, 55.66], ["TopMetal1", 812.20, 55.66], ["TopMetal1", 887.80, 55.66],
-    ["TopMetal1", 56.20, 135.66], ["TopMetal1", 131.80, 135.66], ["TopMetal1", 207.40, 135.66], ["TopMetal1", 283.00, 135.66], ["TopMetal1", 358.60, 135.66], ["TopMetal1", 434.20, 135.66],
-    ["TopMetal1", 509.80, 135.66], ["TopMetal1", 585.40, 135.66], ["TopMetal1", 661.00, 135.66], ["TopMetal1", 736.60, 135.66], ["TopMetal1", 812.20, 135.66], ["TopMetal1", 887.80, 135.66],
-    ["TopMetal1", 56.20, 215.66], ["TopMetal1", 131.80, 215.66], ["TopMetal1", 207.40, 215.66], ["TopMetal1", 283.00, 215.66], ["TopMetal1", 358.60, 215.66], ["TopMetal1", 434.20, 215.66],
-    ["TopMetal1", 509.80, 215.66], ["TopMetal1", 585.40, 215.66], ["TopMetal1", 661.00, 215.66], ["TopMetal1", 736.60, 215.66], ["TopMetal1", 812.20, 215.66], ["TopMetal1", 887.80, 215.66],
-    ["TopMetal1", 56.20, 295.66], ["TopMetal1", 131.80, 295.66], ["TopMetal1", 207.40, 295.66], ["TopMetal1", 283.00, 295.66], ["TopMetal1", 358.60, 295.66], ["TopMetal1", 434.20, 295.66],
-    ["TopMetal1", 509.80, 295.66], ["TopMetal1", 585.40, 295.66], ["TopMetal1", 661.00, 295.66], ["TopMetal1", 736.60, 295.66], ["TopMetal1", 812.20, 295.66], ["TopMetal1", 887.80, 295.66],
-    ["TopMetal1", 56.20, 375.66], ["TopMetal1", 131.80, 375.66], ["TopMetal1", 207.40, 375.66], ["TopMetal1", 283.00, 375.66], ["TopMetal1", 358.60, 375.66], ["TopMetal1", 434.20, 375.66],
-    ["TopMetal1", 509.80, 375.66], ["TopMetal1", 585.40, 375.66], ["TopMetal1", 661.00, 375.66], ["TopMetal1", 736.60, 375.66], ["TopMetal1", 812.20, 375.66], ["TopMetal1", 887.80, 375.66],
-    ["TopMetal1", 56.20, 455.66], ["TopMetal1", 131.80, 455.66], ["TopMetal1", 207.40, 455.66], ["TopMetal1", 283.00, 455.66], ["TopMetal1", 358.60, 455.66], ["TopMetal1", 434.20, 455.66],
-    ["TopMetal1", 509.80, 455.66], ["TopMetal1", 585.40, 455.66], ["TopMetal1", 661.00, 455.66], ["TopMetal1", 736.60, 455.66], ["TopMetal1", 812.20, 455.66], ["TopMetal1", 887.80, 455.66],
-    ["TopMetal1", 56.20, 535.66], ["TopMetal1", 131.80, 535.66], ["TopMetal1", 207.40, 535.66], ["TopMetal1", 283.00, 535.66], ["TopMetal1", 358.60, 535.66], ["TopMetal1", 434.20, 535.66],
-    ["TopMetal1", 509.80, 535.66], ["TopMetal1", 585.40, 535.66], ["TopMetal1", 661.00, 535.66], ["TopMetal1", 736.60, 535.66], ["TopMetal1", 812.20, 535.66], ["TopMetal1", 887.80, 535.66],
-    ["TopMetal1", 56.20, 615.66], ["TopMetal1", 131.80, 615.66], ["TopMetal1", 207.40, 615.66], ["TopMetal1", 283.00, 615.66], ["TopMetal1", 358.60, 615.66], ["TopMetal1", 434.20, 615.66],
-    ["TopMetal1", 509.80, 615.66], ["TopMetal1", 585.40, 615.66], ["TopMetal1", 661.00, 615.66], ["TopMetal1", 736.60, 615.66], ["TopMetal1", 812.20, 615.66], ["TopMetal1", 887.80, 615.66],
+    ["TopMetal1", 56.20, 47.48], ["TopMetal1", 131.80, 47.48], ["TopMetal1", 207.40, 47.48], ["TopMetal1", 283.00, 47.48], ["TopMetal1", 358.60, 47.48], ["TopMetal1", 434.20, 47.48],
+    ["TopMetal1", 509.80, 47.48], ["TopMetal1", 585.40, 47.48], ["TopMetal1", 661.00, 47.48], ["TopMetal1", 736.60, 47.48], ["TopMetal1", 812.20, 47.48], ["TopMetal1", 56.20, 127.48],
+    ["TopMetal1", 131.80, 127.48], ["TopMetal1", 207.40, 127.48], ["TopMetal1", 283.00, 127.48], ["TopMetal1", 358.60, 127.48], ["TopMetal1", 434.20, 127.48], ["TopMetal1", 509.80, 127.48],
+    ["TopMetal1", 585.40, 127.48], ["TopMetal1", 661.00, 127.48], ["TopMetal1", 736.60, 127.48], ["TopMetal1", 812.20, 127.48], ["TopMetal1", 56.20, 207.48], ["TopMetal1", 131.80, 207.48],
+    ["TopMetal1", 207.40, 207.48], ["TopMetal1", 283.00, 207.48], ["TopMetal1", 358.60, 207.48], ["TopMetal1", 434.20, 207.48], ["TopMetal1", 509.80, 207.48], ["TopMetal1", 585.40, 207.48],
+    ["TopMetal1", 661.00, 207.48], ["TopMetal1", 736.60, 207.48], ["TopMetal1", 812.20, 207.48], ["TopMetal1", 56.20, 287.48], ["TopMetal1", 131.80, 287.48], ["TopMetal1", 207.40, 287.48],
+    ["TopMetal1", 283.00, 287.48], ["TopMetal1", 358.60, 287.48], ["TopMetal1", 434.20, 287.48], ["TopMetal1", 509.80, 287.48], ["TopMetal1", 585.40, 287.48], ["TopMetal1", 661.00, 287.48],
+    ["TopMetal1", 736.60, 287.48], ["TopMetal1", 812.20, 287.48], ["TopMetal1", 56.20, 367.48], ["TopMetal1", 131.80, 367.48], ["TopMetal1", 207.40, 367.48], ["TopMetal1", 283.00, 367.48],
+    ["TopMetal1", 358.60, 367.48], ["TopMetal1", 434.20, 367.48], ["TopMetal1", 509.80, 367.48], ["TopMetal1", 585.40, 367.48], ["TopMetal1", 661.00, 367.48], ["TopMetal1", 736.60, 367.48],
+    ["TopMetal1", 812.20, 367.48], ["TopMetal1", 56.20, 447.48], ["TopMetal1", 131.80, 447.48], ["TopMetal1", 207.40, 447.48], ["TopMetal1", 283.00, 447.48], ["TopMetal1", 358.60, 447.48],
+    ["TopMetal1", 434.20, 447.48], ["TopMetal1", 509.80, 447.48], ["TopMetal1", 585.40, 447.48], ["TopMetal1", 661.00, 447.48], ["TopMetal1", 736.60, 447.48], ["TopMetal1", 812.20, 447.48],
+    ["TopMetal1", 56.20, 527.48], ["TopMetal1", 131.80, 527.48], ["TopMetal1", 207.40, 527.48], ["TopMetal1", 283.00, 527.48], ["TopMetal1", 358.60, 527.48], ["TopMetal1", 434.20, 527.48],
+    ["TopMetal1", 509.80, 527.48], ["TopMetal1", 585.40, 527.48], ["TopMetal1", 661.00, 527.48], ["TopMetal1", 736.60, 527.48], ["TopMetal1", 812.20, 527.48], ["TopMetal1", 56.20, 607.48],
+    ["TopMetal1", 131.80, 607.48], ["TopMetal1", 207.40, 607.48], ["TopMetal1", 283.00, 607.48], ["TopMetal1", 358.60, 607.48], ["TopMetal1", 434.20, 607.48], ["TopMetal1", 509.80, 607.48],
+    ["TopMetal1", 585.40, 607.48], ["TopMetal1", 661.00, 607.48], ["TopMetal1", 736.60, 607.48], ["TopMetal1", 812.20, 607.48], ["TopMetal1", 56.20, 687.48], ["TopMetal1", 131.80, 687.48],
+    ["TopMetal1", 207.40, 687.48], ["TopMetal1", 283.00, 687.48], ["TopMetal1", 358.60, 687.48], ["TopMetal1", 434.20, 687.48], ["TopMetal1", 509.80, 687.48], ["TopMetal1", 585.40, 687.48],
+    ["TopMetal1", 661.00, 687.48], ["TopMetal1", 736.60, 687.48], ["TopMetal1", 812.20, 687.48],
 ]

@@ -160,24 +160,23 @@ extra_rules = false
 
 [power]
 macro_mw.bhs_phy = 14.4
-sources.VDDA = [["TopMetal2", 5101.40, 644.80], ["TopMetal2", 5101.40, 804.80]]
+sources.VDDA = [["TopMetal2", 4760.60, 716.62], ["TopMetal2", 4760.60, 876.62]]
 sources.VDD = [
-    ["TopMetal2", 200.00, 144.80], ["TopMetal2", 1000.00, 144.80], ["TopMetal2", 1800.00, 144.80],
-    ["TopMetal2", 2600.00, 144.80], ["TopMetal2", 3400.00, 144.80], ["TopMetal2", 4200.00, 144.80],
-    ["TopMetal2", 200.00, 384.80], ["TopMetal2", 1000.00, 384.80], ["TopMetal2", 1800.00, 384.80],
-    ["TopMetal2", 2600.00, 384.80], ["TopMetal2", 3400.00, 384.80], ["TopMetal2", 4200.00, 384.80],
-    ["TopMetal2", 200.00, 624.80], ["TopMetal2", 1000.00, 624.80], ["TopMetal2", 1800.00, 624.80],
-    ["TopMetal2", 2600.00, 624.80], ["TopMetal2", 3400.00, 624.80], ["TopMetal2", 4200.00, 624.80],
-    ["TopMetal2", 200.00, 864.80], ["TopMetal2", 1000.00, 864.80], ["TopMetal2", 1800.00, 864.80],
-    ["TopMetal2", 2600.00, 864.80], ["TopMetal2", 3400.00, 864.80], ["TopMetal2", 4200.00, 864.80],
+    ["TopMetal2", 200.00, 136.62], ["TopMetal2", 1000.00, 136.62], ["TopMetal2", 1800.00, 136.62],
+    ["TopMetal2", 2600.00, 136.62], ["TopMetal2", 3400.00, 136.62], ["TopMetal2", 4200.00, 136.62],
+    ["TopMetal2", 200.00, 376.62], ["TopMetal2", 1000.00, 376.62], ["TopMetal2", 1800.00, 376.62],
+    ["TopMetal2", 2600.00, 376.62], ["TopMetal2", 3400.00, 376.62], ["TopMetal2", 4200.00, 376.62],
+    ["TopMetal2", 200.00, 616.62], ["TopMetal2", 1000.00, 616.62], ["TopMetal2", 1800.00, 616.62],
+    ["TopMetal2", 2600.00, 616.62], ["TopMetal2", 3400.00, 616.62], ["TopMetal2", 4200.00, 616.62],
+    ["TopMetal2", 200.00, 856.62], ["TopMetal2", 1000.00, 856.62], ["TopMetal2", 1800.00, 856.62],
+    ["TopMetal2", 2600.00, 856.62], ["TopMetal2", 3400.00, 856.62], ["TopMetal2", 4200.00, 856.62],
 ]
 sources.VSS = [
-    ["TopMetal2", 600.00, 184.80], ["TopMetal2", 1400.00, 184.80], ["TopMetal2", 2200.00, 184.80],
-    ["TopMetal2", 3000.00, 184.80], ["TopMetal2", 3800.00, 184.80], ["TopMetal2", 4600.00, 184.80],
-    ["TopMetal2", 600.00, 424.80], ["TopMetal2", 1400.00, 424.80], ["TopMetal2", 2200.00, 424.80],
-    ["TopMetal2", 3000.00, 424.80], ["TopMetal2", 3800.00, 424.80], ["TopMetal2", 4600.00, 424.80],
-    ["TopMetal2", 600.00, 664.80], ["TopMetal2", 1400.00, 664.80], ["TopMetal2", 2200.00, 664.80],
-    ["TopMetal2", 3000.00, 664.80], ["TopMetal2", 3800.00, 664.80], ["TopMetal2", 4600.00, 664.80],
-    ["TopMetal2", 600.00, 824.80], ["TopMetal2", 1400.00, 824.80], ["TopMetal2", 2200.00, 824.80],
-    ["TopMetal2", 3000.00, 824.80], ["TopMetal2", 3800.00, 824.80], ["TopMetal2", 4600.00, 824.80],
+    ["TopMetal2", 600.00, 176.62], ["TopMetal2", 1400.00, 176.62], ["TopMetal2", 2200.00, 176.62],
+    ["TopMetal2", 3000.00, 176.62], ["TopMetal2", 3800.00, 176.62], ["TopMetal2", 600.00, 416.62],
+    ["TopMetal2", 1400.00, 416.62], ["TopMetal2", 2200.00, 416.62], ["TopMetal2", 3000.00, 416.62],
+    ["TopMetal2", 3800.00, 416.62], ["TopMetal2", 600.00, 656.62], ["TopMetal2", 1400.00, 656.62],
+    ["TopMetal2", 2200.00, 656.62], ["TopMetal2", 3000.00, 656.62], ["TopMetal2", 3800.00, 656.62],
+    ["TopMetal2", 600.00, 896.62], ["TopMetal2", 1400.00, 896.62], ["TopMetal2", 2200.00, 896.62],
+    ["TopMetal2", 3000.00, 896.62], ["TopMetal2", 3800.00, 896.62],
 ]

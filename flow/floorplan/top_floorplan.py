@@ -254,7 +254,7 @@ def main():
         points = []
         for rect in sorted(lef_supply_straps(args.port_lef, "bhs_port", net)):
             for y in rows:
-                if rect[1] + STRAP2_WIDTH / 2 <= y <= rect[3] - STRAP2_WIDTH / 2:
+                if rect[1] <= y <= rect[3]:
                     points.append(((rect[0] + rect[2]) / 2, y))
         points.sort(key=lambda p: (p[1], p[0]))
         print("partition sources.%s = [%s]" % (net, ", ".join('["TopMetal1", %.2f, %.2f]' % p for p in points)))

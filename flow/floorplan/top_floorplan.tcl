@@ -7,31 +7,31 @@
 # run make -f tools/top.mk floorplan-include to renew this file.
 
 # Die and core
-set ::top(die)            {0.000 0.000 5102.400 876.960}
-set ::top(core)           {10.080 11.340 5092.320 865.620}
-set ::top(north_strip)    {852.960 725.760 4582.480 865.620}
+set ::top(die)            {0.000 0.000 4761.600 948.780}
+set ::top(core)           {10.080 11.340 4751.520 937.440}
+set ::top(north_strip)    {852.960 797.580 4242.720 937.440}
 
 # Partitions, west to east
-set ::top(port_origins)   {{852.960 49.140} {1792.800 49.140} {2732.640 49.140} {3672.480 49.140}}
-set ::top(port_size)      {910.000 676.620}
-set ::top(port_gap_x)     452.640
-set ::top(port_out_x)     {390.240 395.040 399.840 404.640 409.440 414.240 419.040 423.840 428.640 433.440 438.240 443.040 447.840 452.640 457.440 462.240 467.040 471.840 476.640 481.440 486.240 491.040 495.840 500.640 505.440 510.240 515.040 519.840}
+set ::top(port_origins)   {{852.960 49.140} {1707.840 49.140} {2562.720 49.140} {3417.600 49.140}}
+set ::top(port_size)      {825.120 748.440}
+set ::top(port_gap_x)     480.000
+set ::top(port_out_x)     {347.520 352.320 357.120 361.920 366.720 371.520 376.320 381.120 385.920 390.720 395.520 400.320 405.120 409.920 414.720 419.520 424.320 429.120 433.920 438.720 443.520 448.320 453.120 457.920 462.720 467.520 472.320 477.120}
 
 # Dwell SRAMs, west region
-set ::top(dwell_upper)    {10.080 544.320}
+set ::top(dwell_upper)    {10.080 616.140}
 set ::top(dwell_lower)    {10.080 18.900}
-set ::top(west_logic)     {137.680 544.320}
+set ::top(west_logic)     {137.680 616.140}
 
 # PHY and its slot buffer, east region
-set ::top(east_x)         4612.480
-set ::top(phy_origin)     {4772.160 604.800}
-set ::top(phy_keepout)    {4752.160 584.800 5092.320 864.800}
-set ::top(slot_upper)     {4675.680 449.820}
-set ::top(slot_lower)     {4675.680 238.140}
-set ::top(link_y)         {link_txp 719.800 link_txn 723.800 link_rxp 727.800 link_rxn 731.800}
-set ::top(vdda_y)         {644.800 804.800}
+set ::top(east_x)         4272.720
+set ::top(phy_origin)     {4431.360 676.620}
+set ::top(phy_keepout)    {4411.360 656.620 4751.520 936.620}
+set ::top(slot_upper)     {4334.880 521.640}
+set ::top(slot_lower)     {4334.880 309.960}
+set ::top(link_y)         {link_txp 791.620 link_txn 795.620 link_rxp 799.620 link_rxn 803.620}
+set ::top(vdda_y)         {716.620 876.620}
 set ::top(vdda_width)     10.000
 
 # Grid
-set ::top(strap2)         {8.000 80.000 53.460}
+set ::top(strap2)         {8.000 80.000 45.280}
 set ::top(strap1)         {4.000 75.600}
