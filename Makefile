@@ -7,7 +7,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 
 .PHONY: help ci test model vectors bench docs-check
-.PHONY: port top views signoff clean
+.PHONY: port top views views-check-bad integration-doc signoff clean
 
 help:
 	@echo "make ci          CI steps (the test command)"
@@ -15,7 +15,7 @@ help:
 	@echo "make bench       every testbench run in the simulator"
 	@echo "make port        partition from RTL to GDS and views"
 	@echo "make top         top level from RTL to GDS"
-	@echo "make views       hand-off views of both levels"
+	@echo "make views       hand-off views and integration reports of both levels"
 	@echo "make signoff     both levels rebuilt and signed off, with own checks"
 
 # ------------------------------------------------------------------------
@@ -75,9 +75,23 @@ port:
 top:
 	$(MAKE) -f tools/top.mk all
 
+# The views are taken from routed and signed-off levels (make port top
+# signoff), so that no flow stage is rerun here.
 views:
-	$(MAKE) -f tools/flow.mk views
-	$(MAKE) -f tools/top.mk views
+	$(MAKE) -f tools/views.mk all
+	$(MAKE) -f scripts/checks.mk integration-reports
+
+views-check-bad:
+	$(MAKE) -f tools/views.mk check-bad
+	$(MAKE) -f scripts/checks.mk integration-reports-bad
+
+# Refreshes the generated tables and the drop map of the integration notes
+# from the last views run.
+integration-doc:
+	test -s build/views/reports/summary.txt
+	mkdir -p doc/generated
+	cp build/views/reports/*.inc doc/generated/
+	cp build/views/reports/bhs_top_ir_vdd.png doc/images/
 
 signoff: port top
 	signoff run signoff/bhs_port.toml -j 8

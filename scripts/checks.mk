@@ -72,7 +72,7 @@ need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CH
 .PHONY: check-scan-port check-scan-top check-shift-cut check-shift-cut-bad check-four-state check-flat-timing check-flat-timing-estimated
 .PHONY: check-utilization check-clocks check-vdda check-targets
 .PHONY: check-scan-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad
-.PHONY: check-vdda-bad check-targets-bad
+.PHONY: check-vdda-bad check-targets-bad integration-reports integration-reports-bad
 
 checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
         check-clocks check-vdda check-targets
@@ -275,3 +275,31 @@ check-targets-bad:
 	    | tee $(CHECKS_OUT)/targets_bad.txt
 	grep -q "^channel 2-3 .* FAIL" $(CHECKS_OUT)/targets_bad.txt
 	@echo "targets failed on the moved partition, as it must"
+
+# ------------------------------------------------------------------------
+# Integration reports
+# ------------------------------------------------------------------------
+
+VIEWS_OUT   ?= build/views
+REPORTS_OUT ?= $(VIEWS_OUT)/reports
+
+REPORT_ARGS = --views $(VIEWS_OUT) --top-signoff $(TOP_BUILD)/signoff --port-signoff $(PORT_BUILD)/signoff \
+              --top-def $(TOP_DEF) --config signoff/bhs_top.toml --tech-lef $(TECH_LEF) --lef $(SRAM_LEFS) \
+              --phy-lef $(PHY_LEF)
+
+integration-reports: check-flat-timing
+	$(call need,$(TOP_DEF) $(VIEWS_OUT)/lef/bhs_top.lef $(TOP_BUILD)/signoff/report.json $(PORT_BUILD)/signoff/report.json)
+	mkdir -p $(REPORTS_OUT)
+	$(CHECKS_PYTHON) scripts/vdda_current.py --def $(TOP_DEF) --tech-lef $(TECH_LEF) --phy-lef $(PHY_LEF) \
+	    | tee $(REPORTS_OUT)/vdda_current.txt
+	cp $(CHECKS_OUT)/flat_timing/results_slow.txt $(CHECKS_OUT)/flat_timing/results_fast.txt $(REPORTS_OUT)/
+	$(CHECKS_PYTHON) scripts/integration_reports.py $(REPORT_ARGS) --flat $(REPORTS_OUT) --vdda-report $(REPORTS_OUT)/vdda_current.txt \
+	    --out $(REPORTS_OUT) | tee $(REPORTS_OUT)/summary.txt
+
+# Without flat timing results the reports must refuse to be written.
+integration-reports-bad:
+	mkdir -p $(CHECKS_OUT)/reports_bad
+	! $(CHECKS_PYTHON) scripts/integration_reports.py $(REPORT_ARGS) --flat $(CHECKS_OUT)/reports_bad \
+	    --vdda-report $(REPORTS_OUT)/vdda_current.txt --out $(CHECKS_OUT)/reports_bad | tee $(CHECKS_OUT)/reports_bad.txt
+	grep -q "FAIL  no flat timing results" $(CHECKS_OUT)/reports_bad.txt
+	@echo "integration reports failed without flat timing, as they must"

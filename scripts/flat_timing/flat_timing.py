@@ -147,6 +147,8 @@ def main():
                 good = fail("pin %-20s FAIL  %s at %s" % (row[2], row[0], corner))
             elif row[0] == "unused":
                 print("pin %-20s INFO  no timing path, nothing behind it" % row[2])
+            elif row[0] == "boundary":
+                print("boundary %-5s %-9s INFO  slack %s ns, %s to %s" % (row[2], corner, row[3], row[4], row[5]))
             elif row[0] == "mean_arrival":
                 print("mean arrival %-11s INFO  %s ns over %s port registers" % (corner, row[2], row[3]))
 

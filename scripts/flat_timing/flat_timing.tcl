@@ -175,4 +175,28 @@ foreach figures $pin_figures {
     result pin $corner $instance $name [format %.3f $top] [format %.3f $inside] [format %.3f $slack]
 }
 
+# ------------------------------------------------------------------------
+# Worst paths across the partition boundary
+# ------------------------------------------------------------------------
+
+set boundary_pins {}
+foreach instance $::env(FLAT_INSTANCES) {
+    foreach pin [get_pins -of_objects [get_cells $instance]] {
+        if {![regexp {^(clk|rst_n|scan_en|test_mode|scan_in|scan_out)} [get_property $pin lib_pin_name]]} {
+            lappend boundary_pins $pin
+        }
+    }
+}
+foreach {check delay} {setup max hold min} {
+    set path_ends [find_timing_paths -through $boundary_pins -path_delay $delay -group_path_count 1 \
+                       -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $path_ends] == 0} {
+        result unparsed $corner boundary_$check
+        continue
+    }
+    set path_end [lindex $path_ends 0]
+    result boundary $corner $check [format %.3f [get_property $path_end slack]] \
+        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]
+}
+
 close $out
