@@ -98,7 +98,8 @@ ends with a line such as `9 passed, 0 failed`. Other entry points:
 | `make bench` | every testbench run in the simulator, four-state and two-state |
 | `make port` | the partition from RTL to GDS and its views |
 | `make top` | the top level from RTL to GDS |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of signed-off levels, with their checks and the integration reports |
+| `make integration-doc` | copies the generated tables and drop map of the last views run into `doc/` |
 | `make signoff` | both levels rebuilt and signed off, then the project's own checks |
 
 The project needs the installed `signoff` command, which is its sign-off, and
