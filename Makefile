@@ -93,10 +93,12 @@ integration-doc:
 	cp build/views/reports/*.inc doc/generated/
 	cp build/views/reports/bhs_top_ir_vdd.png doc/images/
 
+# The top's sign-off reads the partition's report, so the partition comes
+# first. The own checks run after both, each to its end.
 signoff: port top
-	signoff run signoff/bhs_port.toml -j 8
-	signoff run signoff/bhs_top.toml -j 8
-	$(MAKE) -f scripts/checks.mk all
+	signoff run signoff/bhs_port.toml -j 8 --out build/bhs_port/signoff
+	signoff run signoff/bhs_top.toml -j 8 --out build/bhs_top/signoff
+	$(MAKE) -k -f scripts/checks.mk checks
 
 clean:
 	rm -rf build/*

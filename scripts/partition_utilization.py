@@ -10,7 +10,7 @@ import sys
 from layout_files import LayoutError, core_box, lef_macros, read_def
 
 TARGET_PCT = 52.0
-TOLERANCE_PCT = 2.0
+TOLERANCE_PCT = 1.0
 
 
 def main():
