@@ -42,7 +42,11 @@ set_design_rules -same_polarity
 # Design
 # ------------------------------------------------------------------------
 
-read_rtl -top $top -parameter TAPS=$taps {*}$::env(VERILOG_FILES)
+# Bits of unpacked arrays are numbered over the whole array (line_iq[791]
+# for x[0] bit 23), as the sign-off RTL reader numbers them. With the
+# default per-element names (line_iq[0][23]) the RTL comparison pairs the
+# FIR's array registers by the wrong bits.
+read_rtl -arrays bits -top $top -parameter TAPS=$taps {*}$::env(VERILOG_FILES)
 read_sdc -read_dir [file dirname $::env(SIGNOFF_SDC_TCL)] $::env(SDC_FILE)
 
 synthesize -stages $out_dir/stages
