@@ -110,14 +110,6 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition bypasses nothing in test: its clock gates take scan_en as their test enable and its reset comes from the top's synchronizer, so the pin only completes the common partition port list"
 
-# Synthesis renames the FIR's multiplier pipeline arrays and shares the
-# delay line's flag registers, so the RTL comparison cannot pair them. The
-# equivalence tool proves the placed netlist equal to the RTL with registers
-# left free, and the final netlist equal to the synthesized one.
-[[retimed]]
-registers = ["u_fir.*"]
-reason    = "synthesis renames the multiplier pipeline registers and shares the delay line flags; proved by the equivalence check with registers free"
-
 # ------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------

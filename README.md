@@ -52,9 +52,12 @@ Weaknesses that no check fails on:
 - The clock insertion delay of the top, 2.110 ns against a planned 2.5 ns,
   has varied from 2.11 to 2.64 ns between layout runs, as the tree builder
   balances a 5 mm trunk from the west clock pin.
-- The partition equivalence check rests on random simulation for 117 of
-  6,955 compare points (`u_fir.low_i` and others), as the sign-off command
-  notes.
+- The sign-off command's RTL comparison of the partition rests on random
+  simulation for 120 of 6,865 compare points, all middle bits of the FIR's
+  13 x 6 products (`u_fir.low_i`, `high_i` and their Q twins), which
+  synthesis builds in radix-4 digits. The equivalence tool proves the
+  placed and the routed partition equal to the RTL, products included
+  (`runs/f5-port-equiv.rst`).
 
 The table below gives the targets against the measured results. Figures
 come from the runs named in `runs/`, made at commit `e4731c2`, and figures
