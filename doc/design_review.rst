@@ -99,8 +99,11 @@ concrete cases worked through it. Its seven cases are listed below.
     cut the TopMetal2 straps that reach its VDD pins.                to TopMetal1. TopMetal2 carries supply only.
 3   The section did not share the IR-drop limit between    medium    The section names the split of section 14,        sign-off ``ir`` at both
     the top and a partition fed from its feed points.                2.0% top and 1.0% partition.                      levels
-4   The 62.66 um SRAM channel held 10 whole rows inside    low       The lower SRAM moved to y = 438.48 um. The        partition floorplan check
-    the two 10 um halos, not the 11 stated.                          channel is 66.44 um and holds 11 rows.
+4   The 62.66 um SRAM channel held 10 whole rows inside    low       The lower SRAM moved to y = 438.48 um, a          partition floorplan check,
+    the two 10 um halos, not the 11 stated.                          66.44 um channel. The layout showed that no       sign-off ``drc``
+                                                                     halo applies to the fixed SRAMs. The row above
+                                                                     the lower SRAM is kept empty (NW.b1), and the
+                                                                     channel holds 16 rows.
 5   The bump rule gave 24 VSS bumps, not 20, and the PHY   low       The columns are named, x = 200 to 4,200 um.       sign-off ``ir`` at the top
     region has no VSS column within 400 um.                          The east region's drop is read from the
                                                                      sign-off IR-drop map.

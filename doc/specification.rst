@@ -401,16 +401,16 @@ holds the west region, the four partitions in a row with channels of 29.76 um,
 and the east region. A north strip runs above the partitions between the two
 end regions, and a south channel below them. The regions are listed below.
 
-============  ==================  ========================================================================
-Region        Size (um)           Contents
-============  ==================  ========================================================================
-West          823 x 948.78        west pins, APB registers, hop sequencer, dwell SRAMs facing one channel
-North strip   3,389.76 x 139.86   north pins, input stage, bus launch near the middle, the bus
-Partition     825.12 x 748.44     SRAM stack in the north-west corner, north pins beside it, FIR south
-South channel 3,389.76 x 37.80    ``out_data`` from the partitions' south pins to the die's south pins
-East          488.88 x 948.78     ``u_phy`` at the east edge in the north, PHY paths at its west pins,
-                                  PHY slot buffer SRAMs stacked south of it
-============  ==================  ========================================================================
+==============  ==================  ========================================================================
+Region          Size (um)           Contents
+==============  ==================  ========================================================================
+West            823 x 948.78        west pins, APB registers, hop sequencer, dwell SRAMs facing one channel
+North strip     3,389.76 x 139.86   north pins, input stage, bus launch near the middle, the bus
+Partition       825.12 x 748.44     SRAM stack in the north-west corner, north pins beside it, FIR south
+South channel   3,389.76 x 37.80    ``out_data`` from the partitions' south pins to the die's south pins
+East            488.88 x 948.78     ``u_phy`` at the east edge in the north, PHY paths at its west pins,
+                                    PHY slot buffer SRAMs stacked south of it
+==============  ==================  ========================================================================
 
 Each partition holds its ping-pong SRAM pair as a stack in its north-west
 corner. The upper SRAM is placed R0 with its pins on its south edge, and the
@@ -454,7 +454,7 @@ partition utilization    313,504 / (815.52 x 740.88)                           5
 partition outline        815.52 + 2 x 4.80 by 740.88 + 2 x 3.78                825.12 x 748.44
 partition die area       825.12 x 748.44                                       617,554 um2
 SRAM stack               upper R0 at y = 623.70, lower MX at y = 438.48        x = 4.80
-SRAM channel             623.70 - (438.48 + 118.78), 10 um halo each side      66.44 um, 11 rows
+SRAM channel             623.70 - (438.48 + 118.78), one row kept empty        66.44 um, 16 rows
 north pins               184 on 92 positions, Metal2 and Metal4, 0.96 um step  x = 440.64 .. 528.00
 pin gap                  stack edge 421.44 to 19.2 um past the last pin        125.76 um
 south pins               28 ``out_data`` pins, 4.80 um step, centred           x = 347.52 .. 477.12
@@ -467,11 +467,14 @@ aspect ratio             4,761.6 / 948.78                                      5
 The partition width is chosen for an outline of about 5:1. With the end
 regions and strips unchanged, each 10 um of partition width moves the
 aspect ratio by 0.042. The core height rounds up to whole rows, so the
-utilization lands 0.1% under the 52% target. The SRAMs keep a 10 um halo,
-which leaves 11 whole rows in the channel, 113 rows (427.14 um) of logic
-below the stack and a column 388.80 um wide beside it. The channel holds the
-read data registers of both SRAMs (64 scan flops) and the tie cells of their
-BIST and delay inputs. Over each SRAM, Metal5 straps 1.8 um wide at a 9 um
+utilization lands 0.1% under the 52% target. Cells may stand next to an
+SRAM edge that lies on a row boundary. The lower SRAM's north edge lies 1.6
+um past one, and the row above it is kept empty, because a flipped cell
+there would put its n-well within the kit's 1.8 um p-well width of the
+SRAM's (NW.b1). The channel then holds 16 whole rows, with 116 rows
+(438.48 um) of logic below the stack and a column 398.88 um wide beside it.
+The channel holds the read data registers of both SRAMs (64 scan flops) and
+the tie cells of their BIST and delay inputs. Over each SRAM, Metal5 straps 1.8 um wide at a 9 um
 pitch join its supply pins on Metal4 to the partition's TopMetal1 straps.
 
 The partitions stand at x = 852.96, 1,707.84, 2,562.72 and 3,417.60 um and

@@ -39,6 +39,30 @@ foreach side {upper lower} entry $srams {
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $orient]
 }
 
+# An SRAM's n-well runs up to its north and south edges. Where an edge lies
+# between row boundaries, a flipped cell in the next row put its n-well
+# 2.18 um from the SRAM's, under the kit's 1.8 um p-well width between
+# n-wells of different nets (NW.b1). The rows closer than one row height
+# to such an edge stay empty.
+set row_height [expr {round(3.78 * $dbu)}]
+set core_y     [[$block getCoreArea] yMin]
+foreach entry $srams {
+    set box [[lindex $entry 1] getBBox]
+    foreach {edge direction} [list [$box yMin] -1 [$box yMax] 1] {
+        set offset [expr {($edge - $core_y) % $row_height}]
+        if {$offset == 0} continue
+        if {$direction > 0} {
+            set far [expr {$edge - $offset + 2 * $row_height}]
+            odb::dbBlockage_create $block [$box xMin] $edge [$box xMax] $far
+        } else {
+            set far [expr {$edge - $offset - $row_height}]
+            odb::dbBlockage_create $block [$box xMin] $far [$box xMax] $edge
+        }
+        puts [format "Rows %.2f to %.2f um kept empty along %s" [expr {min($edge, $far) / double($dbu)}] \
+            [expr {max($edge, $far) / double($dbu)}] [[lindex $entry 1] getName]]
+    }
+}
+
 # ------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------
