@@ -93,14 +93,16 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scripts/top_post_global_place.
 # Clock tree and repair
 # ------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the tree's leaves too. CTS_ARGS replaces
-# the flow's own arguments, so the cluster size is repeated there. A fixed
-# buffer distance made the 5 mm trunk 57 levels deep (4.7 ns), so the tree
-# builder chooses its own spacing.
-CTS_CLUSTER_SIZE = 8
-CTS_MAX_SKEW     = 0.15
-export CTS_ARGS  = -sink_clustering_enable -repair_clock_nets \
-                   -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+# The core clock's trunk is laid by the hook along the north strip, and
+# the hook adds its tap nets to CTS_ARGS, so the tree builder works only
+# below the taps. Liberty's fanout limit of 8 binds the tree's leaves too,
+# and CTS_ARGS replaces the flow's own arguments, so the cluster size is
+# repeated there.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/top_clock_trunk.tcl
+CTS_CLUSTER_SIZE   = 8
+CTS_MAX_SKEW       = 0.15
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets \
+                     -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
 
 # Timing is repaired in the hook, once the port budgets have been read
 # again on the built tree.

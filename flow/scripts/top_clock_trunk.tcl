@@ -1,0 +1,377 @@
+# ------------------------------------------------------------------------
+# top_clock_trunk.tcl
+# Core clock trunk along the north strip
+# ------------------------------------------------------------------------
+
+source $::env(FLOORPLAN_INCLUDE)
+
+set block [ord::get_db_block]
+set ::trunk_block $block
+
+set partition_master bhs_port
+set trunk_cell       sg13g2_buf_16
+set pin_cell         sg13g2_buf_8
+set repeater_step    1200.0
+set trunk_layers     Metal5-TopMetal1
+
+proc um {value} {
+    return [ord::microns_to_dbu $value]
+}
+
+proc location_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# ------------------------------------------------------------------------
+# Trunk cells and nets
+# ------------------------------------------------------------------------
+
+set ::trunk_cells {}
+set ::trunk_nets  {}
+
+proc add_buffer {name cell x y} {
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $::trunk_block $master $name]
+    $inst setLocation [expr {[um $x] - [$master getWidth] / 2}] [expr {[um $y] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::trunk_block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    lappend ::trunk_cells $inst
+    return $inst
+}
+
+proc output_net {inst} {
+    return [[$inst findITerm X] getNet]
+}
+
+# Repeaters every repeater_step or less along a path of corner points,
+# from the driver's net to the load's input. The path's own end point is
+# the load, so only the repeaters ahead of it are made here.
+proc lay_path {driver load points step stem} {
+    set length 0.0
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        if {$x1 eq ""} break
+        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set count [expr {max(1, int(ceil($length / $step)))}]
+    set net [output_net $driver]
+    for {set index 1} {$index < $count} {incr index} {
+        lassign [point_along $points [expr {$length * $index / $count}]] x y
+        set repeater [add_buffer ${stem}_$index $::trunk_cell_name $x $y]
+        [$repeater findITerm A] connect $net
+        lappend ::trunk_nets $net
+        set net [output_net $repeater]
+    }
+    [$load findITerm A] connect $net
+    lappend ::trunk_nets $net
+}
+
+proc point_along {points distance} {
+    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
+        if {$x1 eq ""} break
+        set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance <= $span && $span > 0} {
+            set share [expr {$distance / $span}]
+            return [list [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}]]
+        }
+        set distance [expr {$distance - $span}]
+    }
+    return [lrange $points end-1 end]
+}
+set ::trunk_cell_name $trunk_cell
+
+# ------------------------------------------------------------------------
+# Partitions and their clock pins, west to east
+# ------------------------------------------------------------------------
+
+set partitions {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} {
+        lappend partitions [list [[$inst getBBox] xMin] $inst]
+    }
+}
+if {![llength $partitions]} {
+    error "no $partition_master instances to clock"
+}
+set partitions [lmap entry [lsort -integer -index 0 $partitions] {lindex $entry 1}]
+
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+
+set partition_pins {}
+foreach partition $partitions {
+    set pin ""
+    foreach iterm [$partition getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            set pin $iterm
+        }
+    }
+    if {$pin eq ""} {
+        error "[$partition getName] has no pin on the clock net"
+    }
+    lappend partition_pins $pin
+}
+
+set west_edge [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] xMin]]
+set east_edge [ord::dbu_to_microns [[[lindex $partitions end] getBBox] xMax]]
+set port_top  [ord::dbu_to_microns [[[lindex $partitions 0] getBBox] yMax]]
+
+# ------------------------------------------------------------------------
+# Trunk line and branch points
+# ------------------------------------------------------------------------
+
+# The trunk runs along the lower edge of the north strip, so that the
+# drops into the pin gaps stay short.
+lassign $::top(north_strip) strip_x0 strip_y0 strip_x1 strip_y1
+set trunk_y [expr {$strip_y0 + 0.1 * ($strip_y1 - $strip_y0)}]
+
+set pin_x [lmap pin $partition_pins {lindex [location_of $pin] 0}]
+set half  [expr {[llength $pin_x] / 2}]
+set west_pins [lrange $pin_x 0 [expr {$half - 1}]]
+set east_pins [lrange $pin_x $half end]
+set root_x [expr {([lindex $west_pins end] + [lindex $east_pins 0]) / 2}]
+set west_branch_x [expr {([tcl::mathop::+ {*}$west_pins]) / [llength $west_pins]}]
+set east_branch_x [expr {([tcl::mathop::+ {*}$east_pins]) / [llength $east_pins]}]
+
+# Columns from the strip down into the end regions, halfway between the
+# outer partitions and the nearest macros of each region.
+set west_column [expr {$west_edge - 30.0}]
+set east_column [expr {$east_edge + 30.0}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $partition_master} continue
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    if {$x1 <= $west_edge} {
+        set west_column [expr {max($west_column, ($x1 + $west_edge) / 2)}]
+    } elseif {$x0 >= $east_edge} {
+        set east_column [expr {min($east_column, ($x0 + $east_edge) / 2)}]
+    }
+}
+
+# ------------------------------------------------------------------------
+# Sink groups
+# ------------------------------------------------------------------------
+
+proc drives_clock_pins {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm isClocked]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Clock gates and muxes: cells whose outputs reach clock pins again
+proc clock_cell {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_clock_pins [$output getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Every other load of clk goes to the end region it lies in, or to the
+# strip group of the nearest partition pin.
+set group_names [concat west east [lmap partition $partitions {string map {u_ ""} [$partition getName]}]]
+foreach name $group_names {
+    dict set groups $name {}
+}
+foreach iterm [$clock_net getITerms] {
+    if {[lsearch -exact $partition_pins $iterm] >= 0} continue
+    lassign [location_of $iterm] x y
+    if {$x < $west_edge} {
+        dict lappend groups west $iterm
+    } elseif {$x > $east_edge} {
+        dict lappend groups east $iterm
+    } else {
+        set nearest 0
+        for {set index 1} {$index < [llength $pin_x]} {incr index} {
+            if {abs([lindex $pin_x $index] - $x) < abs([lindex $pin_x $nearest] - $x)} {
+                set nearest $index
+            }
+        }
+        dict lappend groups [lindex $group_names [expr {$nearest + 2}]] $iterm
+    }
+}
+
+# Each group's tap stands at the load nearest to the group's centre, so
+# that it lands on rows among its own registers.
+proc tap_point {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [location_of $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $iterms]}]
+    set centre_y [expr {$sum_y / [llength $iterms]}]
+    set best ""
+    foreach iterm $iterms {
+        lassign [location_of $iterm] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set point [list $x $y]
+        }
+    }
+    return $point
+}
+
+# ------------------------------------------------------------------------
+# Feed from the clock pin to the root
+# ------------------------------------------------------------------------
+
+lassign [$clock_port getFirstPinLocation] found pin_dbu_x pin_dbu_y
+set pin_x0 [ord::dbu_to_microns $pin_dbu_x]
+set pin_y0 [ord::dbu_to_microns $pin_dbu_y]
+
+# The first buffer sits at the pin, so that the port drives no wire.
+set entry [add_buffer clk_trunk_entry $trunk_cell [expr {$pin_x0 + 10.0}] $pin_y0]
+[$entry findITerm A] connect $clock_net
+
+set root [add_buffer clk_trunk_root $trunk_cell $root_x $trunk_y]
+lay_path $entry $root [list $pin_x0 $pin_y0 $west_column $pin_y0 $west_column $trunk_y $root_x $trunk_y] \
+    $repeater_step clk_trunk_feed
+
+# ------------------------------------------------------------------------
+# Branches, partition taps and group taps
+# ------------------------------------------------------------------------
+
+set west_branch [add_buffer clk_trunk_west $trunk_cell $west_branch_x $trunk_y]
+set east_branch [add_buffer clk_trunk_east $trunk_cell $east_branch_x $trunk_y]
+lay_path $root $west_branch [list $root_x $trunk_y $west_branch_x $trunk_y] $repeater_step clk_trunk_west_feed
+lay_path $root $east_branch [list $root_x $trunk_y $east_branch_x $trunk_y] $repeater_step clk_trunk_east_feed
+
+set tap_nets {}
+foreach partition $partitions pin $partition_pins x $pin_x name [lrange $group_names 2 end] {
+    set branch [expr {$x < $root_x ? $west_branch : $east_branch}]
+    set branch_x [expr {$x < $root_x ? $west_branch_x : $east_branch_x}]
+
+    # Partition pin, one load on its own tap
+    set tap [add_buffer clk_tap_${name}_pin $pin_cell $x $trunk_y]
+    lay_path $branch $tap [list $branch_x $trunk_y $x $trunk_y] $repeater_step clk_trunk_${name}_pin
+    $pin disconnect
+    $pin connect [output_net $tap]
+
+    # Strip registers nearest to this partition
+    set loads [dict get $groups $name]
+    if {![llength $loads]} continue
+    lassign [tap_point $loads] tx ty
+    set tap [add_buffer clk_tap_$name $trunk_cell $tx $ty]
+    lay_path $branch $tap [list $branch_x $trunk_y $tx $trunk_y $tx $ty] $repeater_step clk_trunk_$name
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect [output_net $tap]
+    }
+    lappend tap_nets [[output_net $tap] getName]
+}
+
+# The clock gates of an end region get a tap of their own beside the
+# region's tap, so that their branches do not start at the leaves of the
+# region's tree.
+foreach side {west east} {
+    set loads [dict get $groups $side]
+    if {![llength $loads]} continue
+    set branch   [expr {$side eq "west" ? $west_branch : $east_branch}]
+    set branch_x [expr {$side eq "west" ? $west_branch_x : $east_branch_x}]
+    set column   [expr {$side eq "west" ? $west_column : $east_column}]
+
+    set gates {}
+    set registers {}
+    foreach iterm $loads {
+        if {[clock_cell $iterm]} {
+            lappend gates $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+
+    lassign [tap_point $registers] tx ty
+    set tap [add_buffer clk_tap_$side $trunk_cell $tx $ty]
+    lay_path $branch $tap [list $branch_x $trunk_y $column $trunk_y $column $ty $tx $ty] \
+        $repeater_step clk_trunk_$side
+    foreach iterm $registers {
+        $iterm disconnect
+        $iterm connect [output_net $tap]
+    }
+    lappend tap_nets [[output_net $tap] getName]
+    if {![llength $gates]} continue
+
+    set feed [[$tap findITerm A] getNet]
+    lassign [tap_point $gates] gx gy
+    set gate_tap [add_buffer clk_tap_${side}_gates $trunk_cell $gx $gy]
+    [$gate_tap findITerm A] connect $feed
+    foreach iterm $gates {
+        $iterm disconnect
+        $iterm connect [output_net $gate_tap]
+    }
+    lappend tap_nets [[output_net $gate_tap] getName]
+}
+
+# ------------------------------------------------------------------------
+# Placement, wires and protection of the trunk
+# ------------------------------------------------------------------------
+
+detailed_placement
+foreach inst $::trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_net_names [lsort -unique [lmap net $::trunk_nets {$net getName}]]
+foreach name $trunk_net_names {
+    assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers $trunk_layers [get_nets $trunk_net_names]
+set_dont_touch [get_nets $trunk_net_names]
+set_dont_touch [get_cells [lmap inst $::trunk_cells {$inst getName}]]
+
+# ------------------------------------------------------------------------
+# Nets for the tree builder
+# ------------------------------------------------------------------------
+
+# Only the listed nets get a tree, so the nets behind the clock gates and
+# the receive clock mux are listed too, as are the other clocks' roots. A
+# cell's output is taken as a clock net where it reaches clock pins.
+
+set pending $tap_nets
+while {[llength $pending]} {
+    set name [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set behind [$output getNet]
+            if {![drives_clock_pins $behind] || [lsearch -exact $tap_nets [$behind getName]] >= 0} continue
+            lappend tap_nets [$behind getName]
+            lappend pending [$behind getName]
+        }
+    }
+}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set net [get_nets -quiet -of_objects $source]
+        if {$net eq "" || [get_full_name $net] eq "clk"} continue
+        if {[lsearch -exact $tap_nets [get_full_name $net]] < 0} {
+            lappend tap_nets [get_full_name $net]
+        }
+    }
+}
+
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tap_nets]]
+puts "Clock trunk: [llength $::trunk_cells] buffers, [llength $trunk_net_names] trunk nets"
+puts "Clock trunk: tree builder nets $tap_nets"
