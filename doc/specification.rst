@@ -360,6 +360,52 @@ reset, so an access cut off by a core reset is never executed afterwards. The
 outcome of every access during or just after a reset is given in the
 interface document.
 
+11.1 Core clock trunk
+---------------------
+
+The core clock runs from the west ``clk`` pin on a trunk of fixed,
+sized buffers, and the tree builder builds only below the trunk's taps.
+The trunk is laid before the clock tree stage by
+``flow/scripts/top_clock_trunk.tcl``, which finds the partitions by their
+master, their clock pins on the clock net, and the other sinks by where
+they stand, and takes its lines from the north strip of the floorplan.
+The levels of the trunk are listed below.
+
+===============  ======================================================  ==================
+Level            Place                                                   Cell
+===============  ======================================================  ==================
+entry            beside the ``clk`` pin                                  ``sg13g2_buf_16``
+feed             east to the column between the west SRAMs and           ``sg13g2_buf_16``
+                 ``u_port0``, north to the trunk line, east to the root
+root             trunk line, halfway between the two middle clock pins   ``sg13g2_buf_16``
+branch           trunk line, halfway between each outer pair of pins     ``sg13g2_buf_16``
+partition tap    trunk line above each partition clock pin, one load     ``sg13g2_buf_8``
+group tap        at the register nearest to its group's centre           ``sg13g2_buf_16``
+pad              ahead of a group tap                                    ``sg13g2_buf_4``
+===============  ======================================================  ==================
+
+The trunk line lies one tenth of the strip height above the strip's lower
+edge, so that each partition tap drops about 15 um to its pin. Repeaters
+are added along every trunk path at most 1,200 um apart. Trunk nets route
+on Metal5 and TopMetal1 under the rule ``clock_trunk`` (twice the width
+and twice the spacing of each layer), and their cells and nets are kept
+from repair. The sink groups are the west region, the east region, the
+strip registers nearest to each partition pin, and the clock gates on
+each side of the root. Gates have their own taps so that their branches
+start at the trunk and not at the leaves of another group's tree. End
+region taps are reached down the column beside the outer partition on
+their side.
+
+After the tree is built, ``flow/scripts/top_clock_balance.tcl`` takes the
+partitions' clock arrival as the pin arrival plus the ``max_clock_tree_path``
+of the partition's timing view at the pin's slew. A group whose mean
+register arrival is earlier gets pad buffers ahead of its tap, one at a
+time, until the next would not bring it closer. Groups behind gates are
+later than the partitions and are left as they are. On the layout of
+record the four partition clock pins lie within 0.06 ns of each other,
+and the insertion delay is 2.29 ns at the slow corner, within 0.03 ns on
+a second placement (``runs/f6-clock-trunk.rst``).
+
 12 Modes and scan
 =================
 

@@ -26,3 +26,4 @@ f5-top-3,6_final,-0.29,-1.22,,,0,,
 f5-top-4,6_final,0.30,0.00,,,0,,
 f5-top-5,6_final,0.13,0.00,,16,0,3140668,15713
 f5-top-signoff,signoff,0.307,0.00,0.053,16,0,3140668,15713
+f6-clock-trunk,6_final,0.23,0.00,0.10,5,0,3137905,

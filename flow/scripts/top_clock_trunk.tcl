@@ -182,16 +182,21 @@ proc clock_cell {iterm} {
     return 0
 }
 
-# Every other load of clk goes to the end region it lies in, or to the
-# strip group of the nearest partition pin.
-set group_names [concat west east [lmap partition $partitions {string map {u_ ""} [$partition getName]}]]
+# Clock gates, wherever they stand, get a tap on their own side of the
+# root, so that their branches do not start at the leaves of another
+# group's tree. Every other load of clk goes to the end region it lies
+# in, or to the strip group of the nearest partition pin.
+set group_names [concat west east [lmap partition $partitions {string map {u_ ""} [$partition getName]}] \
+                     west_gates east_gates]
 foreach name $group_names {
     dict set groups $name {}
 }
 foreach iterm [$clock_net getITerms] {
     if {[lsearch -exact $partition_pins $iterm] >= 0} continue
     lassign [location_of $iterm] x y
-    if {$x < $west_edge} {
+    if {[clock_cell $iterm]} {
+        dict lappend groups [expr {$x < $root_x ? "west_gates" : "east_gates"}] $iterm
+    } elseif {$x < $west_edge} {
         dict lappend groups west $iterm
     } elseif {$x > $east_edge} {
         dict lappend groups east $iterm
@@ -247,7 +252,7 @@ lay_path $entry $root [list $pin_x0 $pin_y0 $west_column $pin_y0 $west_column $t
     $repeater_step clk_trunk_feed
 
 # ------------------------------------------------------------------------
-# Branches, partition taps and group taps
+# Branches and partition taps
 # ------------------------------------------------------------------------
 
 set west_branch [add_buffer clk_trunk_west $trunk_cell $west_branch_x $trunk_y]
@@ -256,69 +261,58 @@ lay_path $root $west_branch [list $root_x $trunk_y $west_branch_x $trunk_y] $rep
 lay_path $root $east_branch [list $root_x $trunk_y $east_branch_x $trunk_y] $repeater_step clk_trunk_east_feed
 
 set tap_nets {}
-foreach partition $partitions pin $partition_pins x $pin_x name [lrange $group_names 2 end] {
+foreach partition $partitions pin $partition_pins x $pin_x name [lrange $group_names 2 end-2] {
     set branch [expr {$x < $root_x ? $west_branch : $east_branch}]
     set branch_x [expr {$x < $root_x ? $west_branch_x : $east_branch_x}]
 
-    # Partition pin, one load on its own tap
     set tap [add_buffer clk_tap_${name}_pin $pin_cell $x $trunk_y]
     lay_path $branch $tap [list $branch_x $trunk_y $x $trunk_y] $repeater_step clk_trunk_${name}_pin
     $pin disconnect
     $pin connect [output_net $tap]
+}
 
-    # Strip registers nearest to this partition
+# ------------------------------------------------------------------------
+# Group taps
+# ------------------------------------------------------------------------
+
+# A tap in an end region is reached down the column on its side, any
+# other along the trunk and then straight across the strip.
+proc tap_route {branch_x tx ty} {
+    global trunk_y west_edge east_edge west_column east_column
+    if {$tx < $west_edge} {
+        return [list $branch_x $trunk_y $west_column $trunk_y $west_column $ty $tx $ty]
+    }
+    if {$tx > $east_edge} {
+        return [list $branch_x $trunk_y $east_column $trunk_y $east_column $ty $tx $ty]
+    }
+    return [list $branch_x $trunk_y $tx $trunk_y $tx $ty]
+}
+
+foreach name $group_names {
     set loads [dict get $groups $name]
     if {![llength $loads]} continue
     lassign [tap_point $loads] tx ty
+    set west_side [expr {[string match west* $name] || ($name ni {east east_gates} && $tx < $root_x)}]
+    set branch   [expr {$west_side ? $west_branch : $east_branch}]
+    set branch_x [expr {$west_side ? $west_branch_x : $east_branch_x}]
+
+    # A tap in an end region is reached down the column on its side, any
+    # other along the trunk and then straight across the strip.
+    if {$tx < $west_edge} {
+        set route [list $branch_x $trunk_y $west_column $trunk_y $west_column $ty $tx $ty]
+    } elseif {$tx > $east_edge} {
+        set route [list $branch_x $trunk_y $east_column $trunk_y $east_column $ty $tx $ty]
+    } else {
+        set route [list $branch_x $trunk_y $tx $trunk_y $tx $ty]
+    }
+
     set tap [add_buffer clk_tap_$name $trunk_cell $tx $ty]
-    lay_path $branch $tap [list $branch_x $trunk_y $tx $trunk_y $tx $ty] $repeater_step clk_trunk_$name
+    lay_path $branch $tap $route $repeater_step clk_trunk_$name
     foreach iterm $loads {
         $iterm disconnect
         $iterm connect [output_net $tap]
     }
     lappend tap_nets [[output_net $tap] getName]
-}
-
-# The clock gates of an end region get a tap of their own beside the
-# region's tap, so that their branches do not start at the leaves of the
-# region's tree.
-foreach side {west east} {
-    set loads [dict get $groups $side]
-    if {![llength $loads]} continue
-    set branch   [expr {$side eq "west" ? $west_branch : $east_branch}]
-    set branch_x [expr {$side eq "west" ? $west_branch_x : $east_branch_x}]
-    set column   [expr {$side eq "west" ? $west_column : $east_column}]
-
-    set gates {}
-    set registers {}
-    foreach iterm $loads {
-        if {[clock_cell $iterm]} {
-            lappend gates $iterm
-        } else {
-            lappend registers $iterm
-        }
-    }
-
-    lassign [tap_point $registers] tx ty
-    set tap [add_buffer clk_tap_$side $trunk_cell $tx $ty]
-    lay_path $branch $tap [list $branch_x $trunk_y $column $trunk_y $column $ty $tx $ty] \
-        $repeater_step clk_trunk_$side
-    foreach iterm $registers {
-        $iterm disconnect
-        $iterm connect [output_net $tap]
-    }
-    lappend tap_nets [[output_net $tap] getName]
-    if {![llength $gates]} continue
-
-    set feed [[$tap findITerm A] getNet]
-    lassign [tap_point $gates] gx gy
-    set gate_tap [add_buffer clk_tap_${side}_gates $trunk_cell $gx $gy]
-    [$gate_tap findITerm A] connect $feed
-    foreach iterm $gates {
-        $iterm disconnect
-        $iterm connect [output_net $gate_tap]
-    }
-    lappend tap_nets [[output_net $gate_tap] getName]
 }
 
 # ------------------------------------------------------------------------

@@ -49,9 +49,11 @@ Weaknesses that no check fails on:
   hop loads in full before they are swapped in. A synchronizer changes only
   the cycle in which the reset ends, and the extra reads of the dwell SRAM
   are never captured. This reasoning is not a proof.
-- The clock insertion delay of the top, 2.110 ns against a planned 2.5 ns,
-  has varied from 2.11 to 2.64 ns between layout runs, as the tree builder
-  balances a 5 mm trunk from the west clock pin.
+- The top's core clock now runs on a fixed trunk (specification 11.1).
+  Its insertion delay is 2.286 ns and 2.308 ns on two placements, where
+  the stock tree gave 2.110 and 2.465 ns, but no sign-off run has been
+  made on it yet (`runs/f6-clock-trunk.rst`). The table below still
+  holds the stock tree's figures.
 - The partition equivalence check rests on random simulation for 117 of
   6,955 compare points (`u_fir.low_i` and others), as the sign-off command
   notes.
