@@ -13,6 +13,7 @@ set trunk_cell       sg13g2_buf_16
 set pin_cell         sg13g2_buf_8
 set repeater_step    1200.0
 set trunk_layers     Metal5-TopMetal1
+set ::repeater_cell $trunk_cell
 
 proc um {value} {
     return [ord::microns_to_dbu $value]
@@ -55,14 +56,13 @@ proc output_net {inst} {
 proc lay_path {driver load points step stem} {
     set length 0.0
     foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
-        if {$x1 eq ""} break
         set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
     }
     set count [expr {max(1, int(ceil($length / $step)))}]
     set net [output_net $driver]
     for {set index 1} {$index < $count} {incr index} {
         lassign [point_along $points [expr {$length * $index / $count}]] x y
-        set repeater [add_buffer ${stem}_$index $::trunk_cell_name $x $y]
+        set repeater [add_buffer ${stem}_$index $::repeater_cell $x $y]
         [$repeater findITerm A] connect $net
         lappend ::trunk_nets $net
         set net [output_net $repeater]
@@ -73,7 +73,6 @@ proc lay_path {driver load points step stem} {
 
 proc point_along {points distance} {
     foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
-        if {$x1 eq ""} break
         set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
         if {$distance <= $span && $span > 0} {
             set share [expr {$distance / $span}]
@@ -83,7 +82,6 @@ proc point_along {points distance} {
     }
     return [lrange $points end-1 end]
 }
-set ::trunk_cell_name $trunk_cell
 
 # ------------------------------------------------------------------------
 # Partitions and their clock pins, west to east
