@@ -28,3 +28,4 @@ f5-top-5,6_final,0.13,0.00,,16,0,3140668,15713
 f5-top-signoff,signoff,0.307,0.00,0.053,16,0,3140668,15713
 f5-views,views,0.188,0.00,0.060,,0,,
 f5-port-equiv,6_final,0.17,0.00,,0,0,316391,10662
+f6-clock-trunk,6_final,0.23,0.00,0.10,5,0,3137905,
