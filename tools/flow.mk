@@ -80,6 +80,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
        SYNTH_NETLIST_FILES=$(NETLIST) \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+# The stock flow remakes a stage when its database is older than its
+# inputs, but it does not see the hooks and settings. Their content is
+# hashed, and a change starts the flow again from the netlist database.
+FLOW_INPUTS := $(DESIGN_CONFIG) $(sort $(filter-out $(ROOT)/flow/scripts/top_%,$(wildcard $(ROOT)/flow/scripts/*.tcl))) \
+               $(sort $(wildcard $(ROOT)/flow/floorplan/$(DESIGN)_floorplan.*))
+
 # Copied only when changed, so that a later stage goes on from the saved
 # databases. make takes the copies as old (-o), so a new netlist or SDC
 # removes the database read from it, and every later stage is made again.
@@ -90,6 +96,10 @@ netlist-in: $(NETLIST)
 	    { cp $(NETLIST) $(RESULTS)/1_2_yosys.v && rm -f $(RESULTS)/1_synth.odb; }
 	cmp -s $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc || \
 	    { cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc && rm -f $(RESULTS)/1_synth.odb; }
+	cat $(FLOW_INPUTS) | sha256sum > $(RESULTS)/flow_inputs.sha256.new
+	cmp -s $(RESULTS)/flow_inputs.sha256.new $(RESULTS)/flow_inputs.sha256 || \
+	    { mv $(RESULTS)/flow_inputs.sha256.new $(RESULTS)/flow_inputs.sha256 && rm -f $(RESULTS)/1_synth.odb; }
+	rm -f $(RESULTS)/flow_inputs.sha256.new
 
 .PHONY: floorplan place cts grt route finish
 floorplan place cts grt: netlist-in
