@@ -43,20 +43,24 @@ foreach side {upper lower} entry $srams {
 # between row boundaries, a flipped cell in the next row put its n-well
 # 2.18 um from the SRAM's, under the kit's 1.8 um p-well width between
 # n-wells of different nets (NW.b1). The rows closer than one row height
-# to such an edge stay empty.
+# to such an edge stay empty, 4 um past the SRAM's corners too.
 set row_height [expr {round(3.78 * $dbu)}]
-set core_y     [[$block getCoreArea] yMin]
+set corner     [expr {round(4.0 * $dbu)}]
+set core       [$block getCoreArea]
+set core_y     [$core yMin]
 foreach entry $srams {
     set box [[lindex $entry 1] getBBox]
+    set x0  [expr {max([$core xMin], [$box xMin] - $corner)}]
+    set x1  [expr {min([$core xMax], [$box xMax] + $corner)}]
     foreach {edge direction} [list [$box yMin] -1 [$box yMax] 1] {
         set offset [expr {($edge - $core_y) % $row_height}]
         if {$offset == 0} continue
         if {$direction > 0} {
             set far [expr {$edge - $offset + 2 * $row_height}]
-            odb::dbBlockage_create $block [$box xMin] $edge [$box xMax] $far
+            odb::dbBlockage_create $block $x0 $edge $x1 $far
         } else {
             set far [expr {$edge - $offset - $row_height}]
-            odb::dbBlockage_create $block [$box xMin] $far [$box xMax] $edge
+            odb::dbBlockage_create $block $x0 $far $x1 $edge
         }
         puts [format "Rows %.2f to %.2f um kept empty along %s" [expr {min($edge, $far) / double($dbu)}] \
             [expr {max($edge, $far) / double($dbu)}] [[lindex $entry 1] getName]]
