@@ -28,6 +28,18 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------
+
+# The top's testbench cannot reach a partition's pending map except by a
+# hop, which always loads it first, so the partition's own bench swaps in
+# a pending map that no load has written since a reset.
+[[extra_bench]]
+top      = "bhs_port_tb"
+files    = ["tb/bhs_port_tb.sv"]
+plusargs = ["+test=maps_after_reset"]
+
+# ------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------
 
