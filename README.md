@@ -39,16 +39,18 @@ Open items, each in `signoff/pending` with its figure:
 
 Weaknesses that no check fails on:
 
-- Mutant survivors are left without a better test: 12 (a reset synchronizer
-  passing its pin straight through), 19 (read enable of a
-  dwell SRAM stuck high) and 107 (`map_load` not reset) at the top, and 8,
-  17 and 21 (`acc_sos`, `pending` and `wr_en` of a partition not reset).
-  None has been seen to change an output. `acc_sos` and `wr_en` are
-  written in every cycle, and so flushed while the synchronized reset is
-  held. `map_load` and `pending` reach only the pending maps, which every
-  hop loads in full before they are swapped in. A synchronizer changes only
-  the cycle in which the reset ends, and the extra reads of the dwell SRAM
-  are never captured. This reasoning is not a proof.
+- Two mutants of the top survive the sign-off draw. Mutant 19 holds the
+  read enable of a dwell SRAM high, which in the kit's model only passes
+  the write data of an APB write to that bank's read port. Every read word
+  is taken by the access that read it, so no pin changes, and the
+  testbench may not watch the SRAM pins. Mutant 107 leaves `map_load`
+  without reset, so a reset met during a map load is followed by eight
+  loads of zero entries into the pending maps. Every hop loads all eight
+  entries before its swap, so no pin changes either.
+- Mutant 17 of the partition (`pending` not reset) is caught only by the
+  partition's own testbench, which the sign-off command does not count at
+  a release, and `make bench` does not run it. The top's testbench
+  reaches the pending maps only through hops, which load them first.
 - The clock insertion delay of the top, 2.110 ns against a planned 2.5 ns,
   has varied from 2.11 to 2.64 ns between layout runs, as the tree builder
   balances a 5 mm trunk from the west clock pin.
@@ -69,7 +71,7 @@ from the mixed-signal team's figures.
 | Route latency (`FIGURE latency_cycles`) | <= 288 cycles | 287 | 287 | bench, test=workload |
 | Latency spread over 25 routes | 0 cycles | 0 | 0 | bench, test=workload |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 99.3% | signoff coverage |
-| Mutants caught, all and control draws | 26 of 30, 14 of 20 | 27, 20 | 28, 19 | signoff mutants |
+| Mutants caught, all and control draws | 26 of 30, 14 of 20 | 30, 20 (29, 20 without the partition's own testbench) | 29, 19 | signoff mutants, commit `77f7f39` |
 | Router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | f5-port-signoff, f5-top-signoff |
 | Static IR drop | 1.0% / 2.0% | pass | pass | f5-port-signoff, f5-top-signoff |
 | Power, workload | | 25.6 mW | 158 mW | f5-port-signoff, f5-top-signoff |
@@ -111,7 +113,7 @@ IHP SG13G2 kit and Python 3 with pytest and docutils.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench and the PHY simulation model |
+| `tb/` | self-checking testbenches of the top and the partition, and the PHY simulation model |
 | `model/` | Python reference model and the vector generator |
 | `tests/` | model checks; `tests/cases/` holds generated vectors |
 | `constraints/` | SDC by level and mode |
