@@ -54,8 +54,22 @@ all:
 # Poppy, four-state
 # ------------------------------------------------------------------------
 
-poppy: poppy-runs
+poppy: poppy-runs poppy-port
 	$(call judge,$(BUILD)/poppy,poppy)
+
+# The partition's own testbench reaches its pending maps across resets,
+# which the top's testbench reaches only through hops.
+PORT_RTL := $(addprefix rtl/,bhs_sync.sv bhs_reset_sync.sv bhs_clock_gate.sv bhs_sram_256x32.sv \
+            bhs_bus_capture.sv bhs_route.sv bhs_slot_buffer.sv bhs_port_cfg.sv bhs_fir.sv bhs_port.sv)
+
+.PHONY: poppy-port
+poppy-port:
+	@mkdir -p $(BUILD)/poppy
+	@cd $(ROOT) && poppy sim -DFUNCTIONAL $(KIT_MODELS) $(PORT_RTL) tb/bhs_port_tb.sv --top bhs_port_tb \
+	    --seed $(SEED) > $(BUILD)/poppy/port_tb.log 2>&1; \
+	    status=$$?; last=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/poppy/port_tb.log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "PASS  poppy port_tb"; \
+	    else echo "FAIL  poppy port_tb  ($(BUILD)/poppy/port_tb.log)"; exit 1; fi
 
 poppy-runs:
 	@mkdir -p $(BUILD)/poppy
