@@ -277,10 +277,17 @@ Core reset cuts off a register access    The APB transfer completes with ``apb_p
                                          because the core flushes the stale request. It may have been
                                          executed before the reset, which only the dwell SRAMs show.
 First cycle after a core reset alone     Until ``CORE_STATE[0]`` reads 0 a core access is refused at once.
-                                         After that, an access waits while a stale request is flushed, then
-                                         executes normally. A new request cannot reach the core within the
-                                         4 flush cycles, because the release needs two ``pclk`` edges to
-                                         cross and the request two ``clk`` edges to return.
+                                         A core access whose setup phase is sampled at or before the second
+                                         ``pclk`` rising edge after the core's first active edge is refused,
+                                         and from the third edge on it is accepted. An accepted access waits
+                                         while a stale request is flushed, then executes normally. A new
+                                         request cannot reach the core within the 4 flush cycles, because
+                                         the release needs two ``pclk`` edges to cross and the request two
+                                         ``clk`` edges to return. From the core's first active edge,
+                                         ``tx_data`` carries link words of a zero sample, and ``out_data``
+                                         is zero for 26 cycles. From then on, every output word carries the
+                                         subband and slot start of the count that the bus launched 26 cycles
+                                         earlier, starting with subband 1 and no slot start.
 ``hop_strobe`` high across a core reset  Taken as a rise in the first cycle after the release.
 APB reset alone, asserted                No transfer is accepted, and ``apb_pready``, ``apb_pslverr`` and
                                          ``apb_prdata`` are low. The core keeps switching with its

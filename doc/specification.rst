@@ -370,6 +370,13 @@ APB      ``presetn`` through        APB interface idle, core switching on with i
 
 The core and receive resets come from one pin and are released by their own
 synchronizers. The partitions use the top's synchronized core reset directly.
+Where a reset pin rises between two edges of its domain's clock, the domain's
+registers first leave their reset values at the third rising edge after the
+rise, and at the first while ``test_mode`` is high. A reset asserted with no
+clock edge inside it still sets every register of its domain to its reset
+value. A core reset writes nothing into the slot buffer SRAMs, so a slot cut
+short after a reset reads, at the positions it did not write, the words
+written before it.
 The register access handshake keeps its held fields without reset, clears its
 request only while both resets are asserted, and flushes after every core
 reset, so an access cut off by a core reset is never executed afterwards. The
