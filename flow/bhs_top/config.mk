@@ -115,6 +115,10 @@ export TOP_FLOW_SDC           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN  = 0.1
 export SETUP_SLACK_MARGIN = 0.2
 
+# The post-route repair starts a round below 0.05 ns of hold, because flat
+# timing across both levels read hold 0.04 ns worse than the flow did.
+export ECO_HOLD_TARGET = 0.05
+
 # ------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------
