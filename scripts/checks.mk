@@ -303,3 +303,24 @@ integration-reports-bad:
 	    --vdda-report $(REPORTS_OUT)/vdda_current.txt --out $(CHECKS_OUT)/reports_bad | tee $(CHECKS_OUT)/reports_bad.txt
 	grep -q "FAIL  no flat timing results" $(CHECKS_OUT)/reports_bad.txt
 	@echo "integration reports failed without flat timing, as they must"
+
+# ------------------------------------------------------------------------
+# Kit's extra DRC rules on the top
+# ------------------------------------------------------------------------
+
+# Sign-off runs the kit's deck without its extra rules at the top. This
+# runs those rules once on the final GDS, outside the release setting,
+# and passes only on an empty report.
+EXTRA_DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+EXTRA_DRC_GDS  ?= $(TOP_BUILD)/orfs/results/ihp-sg13g2/bhs_top/base/6_final.gds
+EXTRA_DRC_OUT  ?= $(CHECKS_OUT)/extra_drc
+EXTRA_DRC_JOBS ?= 4
+
+.PHONY: check-extra-drc
+check-extra-drc:
+	$(call need,$(EXTRA_DRC_GDS) $(EXTRA_DRC_DECK))
+	mkdir -p $(EXTRA_DRC_OUT)
+	klayout -b -r $(EXTRA_DRC_DECK) -rd input=$(abspath $(EXTRA_DRC_GDS)) -rd topcell=bhs_top \
+	    -rd report=$(abspath $(EXTRA_DRC_OUT))/extra_rules.lyrdb -rd threads=$(EXTRA_DRC_JOBS) -rd run_mode=deep \
+	    > $(EXTRA_DRC_OUT)/extra_rules.log 2>&1
+	$(CHECKS_PYTHON) scripts/drc_markers.py $(EXTRA_DRC_OUT)/extra_rules.lyrdb
