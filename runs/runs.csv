@@ -29,3 +29,9 @@ f5-top-signoff,signoff,0.307,0.00,0.053,16,0,3140668,15713
 f5-views,views,0.188,0.00,0.060,,0,,
 f5-port-equiv,6_final,0.17,0.00,,0,0,316391,10662
 f6-clock-trunk,6_final,0.23,0.00,0.10,5,0,3137905,
+f6-port-a,signoff,0.195,0.00,0.042,1,1,617553,
+f6-port-b,signoff,0.232,0.00,0.069,2,1,617553,
+f6-port-c,signoff,0.244,0.00,0.032,1,0,617553,11264
+f6-top-a,6_final,0.488,0.00,0.069,2,0,4517711,
+f6-top-c,6_final,0.627,0.00,0.011,4,0,4517711,
+f6-top-d,signoff,0.592,0.00,0.045,4,0,4517711,15554

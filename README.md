@@ -22,20 +22,12 @@ for chip integration in `doc/integration.rst`.
 Both levels give SIGNOFF PASS in whole runs of the sign-off command on the
 outline fixed at RTL freeze, the partition `bhs_port` first and the top
 `bhs_top` on its report. Flat timing across both levels closes at the slow
-and fast corners and meets every partition port budget. The RTL is frozen
-(specification section 13.1), and the layouts use the outline derived
-there: 910 x 676.62 um partitions at 52.5% placed utilization in a
-5,102.4 x 876.96 um die.
-
-Open items, each in `signoff/pending` with its figure:
-
-- The outline's aspect ratio is 5.82:1, against about 5:1. The partitions
-  came out at about 11,600 placed cells, not the planned 17,000, so 52%
-  utilization gives a lower outline, while the width is fixed by the SRAMs
-  and the end regions.
-- The locked size limits are twice the cell counts that the requirements
-  estimate, and the locked limits carry no die area target. Each level's
-  configuration holds its outline by a die area goal.
+and fast corners with extracted parasitics and meets every partition port
+budget, and the project's own checks pass. The outline is 5.02:1: 825.12 x
+748.44 um partitions, each with its SRAM pair stacked, at 52.3% placed
+utilization, in a 4,761.6 x 948.78 um die (specification 13). The top's
+core clock runs on a designed trunk along the north strip (specification
+11.1). No item is open in `signoff/pending`.
 
 Weaknesses that no check fails on:
 
@@ -49,44 +41,51 @@ Weaknesses that no check fails on:
   entries before its swap, so no pin changes either.
 - Mutant 17 of the partition (`pending` not reset) is caught only by the
   partition's own testbench, which the sign-off command does not count at
-  a release, and `make bench` does not run it. The top's testbench
-  reaches the pending maps only through hops, which load them first.
-- The top's core clock now runs on a fixed trunk (specification 11.1).
-  Its insertion delay is 2.286 ns and 2.308 ns on two placements, where
-  the stock tree gave 2.110 and 2.465 ns, but no sign-off run has been
-  made on it yet (`runs/f6-clock-trunk.rst`). The table below still
-  holds the stock tree's figures.
+  a release. The top's testbench reaches the pending maps only through
+  hops, which load them first.
 - The sign-off command's RTL comparison of the partition rests on random
   simulation for 120 of 6,865 compare points, all middle bits of the FIR's
   13 x 6 products (`u_fir.low_i`, `high_i` and their Q twins), which
   synthesis builds in radix-4 digits. The equivalence tool proves the
   placed and the routed partition equal to the RTL, products included
   (`runs/f5-port-equiv.rst`).
+- Global routing ends with one to four tracks over capacity at each level,
+  which the router clears with no violation.
+- The `VDDA` drop is scaled from the sign-off run, which loads the PHY with
+  12 mA, to its 40 mA. Figures that rest on the PHY's views are estimates,
+  since those views are written from the mixed-signal team's figures.
+- Metal density is left to chip integration. The kit's extra DRC rules,
+  which the top's sign-off leaves out, were run once on the final GDS
+  (`runs/extra-drc.rst`).
 
 The table below gives the targets against the measured results. Figures
-come from the runs named in `runs/`, made at commit `e4731c2`, and figures
-that rest on the PHY's views are estimates, since those views are written
-from the mixed-signal team's figures.
+come from the runs named in `runs/` (`runs/f6-outline.rst`), whose layouts
+were made at commit `ea6e3f0`.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Clock period, slow corner | 7.14 ns | met, setup +0.098 ns | met, setup +0.307 ns | f5-port-signoff, f5-top-signoff |
-| Hold, slow and fast corners, both modes | >= 0 ns | +0.042 ns | +0.053 ns | f5-port-signoff, f5-top-signoff |
+| Clock period, slow corner | 7.14 ns | met, setup +0.244 ns | met, setup +0.592 ns | f6-port-c, f6-top-d |
+| Hold, slow and fast corners, both modes | >= 0 ns | +0.032 ns | +0.045 ns | f6-port-c, f6-top-d |
+| Flat timing, both levels | >= 0 ns | setup +0.363 ns slow | hold +0.042 ns fast | f6-top-d |
+| Partition port budgets, flat | specification 6 | met | met | f6-top-d |
 | Throughput (`FIGURE throughput_permille`) | 1000 | 1000 | 1000 | bench, test=workload |
 | Route latency (`FIGURE latency_cycles`) | <= 288 cycles | 287 | 287 | bench, test=workload |
 | Latency spread over 25 routes | 0 cycles | 0 | 0 | bench, test=workload |
-| Coverage, lines and branches | 90% | 100% / 100% | 100% / 99.3% | signoff coverage |
-| Mutants caught, all and control draws | 26 of 30, 14 of 20 | 30, 20 (29, 20 without the partition's own testbench) | 29, 19 | signoff mutants, commit `77f7f39` |
-| Router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | f5-port-signoff, f5-top-signoff |
-| Static IR drop | 1.0% / 2.0% | pass | pass | f5-port-signoff, f5-top-signoff |
-| Power, workload | | 25.6 mW | 158 mW | f5-port-signoff, f5-top-signoff |
-| Flat timing, both levels | >= 0 ns | setup +0.188 ns slow | hold +0.060 ns fast | f5-top-5 |
-| Partition port budgets, flat | plan section 6 | met | met | f5-top-5 |
-| Port-register skew | 300 ps | 69 ps | 138 ps | f5-port-signoff, f5-top-5 |
-| Clock insertion delay | 2.5 ns planned | 0.84 ns | 2.110 ns | f5-port-signoff, f5-top-5 |
-| Partition utilization, placed | 52% | 52.5% | | f5-port-outline |
-| Outline | about 5:1 | 910 x 676.62 um | 5,102.4 x 876.96 um, 5.82:1 (open) | specification 13.1 |
-| Cells with scan, fill apart | planned 17,000 / 13,000 | 11,610 | 15,713 | f5-port-signoff, f5-top-signoff |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 99.3% | f6-port-c, f6-top-d |
+| Mutants caught, all and control draws | 26 of 30, 14 of 20 | 30, 20 | 29, 19 | f6-port-c, f6-top-d |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | f6-port-c, f6-top-d |
+| Static IR drop, VDD | 1.0% partition, 2.0% top, 3% summed | 0.104% | 0.315%, sum 0.419% | f6-port-c, f6-top-d |
+| Static IR drop, VSS | 1.0% / 2.0% | 0.098% | 0.469% | f6-port-c, f6-top-d |
+| Static IR drop, VDDA (estimate) | 2.0% | | 0.027% at 40 mA | f6-top-d, integration notes |
+| VDDA current density (estimate) | 16 mA/um on TopMetal2 | | 2 mA/um, 20 mA in each 10 um strap | f6-top-d |
+| Clock insertion delay, slow | 2.5 ns | 0.92 ns | 2.399 ns (2.320 ns on a second placement) | f6-port-c, f6-top-d |
+| Port-register skew | 300 ps | 72 ps | 197 ps | f6-port-c, f6-top-d |
+| Skew between the four partitions, earliest port register | reported | | 16 ps | f6-top-d |
+| Partition utilization, placed | 52% +/- 1 | 52.3% | | f6-port-c |
+| Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 5.02:1, 4,517,711 um2 | f6-top-d |
+| Channels between partitions | at most 30 um | | 29.76 um | f6-top-d |
+| Power, workload | | 26.8 mW | 161 mW | f6-port-c, f6-top-d |
+| Cells with scan and tree, fill apart | estimate 17,000 / 13,000 | 11,264 | 15,554 | f6-port-c, f6-top-d |
 
 ## Building and testing
 
