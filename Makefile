@@ -7,7 +7,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 
 .PHONY: help ci test model vectors bench docs-check
-.PHONY: port top views views-check-bad integration-doc signoff clean
+.PHONY: port top views views-check-bad integration-doc signoff release clean
 
 help:
 	@echo "make ci          CI steps (the test command)"
@@ -69,11 +69,15 @@ top-ci-early:
 # Implementation
 # ------------------------------------------------------------------------
 
+# The layouts repeat exactly only at a fixed thread count, and the
+# recorded figures in runs/signoff.csv come from runs at 8 threads.
+LAYOUT_CORES ?= 8
+
 port:
-	$(MAKE) -f tools/flow.mk all
+	$(MAKE) -f tools/flow.mk all NUM_CORES=$(LAYOUT_CORES)
 
 top:
-	$(MAKE) -f tools/top.mk all
+	$(MAKE) -f tools/top.mk all NUM_CORES=$(LAYOUT_CORES)
 
 # The views are taken from routed and signed-off levels (make port top
 # signoff), so that no flow stage is rerun here.
@@ -99,6 +103,12 @@ signoff: port top
 	signoff run signoff/bhs_port.toml -j 8 --out build/bhs_port/signoff
 	signoff run signoff/bhs_top.toml -j 8 --out build/bhs_top/signoff
 	$(MAKE) -k -f scripts/checks.mk checks
+
+# The release bars of the sign-off command on both levels, after a whole
+# make signoff of the same checkout.
+release:
+	signoff run signoff/bhs_port.toml -j 8 --release --out build/release/bhs_port
+	signoff run signoff/bhs_top.toml -j 8 --release --out build/release/bhs_top
 
 clean:
 	rm -rf build/*
