@@ -425,9 +425,11 @@ of the partition's timing view at the pin's slew. A group whose mean
 register arrival is earlier gets pad buffers ahead of its tap, one at a
 time, until the next would not bring it closer. Groups behind gates are
 later than the partitions and are left as they are. On the layout of
-record the four partition clock pins lie within 0.06 ns of each other,
-and the insertion delay is 2.29 ns at the slow corner, within 0.03 ns on
-a second placement (``runs/f6-clock-trunk.rst``).
+record the earliest port registers of the four partitions lie within
+0.016 ns of each other, and the insertion delay is 2.399 ns at the slow
+corner, 0.079 ns from the 2.320 ns of a second placement
+(``runs/f6-outline.rst``; the trunk's design runs are in
+``runs/f6-clock-trunk.rst``).
 
 12 Modes and scan
 =================
@@ -530,7 +532,10 @@ The channel holds the read data registers of both SRAMs (64 scan flops) and
 the tie cells of their BIST and delay inputs. Over each SRAM, Metal5 straps 1.8 um wide at a 9 um
 pitch join its supply pins on Metal4 to the partition's TopMetal1 straps.
 
-The partitions stand at x = 852.96, 1,707.84, 2,562.72 and 3,417.60 um and
+On the layout of record the placed partition has 52.4% utilization by the
+project's own count (``scripts/partition_utilization.py``, 10,645 cells with
+scan flops, 217,372 um2, and 98,977 um2 of SRAM over the 815.52 x 740.88 um
+core). The partitions stand at x = 852.96, 1,707.84, 2,562.72 and 3,417.60 um and
 y = 49.14 um, each origin snapped to the site grid from the one before, so
 that every channel is 29.76 um. The north strip is 139.86 um tall between the
 partitions' north edge at 797.58 um and the core's north edge at 937.44 um,

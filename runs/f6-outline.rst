@@ -37,7 +37,7 @@ Setup, sign-off (ns)           +0.195          +0.232          +0.244
 Hold, sign-off (ns)            +0.042          +0.069          +0.032
 DRC markers                    1 (NW.b1)       1 (NW.b1)       0
 Cell area, sign-off (um2)      225,080         226,280         227,914
-Utilization, own count         52.3%           52.3%           52.3%
+Utilization, own count         52.3%           52.3%           52.4%
 =============================  ==============  ==============  ==============
 
 The sign-off run of ``f6-port-c`` was made with ``--record`` and gave

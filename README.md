@@ -24,7 +24,7 @@ outline fixed at RTL freeze, the partition `bhs_port` first and the top
 `bhs_top` on its report. Flat timing across both levels closes at the slow
 and fast corners with extracted parasitics and meets every partition port
 budget, and the project's own checks pass. The outline is 5.02:1: 825.12 x
-748.44 um partitions, each with its SRAM pair stacked, at 52.3% placed
+748.44 um partitions, each with its SRAM pair stacked, at 52.4% placed
 utilization, in a 4,761.6 x 948.78 um die (specification 13). The top's
 core clock runs on a designed trunk along the north strip (specification
 11.1). No item is open in `signoff/pending`.
@@ -81,7 +81,7 @@ were made at commit `ea6e3f0`.
 | Clock insertion delay, slow | 2.5 ns | 0.92 ns | 2.399 ns (2.320 ns on a second placement) | f6-port-c, f6-top-d |
 | Port-register skew | 300 ps | 72 ps | 197 ps | f6-port-c, f6-top-d |
 | Skew between the four partitions, earliest port register | reported | | 16 ps | f6-top-d |
-| Partition utilization, placed | 52% +/- 1 | 52.3% | | f6-port-c |
+| Partition utilization, placed | 52% +/- 1 | 52.4% | | f6-port-c |
 | Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 5.02:1, 4,517,711 um2 | f6-top-d |
 | Channels between partitions | at most 30 um | | 29.76 um | f6-top-d |
 | Power, workload | | 26.8 mW | 161 mW | f6-port-c, f6-top-d |
