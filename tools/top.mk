@@ -53,7 +53,7 @@ SYNTH_DONT_USE   := $(DONT_USE_CELLS) sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_
 .PHONY: synth
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(TOP_FUNC_SDC) $(ROOT)/tools/synth_top.tcl
+$(NETLIST): $(RTL_FILES) $(TOP_FUNC_SDC) $(ROOT)/tools/synth_top.tcl $(PORT_LIB_SLOW)
 	mkdir -p $(SYNTH_OUT)
 	cd $(SYNTH_OUT) && env DESIGN_NAME=$(DESIGN) SYNTH_OUT=$(SYNTH_OUT) \
 	    VERILOG_FILES="$(RTL_FILES)" SDC_FILE=$(TOP_FUNC_SDC) \
