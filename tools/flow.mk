@@ -157,7 +157,7 @@ views: finish
 	ls -l $(VIEWS)
 
 .PHONY: all
-all: views
+all: views $(RESULTS)/3_place.def
 
 # ------------------------------------------------------------------------
 # Cell counts
