@@ -86,11 +86,18 @@ passed, at commit ``ea6e3f0``:
    setup_slack_ns=0.59174 hold_slack_ns=0.045167
    SIGNOFF PASS bhs_top: 30 passed
 
+The top netlist of ``f6-top-a`` to ``f6-top-d`` had been synthesized
+against the timing view of the first stacked partition, because the top's
+synthesis was not remade when that view changed. The dependency was added,
+and the release rebuild from a clean checkout, on the final partition,
+gave setup +0.630 ns, hold +0.078 ns, flat hold +0.066 ns at the fast
+corner and an insertion delay of 2.361 ns (``runs/release-1.0.rst``).
+
 Pictures
 --------
 
 The pictures below show the partition placed and routed and the top
-placed and routed, from ``f6-port-c`` and ``f6-top-d``.
+placed and routed, from ``f6-port-c`` and the release rebuild.
 
 .. image:: ../doc/images/bhs_port_placed.png
 .. image:: ../doc/images/bhs_port_routed.png

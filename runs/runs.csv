@@ -35,3 +35,5 @@ f6-port-c,signoff,0.244,0.00,0.032,1,0,617553,11264
 f6-top-a,6_final,0.488,0.00,0.069,2,0,4517711,
 f6-top-c,6_final,0.627,0.00,0.011,4,0,4517711,
 f6-top-d,signoff,0.592,0.00,0.045,4,0,4517711,15554
+release-1.0-port,signoff,0.244,0.00,0.032,1,0,617553,11264
+release-1.0-top,signoff,0.630,0.00,0.078,4,0,4517711,15667

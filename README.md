@@ -44,7 +44,7 @@ Weaknesses that no check fails on:
   a release. The top's testbench reaches the pending maps only through
   hops, which load them first.
 - The sign-off command's RTL comparison of the partition rests on random
-  simulation for 120 of 6,865 compare points, all middle bits of the FIR's
+  simulation for 119 to 120 of 6,865 compare points, all middle bits of the FIR's
   13 x 6 products (`u_fir.low_i`, `high_i` and their Q twins), which
   synthesis builds in radix-4 digits. The equivalence tool proves the
   placed and the routed partition equal to the RTL, products included
@@ -59,33 +59,39 @@ Weaknesses that no check fails on:
   (`runs/extra-drc.rst`).
 
 The table below gives the targets against the measured results. Figures
-come from the runs named in `runs/` (`runs/f6-outline.rst`), whose layouts
-were made at commit `ea6e3f0`.
+come from the release run of `runs/release-1.0.rst`, a `make signoff` of a
+clean checkout at commit `57ef7b5`, and from the runs it names.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Clock period, slow corner | 7.14 ns | met, setup +0.244 ns | met, setup +0.592 ns | f6-port-c, f6-top-d |
-| Hold, slow and fast corners, both modes | >= 0 ns | +0.032 ns | +0.045 ns | f6-port-c, f6-top-d |
-| Flat timing, both levels | >= 0 ns | setup +0.363 ns slow | hold +0.042 ns fast | f6-top-d |
-| Partition port budgets, flat | specification 6 | met | met | f6-top-d |
+| Clock period, slow corner | 7.14 ns | met, setup +0.244 ns | met, setup +0.630 ns | release |
+| Hold, slow and fast corners, both modes | >= 0 ns | +0.032 ns | +0.078 ns | release |
+| Flat timing, both levels | >= 0 ns | setup +0.363 ns slow | hold +0.066 ns fast | release |
+| Partition port budgets, flat | specification 6 | met | met | release |
 | Throughput (`FIGURE throughput_permille`) | 1000 | 1000 | 1000 | bench, test=workload |
 | Route latency (`FIGURE latency_cycles`) | <= 288 cycles | 287 | 287 | bench, test=workload |
 | Latency spread over 25 routes | 0 cycles | 0 | 0 | bench, test=workload |
-| Coverage, lines and branches | 90% | 100% / 100% | 100% / 99.3% | f6-port-c, f6-top-d |
-| Mutants caught, all and control draws | 26 of 30, 14 of 20 | 30, 20 | 29, 19 | f6-port-c, f6-top-d |
-| Router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | f6-port-c, f6-top-d |
-| Static IR drop, VDD | 1.0% partition, 2.0% top, 3% summed | 0.104% | 0.315%, sum 0.419% | f6-port-c, f6-top-d |
-| Static IR drop, VSS | 1.0% / 2.0% | 0.098% | 0.469% | f6-port-c, f6-top-d |
-| Static IR drop, VDDA (estimate) | 2.0% | | 0.027% at 40 mA | f6-top-d, integration notes |
-| VDDA current density (estimate) | 16 mA/um on TopMetal2 | | 2 mA/um, 20 mA in each 10 um strap | f6-top-d |
-| Clock insertion delay, slow | 2.5 ns | 0.92 ns | 2.399 ns (2.320 ns on a second placement) | f6-port-c, f6-top-d |
-| Port-register skew | 300 ps | 72 ps | 197 ps | f6-port-c, f6-top-d |
-| Skew between the four partitions, earliest port register | reported | | 16 ps | f6-top-d |
-| Partition utilization, placed | 52% +/- 1 | 52.4% | | f6-port-c |
-| Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 5.02:1, 4,517,711 um2 | f6-top-d |
-| Channels between partitions | at most 30 um | | 29.76 um | f6-top-d |
-| Power, workload | | 26.8 mW | 161 mW | f6-port-c, f6-top-d |
-| Cells with scan and tree, fill apart | estimate 17,000 / 13,000 | 11,264 | 15,554 | f6-port-c, f6-top-d |
+| Coverage, lines and branches | 90% | 100% / 100% | 100% / 99.3% | release |
+| Mutants caught, all and control draws | 26 of 30, 14 of 20 | 30, 20 | 29, 19 | release |
+| Router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | release |
+| Static IR drop, VDD | 1.0% partition, 2.0% top, 3% summed | 0.104% | 0.315%, sum 0.419% | release |
+| Static IR drop, VSS | 1.0% / 2.0% | 0.098% | 0.471% | release |
+| Static IR drop, VDDA (estimate) | 2.0% | | 0.027% at 40 mA | release, integration notes |
+| VDDA current density (estimate) | 16 mA/um on TopMetal2 | | 2 mA/um, 20 mA in each 10 um strap | release |
+| Clock insertion delay, slow | 2.5 ns | 0.92 ns | 2.361 ns (2.320 to 2.399 ns on other layouts of the outline) | release, f6-top-d |
+| Port-register skew | 300 ps | 72 ps | 161 ps | release |
+| Skew between the four partitions, earliest port register | reported | | 41 ps | release |
+| Partition utilization, placed | 52% +/- 1 | 52.4% | | release |
+| Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 5.02:1, 4,517,711 um2 | release |
+| Channels between partitions | at most 30 um | | 29.76 um | release |
+| Power, workload | | 26.8 mW | 162 mW | release |
+| Cells with scan and tree, fill apart | estimate 17,000 / 13,000 | 11,264 | 15,667 | release |
+
+## Release
+
+| Release | Commit | Runs |
+|---|---|---|
+| 1.0 (tag `v1.0`) | `57ef7b5` | `make signoff` and `make release` from a clean checkout, both levels SIGNOFF PASS (`runs/release-1.0.rst`) |
 
 ## Building and testing
 
@@ -107,6 +113,7 @@ ends with a line such as `9 passed, 0 failed`. Other entry points:
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of signed-off levels, with their checks and the integration reports |
 | `make integration-doc` | copies the generated tables and drop map of the last views run into `doc/` |
 | `make signoff` | both levels rebuilt and signed off, then the project's own checks |
+| `make release` | the sign-off command's release bars on both levels, after `make signoff` |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools named with
