@@ -46,9 +46,9 @@ fill and tap cells apart.
 =========  ===========  ===============
 Level      Estimate     Placed cells
 =========  ===========  ===============
-Partition  17,000       about 11,600
+Partition  17,000       about 11,300
 Top        13,000       about 15,700
-Block      81,000       about 62,000
+Block      81,000       about 61,000
 =========  ===========  ===============
 
 The FIR tap count moves the size most, but ``TAPS`` stays at 5, because the

@@ -58,6 +58,11 @@ Weaknesses that no check fails on:
   which the top's sign-off leaves out, were run once on the final GDS
   (`runs/extra-drc.rst`).
 
+The block is smaller than the requirements' estimate of about 81,000
+cells: about 11,300 placed cells a partition and 15,700 at the top, about
+61,000 in all. The FIR tap count `TAPS` stays at 5, because TAPS = 7 gives a
+route latency of 295 cycles against the limit of 288 (specification 1).
+
 The table below gives the targets against the measured results. Figures
 come from the release run of `runs/release-1.0.rst`, a `make signoff` of a
 clean checkout at commit `57ef7b5`, and from the runs it names.
@@ -80,7 +85,7 @@ clean checkout at commit `57ef7b5`, and from the runs it names.
 | VDDA current density (estimate) | 16 mA/um on TopMetal2 | | 2 mA/um, 20 mA in each 10 um strap | release |
 | Clock insertion delay, slow | 2.5 ns | 0.92 ns | 2.361 ns (2.320 to 2.399 ns on other layouts of the outline) | release, f6-top-d |
 | Port-register skew | 300 ps | 72 ps | 161 ps | release |
-| Skew between the four partitions, earliest port register | reported | | 41 ps | release |
+| Skew between the four partition clock pins | reported | | 40 ps after the tree, 41 ps at their earliest port registers, routed | release |
 | Partition utilization, placed | 52% +/- 1 | 52.4% | | release |
 | Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 5.02:1, 4,517,711 um2 | release |
 | Channels between partitions | at most 30 um | | 29.76 um | release |
