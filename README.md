@@ -55,8 +55,10 @@ Weaknesses that no check fails on:
   12 mA, to its 40 mA. Figures that rest on the PHY's views are estimates,
   since those views are written from the mixed-signal team's figures.
 - Metal density is left to chip integration. The kit's extra DRC rules,
-  which the top's sign-off leaves out, were run once on the final GDS
-  (`runs/extra-drc.rst`).
+  which sign-off leaves out at both levels as at a release, remain
+  unchecked: a run of them on the final top GDS had not finished after
+  2.5 hours and was stopped (`runs/extra-drc.rst`). That run is not part
+  of `make signoff`.
 
 The block is smaller than the requirements' estimate of about 81,000
 cells: about 11,300 placed cells a partition and 15,700 at the top, about
