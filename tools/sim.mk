@@ -59,8 +59,8 @@ poppy: poppy-runs poppy-port
 
 # The partition's own testbench reaches its pending maps across resets,
 # which the top's testbench reaches only through hops.
-PORT_RTL := $(addprefix rtl/,bhs_sync.sv bhs_reset_sync.sv bhs_clock_gate.sv bhs_sram_256x32.sv \
-            bhs_bus_capture.sv bhs_route.sv bhs_slot_buffer.sv bhs_port_cfg.sv bhs_fir.sv bhs_port.sv)
+PORT_RTL := $(shell python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" \
+            $(ROOT)/designs/bhs_port.json)
 
 .PHONY: poppy-port
 poppy-port:
