@@ -79,6 +79,11 @@ In the top the inputs get 3.6 ns from the launch clock to the pin,
 ``cfg_rdata`` 4.5 ns from the pin to its register, and ``out_data`` 1.0 ns
 from the partition pin to the south pin ahead of the 3.2 ns output delay.
 
+Where the FIR sum lies exactly half an LSB between two 12-bit values, the I
+and Q fields of ``out_data`` carry the even one (2.5 LSB gives 2 and -3.5 LSB
+gives -4), with saturation and the guard mute unchanged. Release 1.0 gave the
+upper one (3 and -3).
+
 3 PHY macro
 ===========
 

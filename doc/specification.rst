@@ -260,12 +260,37 @@ the centre's subband. For TAPS = 5, for I and Q alike:
 
 * acc = c0 x (x0 + x32) + c1 x (x8 + x24) + c2 x x16, with 13-bit pre-adds
   and full-precision products and sum
-* y = sat12((acc + 512) >>> 10), rounding to nearest with ties toward
-  positive infinity and saturating to -2048 .. 2047
+* y = sat12((acc + 511 + acc[10]) >>> 10), rounding to nearest with ties to
+  even and saturating to -2048 .. 2047
 
 For TAPS = 3, acc = c0 x (x0 + x16) + c1 x x8. Where the centre's guard flag
 is set, the output I and Q are zero. The output subband and slot start are the
 centre's.
+
+A tie is a sum whose ten dropped bits acc[9:0] equal 10'h200, exactly half an
+LSB above a 12-bit value. It goes to the even one of its two neighbours, and
+every other sum rounds to the nearer one. Release 1.0 computed
+y = sat12((acc + 512) >>> 10), which sent every tie up and so gave the output
+a small positive bias. The accumulator keeps bits 9 and up only, as in
+release 1.0, and a flag registered beside it from the sum stage marks
+acc[8:0] = 0, which with acc[9] set makes a tie. The table below works ties
+and two other sums in output LSBs (acc / 1024).
+
+==========  ======  ===========  ===========================================
+acc / 1024  y       Release 1.0  Case
+==========  ======  ===========  ===========================================
+2.5         2       3            tie, even neighbour below
+3.5         4       4            tie, even neighbour above
+-2.5        -2      -2           tie, even neighbour above
+-3.5        -4      -3           tie, even neighbour below
+2046.5      2046    2047         tie below the upper limit
+2047.5      2047    2047         tie, 2048 saturates to 2047
+-2047.5     -2048   -2047        tie, even neighbour is the lower limit
+-2048.5     -2048   -2048        tie, -2049 is odd and out of range
+-2049.5     -2048   -2048        tie, -2050 saturates to -2048
+2.75        3       3            no tie
+-2.25       -2      -2           no tie
+==========  ======  ===========  ===========================================
 
 9 Muting and guard
 ==================
@@ -606,3 +631,20 @@ inputs and prints the lowest output throughput in samples per thousand cycles
 route latencies over the 25 routes (0 required). A scan shift simulation
 passes a pattern through every chain of both levels, the reset synchronizers
 included.
+
+16 Change record
+================
+
+The releases are listed below.
+
+=========  ===================================================  ======================================
+Release    Change                                               Reason
+=========  ===================================================  ======================================
+1.0        first release
+1.1        FIR output rounds ties to even (section 8), applied  the 1.0 rule sent every tie up, a
+           as a functional ECO on the routed partition          positive bias of half an LSB on ties
+           ``bhs_port``
+=========  ===================================================  ======================================
+
+Release 1.1 keeps the latency, throughput, register map and ports of 1.0, and
+the four partitions still share one netlist.
