@@ -1,0 +1,165 @@
+# ------------------------------------------------------------------------
+# eco.mk
+# Functional ECO of the partition with gatesyn and laypnr
+# ------------------------------------------------------------------------
+
+# Run from the repository root after make eco-src: make -f tools/eco.mk TARGET
+
+SHELL        := /bin/bash
+ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+DESIGN       := bhs_port
+TAPS         := 5
+NUM_CORES    ?= 8
+PYTHON       ?= python3
+LAYPNR       := $(shell command -v laypnr)
+
+export NUM_CORES
+
+# ------------------------------------------------------------------------
+# Paths
+# ------------------------------------------------------------------------
+
+ECO_SRC        := $(ROOT)/build/eco/src
+FROZEN_BUILD   := $(ROOT)/build/bhs_port
+ECO_BUILD      := $(ROOT)/build/bhs_port_eco
+FROZEN_NETLIST := $(FROZEN_BUILD)/synth_taps$(TAPS)/$(DESIGN).v
+FROZEN_RESULTS := $(FROZEN_BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+ECO_NETLIST    := $(ECO_BUILD)/synth_taps$(TAPS)/$(DESIGN).v
+WORK_HOME      := $(ECO_BUILD)/orfs
+RESULTS        := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN)/base
+LOGS           := $(WORK_HOME)/logs/ihp-sg13g2/$(DESIGN)/base
+REPORTS        := $(WORK_HOME)/reports/ihp-sg13g2/$(DESIGN)/base
+DESIGN_CONFIG  := $(ROOT)/flow/$(DESIGN)/config.mk
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+CONE_TCL       := $(ECO_BUILD)/cone/cone.tcl
+include $(DESIGN_CONFIG)
+
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ROOT)/designs/$(DESIGN).json))
+
+# ------------------------------------------------------------------------
+# Synthesis of the patched RTL (gatesyn, the partition's own script)
+# ------------------------------------------------------------------------
+
+.PHONY: synth
+synth:
+	test -s $(ECO_SRC)/rtl/bhs_fir.sv
+	$(MAKE) -f $(ROOT)/tools/flow.mk synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" NUM_CORES=$(NUM_CORES)
+
+# ------------------------------------------------------------------------
+# Changed cones
+# ------------------------------------------------------------------------
+
+# The FIR's output registers are the ones the change reaches; those whose
+# cone is the same in both syntheses are left alone. Registers that only
+# the new RTL has are added with their cones.
+ECO_REGISTERS  := u_fir.out_data[[]*[]]$$_DFF_PN0_ u_fir.acc_low_zero_*
+CONE_LIBERTY   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+
+.PHONY: cone
+cone: synth
+	mkdir -p $(dir $(CONE_TCL))
+	$(PYTHON) $(ROOT)/flow/eco/eco_cone.py --new $(ECO_NETLIST) --old $(FROZEN_NETLIST) \
+	    --top $(DESIGN) --liberty $(CONE_LIBERTY) --registers $(foreach register,$(ECO_REGISTERS),'$(register)') \
+	    -o $(CONE_TCL).new | tee $(dir $(CONE_TCL))/cone.txt
+	cmp -s $(CONE_TCL).new $(CONE_TCL) || mv $(CONE_TCL).new $(CONE_TCL)
+	rm -f $(CONE_TCL).new
+
+# ------------------------------------------------------------------------
+# ECO on the frozen routed database (laypnr under the stock flow)
+# ------------------------------------------------------------------------
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+       WORK_HOME=$(WORK_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+       SYNTH_NETLIST_FILES=$(ECO_NETLIST)
+
+export ECO_CONE_TCL   := $(CONE_TCL)
+export ECO_CLOCK_FROM := u_fir.acc_* u_fir.out_data* u_fir.low_* u_fir.high_*
+export ECO_MAX_FANOUT := 8
+ECO_SCRIPT := $(ROOT)/flow/eco/eco_functional.tcl
+
+.PHONY: route
+route: cone
+	$(MAKE) -f $(ROOT)/tools/eco.mk $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(CONE_TCL) $(FROZEN_RESULTS)/6_final.odb $(ECO_SCRIPT)
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	cp $(FROZEN_RESULTS)/6_final.odb $(RESULTS)/5_0_start.odb
+	cp $(FROZEN_RESULTS)/6_final.sdc $(RESULTS)/5_0_start.sdc
+	$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco_functional
+	cp $(RESULTS)/5_0_start.sdc $(RESULTS)/5_route.sdc
+	head -9 $(REPORTS)/5_eco_functional.txt
+
+# Fill, extraction, netlist and GDS as in the partition's own flow
+.PHONY: finish
+finish: route
+	$(MAKE) -f $(ROOT)/tools/eco.mk $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# ------------------------------------------------------------------------
+# Views for the top (laypnr), each corner in a session of its own
+# ------------------------------------------------------------------------
+
+VIEWS        := $(ECO_BUILD)/views
+VIEW_CORNERS := fast typ slow
+
+.PHONY: views
+views: finish
+	$(MAKE) -f $(ROOT)/tools/eco.mk $(VIEWS)/$(DESIGN).lef
+
+$(VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.gds
+	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb
+	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	    $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
+	    cp $(RESULTS)/$(DESIGN)_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
+	cp $(RESULTS)/$(DESIGN).lef $(VIEWS)/
+	ls -l $(VIEWS)
+
+# ------------------------------------------------------------------------
+# Equivalence of the routed ECO partition with the patched RTL (eqcheck)
+# ------------------------------------------------------------------------
+
+.PHONY: equivalence
+equivalence: finish
+	$(MAKE) -f $(ROOT)/tools/flow.mk ci-equivalence BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+	    GP_ODB=$(RESULTS)/6_final.odb NUM_CORES=$(NUM_CORES)
+
+.PHONY: all
+all: top equivalence
+
+# ------------------------------------------------------------------------
+# Top: the released database, streamed again with the ECO partition
+# ------------------------------------------------------------------------
+
+# The top's netlist, placement and wires stay as released. Only the
+# partition's GDS and views change, so its database is copied and the GDS
+# merged again.
+TOP_FROZEN_RESULTS := $(ROOT)/build/bhs_top/orfs/results/ihp-sg13g2/bhs_top/base
+TOP_WORK_HOME      := $(ROOT)/build/bhs_top_eco/orfs
+TOP_RESULTS        := $(TOP_WORK_HOME)/results/ihp-sg13g2/bhs_top/base
+TOP_FILES          := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
+GDS_ALLOW_EMPTY    := RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|bhs_phy
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/bhs_top/config.mk \
+           WORK_HOME=$(TOP_WORK_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+           SYNTH_NETLIST_FILES=$(ROOT)/build/bhs_top/synth/bhs_top.v \
+           PORT_LEF=$(VIEWS)/$(DESIGN).lef PORT_GDS=$(RESULTS)/6_final.gds \
+           PORT_LIB_SLOW=$(VIEWS)/$(DESIGN)_slow.lib PORT_LIB_FAST=$(VIEWS)/$(DESIGN)_fast.lib \
+           'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)'
+
+.PHONY: top
+top: views
+	$(MAKE) -f $(ROOT)/tools/eco.mk $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(addprefix $(TOP_FROZEN_RESULTS)/,$(TOP_FILES))
+	cmp -s $(FROZEN_BUILD)/views/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
+	mkdir -p $(TOP_RESULTS) $(TOP_WORK_HOME)/logs/ihp-sg13g2/bhs_top/base $(TOP_WORK_HOME)/reports/ihp-sg13g2/bhs_top/base
+	for file in $(TOP_FILES); do cp $(TOP_FROZEN_RESULTS)/$$file $(TOP_RESULTS)/ || exit 1; done
+	$(TOP_ORFS) do-gds
