@@ -149,8 +149,11 @@ check-shift-cut-bad:
 # Four-state reset
 # ------------------------------------------------------------------------
 
+# The sources of a release after an ECO are its patched copy.
+FOUR_STATE_ROOT ?= .
+
 check-four-state:
-	$(CHECKS_PYTHON) scripts/four_state/four_state.py --simulator "$(FOUR_STATE_SIM)" --root . \
+	$(CHECKS_PYTHON) scripts/four_state/four_state.py --simulator "$(FOUR_STATE_SIM)" --root $(FOUR_STATE_ROOT) \
 	    --sram-dir $(SRAM_DIR)/verilog --cell-dir $(CELL_DIR)/verilog --work $(CHECKS_OUT)/four_state
 
 # The APB ready register gets an unknown reset value in a copy of the RTL.
@@ -284,7 +287,7 @@ VIEWS_OUT   ?= build/views
 REPORTS_OUT ?= $(VIEWS_OUT)/reports
 
 REPORT_ARGS = --views $(VIEWS_OUT) --top-signoff $(TOP_BUILD)/signoff --port-signoff $(PORT_BUILD)/signoff \
-              --top-def $(TOP_DEF) --config signoff/bhs_top.toml --tech-lef $(TECH_LEF) --lef $(SRAM_LEFS) \
+              --top-def $(TOP_DEF) --config signoff/bhs_top.common.toml --tech-lef $(TECH_LEF) --lef $(SRAM_LEFS) \
               --phy-lef $(PHY_LEF)
 
 integration-reports: check-flat-timing
