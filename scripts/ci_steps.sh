@@ -51,6 +51,13 @@ step port-floorplan     make port-ci-floorplan
 step port-early         make port-ci-early
 step top-early          make top-ci-early
 
+# Release 1.1: the ECO patch on a copy of the sources, its model, its
+# generated vectors against the committed ones, and its testbench
+step eco-source         make eco-src
+step eco-model-tests    python3 -m pytest -q build/eco/src/tests
+step eco-vectors        make eco-vectors-check
+step eco-function       signoff_step signoff/bhs_port_eco.toml --only lock,design,bench -j 8 --out build/ci/eco_function
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
