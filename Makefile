@@ -101,7 +101,7 @@ integration-doc:
 # The top's sign-off reads the partition's report, so the partition comes
 # first at each release. The own checks run after all four, each to its end.
 ECO_CHECKS = PORT_BUILD=build/bhs_port_eco TOP_BUILD=build/bhs_top_eco CHECKS_OUT=build/checks_eco \
-             PORT_PLACED_DEF=build/bhs_port_eco/orfs/results/ihp-sg13g2/bhs_port/base/6_final.def \
+             PORT_PLACED_DEF=build/bhs_port/orfs/results/ihp-sg13g2/bhs_port/base/3_place.def \
              FOUR_STATE_ROOT=build/eco/src
 
 signoff: port top eco

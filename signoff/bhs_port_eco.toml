@@ -27,6 +27,24 @@ files    = ["build/eco/src/tb/bhs_port_tb.sv"]
 plusargs = ["+test=maps_after_reset"]
 
 # ------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------
+
+# Mutants of the tie rule, which the sign-off draw does not reach. The tie
+# bench must catch each of them (the tie test does, as do the workload runs).
+[[fault]]
+patch = "eco/faults/ties_always_down.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/ties_up.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/tie_flag_short.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------------
 # Frozen
 # ------------------------------------------------------------------------
 
