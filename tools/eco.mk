@@ -158,8 +158,17 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 top: views
 	$(MAKE) -f $(ROOT)/tools/eco.mk $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(addprefix $(TOP_FROZEN_RESULTS)/,$(TOP_FILES))
-	cmp -s $(FROZEN_BUILD)/views/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
-	mkdir -p $(TOP_RESULTS) $(TOP_WORK_HOME)/logs/ihp-sg13g2/bhs_top/base $(TOP_WORK_HOME)/reports/ihp-sg13g2/bhs_top/base
-	for file in $(TOP_FILES); do cp $(TOP_FROZEN_RESULTS)/$$file $(TOP_RESULTS)/ || exit 1; done
+TOP_LOGS    := $(TOP_WORK_HOME)/logs/ihp-sg13g2/bhs_top/base
+TOP_REPORTS := $(TOP_WORK_HOME)/reports/ihp-sg13g2/bhs_top/base
+
+# The partition's abstract must be the released one, or the top would need
+# an ECO stage of its own.
+$(TOP_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(addprefix $(TOP_FROZEN_RESULTS)/,$(TOP_FILES)) $(ROOT)/flow/eco/eco_top.tcl
+	cmp $(FROZEN_BUILD)/views/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
+	mkdir -p $(TOP_RESULTS) $(TOP_LOGS) $(TOP_REPORTS)
+	for file in 6_final.v 6_final.sdc 6_final.spef; do cp $(TOP_FROZEN_RESULTS)/$$file $(TOP_RESULTS)/ || exit 1; done
+	env ECO_TOP_START=$(TOP_FROZEN_RESULTS)/6_final.odb ECO_TOP_RESULTS=$(TOP_RESULTS) \
+	    ECO_TOP_RECORD=$(TOP_REPORTS)/6_eco_top.txt \
+	    $(LAYPNR) -exit $(ROOT)/flow/eco/eco_top.tcl > $(TOP_LOGS)/6_eco_top.log 2>&1
+	cat $(TOP_REPORTS)/6_eco_top.txt
 	$(TOP_ORFS) do-gds
