@@ -109,8 +109,11 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model checks, a parse of the documents, the sign-off
 command's lock, design, bench, coverage and mutant checks on both levels, the
 partition flow through global placement with its floorplan check and an
-equivalence proof of its netlist, and the early sign-off of both levels. It
-ends with a line such as `9 passed, 0 failed`. Other entry points:
+equivalence proof of its netlist, the early sign-off of both levels, and
+for release 1.1 the patch applied to a copy of the sources, the patched
+model's checks, a regeneration of its vectors and the sign-off command's
+lock, design and bench checks of `bhs_port_eco`. It
+ends with a line such as `13 passed, 0 failed`. Other entry points:
 
 | Command | What it does |
 |---|---|
