@@ -86,10 +86,11 @@ checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-t
 
 SCAN_LEFS := $(SRAM_LEFS) $(PHY_LEF)
 
+# The partition has no synchronizer, so every one of its flops is on a chain.
 check-scan-port:
 	$(call need,$(PORT_NETLIST) $(TYP_LIB) $(SCAN_LEFS))
 	$(CHECKS_PYTHON) scripts/scan_shift/scan_shift.py --netlist $(PORT_NETLIST) --top bhs_port \
-	    --liberty $(TYP_LIB) $(addprefix --lef ,$(SCAN_LEFS)) --work $(CHECKS_OUT)/scan_port
+	    --liberty $(TYP_LIB) $(addprefix --lef ,$(SCAN_LEFS)) --work $(CHECKS_OUT)/scan_port --plain-limit 0
 
 check-scan-top:
 	$(call need,$(TOP_NETLIST) $(PORT_NETLIST) $(TYP_LIB) $(SCAN_LEFS))
@@ -120,6 +121,14 @@ check-scan-bad:
 	    --liberty $(TYP_LIB) $(addprefix --lef ,$(SCAN_LEFS)) --work $(CHECKS_OUT)/scan_bad | tee $(CHECKS_OUT)/scan_bad/report.txt
 	grep -q "^shift .* FAIL .* [1-9][0-9]* mismatches" $(CHECKS_OUT)/scan_bad/report.txt
 	@echo "scan shift failed on the bad netlist, as it must"
+	@# A plain register added to the partition must fail the chain count.
+	$(CHECKS_PYTHON) -c "import sys; text = open(sys.argv[1]).read(); head, tail = text.rsplit('endmodule', 1); open(sys.argv[2], 'w').write(head + ' sg13g2_dfrbpq_1 plain_register (.D(rst_n), .CLK(clk), .RESET_B(rst_n), .Q());\\nendmodule' + tail)" \
+	    $(PORT_NETLIST) $(CHECKS_OUT)/scan_bad/bhs_port_plain.v
+	! $(CHECKS_PYTHON) scripts/scan_shift/scan_shift.py --netlist $(CHECKS_OUT)/scan_bad/bhs_port_plain.v --top bhs_port \
+	    --liberty $(TYP_LIB) $(addprefix --lef ,$(SCAN_LEFS)) --work $(CHECKS_OUT)/scan_plain --plain-limit 0 \
+	    | tee $(CHECKS_OUT)/scan_bad/plain.txt
+	grep -q "^flops without scan .* FAIL" $(CHECKS_OUT)/scan_bad/plain.txt
+	@echo "scan shift failed on a plain register in the partition, as it must"
 
 # ------------------------------------------------------------------------
 # Shift-mode hold cut

@@ -110,9 +110,26 @@ proc eco_net {name} {
     return [dict get $nets $name]
 }
 
-# Added registers and cone cells
+# Added registers and cone cells. The registers take their scan twins,
+# as every register of the released layout did.
+set scan_twin {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set added_names {}
+foreach cell $eco_added_registers {
+    lappend added_names [lindex $cell 0]
+}
 foreach cell [concat $eco_added_registers $eco_cells] {
     lassign $cell name master_name pins
+    if {[lsearch -exact $added_names $name] >= 0} {
+        if {![dict exists $scan_twin $master_name]} {
+            error "ECO: no scan twin of $master_name for $name"
+        }
+        set master_name [dict get $scan_twin $master_name]
+    }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
         error "ECO: no master $master_name"
@@ -309,6 +326,46 @@ foreach entry $eco_added_registers {
         dict set touched [$net getName] 1
         puts $record "$pin of [$inst getName] from [$best getName] ([$net getName])"
     }
+}
+
+# Each added register joins the chain of the nearest scan register of the
+# same groups, in front of it: it takes over that register's scan input and
+# feeds it. The released chains keep their order and grow by one register
+# each time. A register whose scan input comes straight from a port, or
+# whose scan enable net is at the fanout limit, is passed over.
+foreach entry $eco_added_registers {
+    set inst [$block findInst [lindex $entry 0]]
+    lassign [centre_of $inst] x y
+    set best ""
+    set best_distance 0
+    foreach reference $references {
+        set scan_in [[$reference findITerm SCD] getNet]
+        set enable [[$reference findITerm SCE] getNet]
+        if {$scan_in eq "NULL" || $enable eq "NULL" || [llength [$scan_in getBTerms]]
+            || [load_count $enable] >= $::env(ECO_MAX_FANOUT)} {
+            continue
+        }
+        lassign [centre_of $reference] rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $reference
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "ECO: no scan register of $::env(ECO_CLOCK_FROM) to join"
+    }
+    set scan_in [[$best findITerm SCD] getNet]
+    set enable [[$best findITerm SCE] getNet]
+    set output [[$inst findITerm Q] getNet]
+    [$best findITerm SCD] disconnect
+    [$inst findITerm SCD] connect $scan_in
+    [$inst findITerm SCE] connect $enable
+    [$best findITerm SCD] connect $output
+    foreach net [list $scan_in $enable $output] {
+        dict set touched [$net getName] 1
+    }
+    puts $record "scan: [$inst getName] in front of [$best getName], from [$scan_in getName]"
 }
 
 # ------------------------------------------------------------------------

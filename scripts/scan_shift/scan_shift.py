@@ -287,6 +287,8 @@ def main():
     parser.add_argument("--clocks", default="clk,pclk")
     parser.add_argument("--high", default="rst_n,presetn,scan_en,test_mode")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--plain-limit", type=int, default=None,
+                        help="most flops allowed outside the chains")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--trace-only", action="store_true")
     arguments = parser.parse_args()
@@ -334,7 +336,13 @@ def main():
         failures += 1
     else:
         print("scan flops on chains     PASS  %d of %d" % (distinct, scan_flops))
-    print("flops without scan       INFO  %d" % others)
+    if arguments.plain_limit is None:
+        print("flops without scan       INFO  %d" % others)
+    elif others > arguments.plain_limit:
+        print("flops without scan       FAIL  %d (at most %d)" % (others, arguments.plain_limit))
+        failures += 1
+    else:
+        print("flops without scan       PASS  %d (at most %d)" % (others, arguments.plain_limit))
     if arguments.trace_only:
         print("SCAN SHIFT %s" % ("FAIL" if failures else "PASS"))
         return 1 if failures else 0
