@@ -49,31 +49,37 @@ the new cells and nets, moves the changed registers' ``D`` pins to the new
 cones, removes every cell whose outputs no longer drive anything, places
 the new cells at the mean of their connections and legalizes them with
 every other cell locked, hangs the two flags on the clock and reset nets of
-the nearest FIR register, destroys the wires of every net that gained or
+the nearest FIR register, puts each flag as a scan register into the chain
+of its nearest scan register, just in front of it, destroys the wires of every net that gained or
 lost a pin, and runs incremental global routing, detailed routing, fill
 and a check of antennas. The flow's own finish stage then writes the final
 database, netlist, SPEF and GDS, and the partition's timing views are
-written one corner a session. Scan chains are untouched. The stage's
+written one corner a session. The chains keep their order, and the
+partition's second chain grows from 1,086 to 1,088 flops. The stage's
 record, ``5_eco_functional.txt``:
 
 .. code-block:: text
 
    before  setup 0.188 ns  hold 0.108 ns
    estimate: 346 cells added, 101 removed in the frozen synthesis
-   CLK of u_fir.acc_low_zero_i$_DFF_PN0_ from u_fir.high_q\[32\]$_DFF_PN0_ (clknet_leaf_91_clk)
-   RESET_B of u_fir.acc_low_zero_i$_DFF_PN0_ from u_fir.high_i\[11\]$_DFF_PN0_ (net1918)
+   CLK of u_fir.acc_low_zero_i$_DFF_PN0_ from u_fir.high_q\[30\]$_DFF_PN0_ (clknet_leaf_91_clk)
+   RESET_B of u_fir.acc_low_zero_i$_DFF_PN0_ from u_fir.high_i\[8\]$_DFF_PN0_ (net1918)
    CLK of u_fir.acc_low_zero_q$_DFF_PN0_ from u_fir.acc_sb\[1\]$_DFF_PN0_ (clknet_leaf_190_clk)
-   RESET_B of u_fir.acc_low_zero_q$_DFF_PN0_ from u_fir.high_q\[6\]$_DFF_PN0_ (net1393)
-   after   setup 0.150 ns  hold 0.108 ns
+   RESET_B of u_fir.acc_low_zero_q$_DFF_PN0_ from u_fir.high_q\[5\]$_DFF_PN0_ (net1383)
+   scan: u_fir.acc_low_zero_i$_DFF_PN0_ in front of u_fir.high_q\[30\]$_DFF_PN0_, from u_fir.high_q\[49\]
+   scan: u_fir.acc_low_zero_q$_DFF_PN0_ in front of u_fir.high_i\[2\]$_DFF_PN0_, from u_fir.high_q\[5\]
+   after   setup 0.146 ns  hold 0.108 ns
    added    346 cells
    removed  102 cells
    resized  0 cells
    moved    0 cells
-   rerouted 567 nets
+   rerouted 571 nets
 
 The removed cells are the 101 gates of the old cones and one repair buffer
 (``fanout1032``) that drove only them. Detailed routing ended with 0
-violations and no antenna repair was needed.
+violations and no antenna repair was needed. The incremental global route
+prints no overflow figure, so the table of runs leaves that column empty
+for the partition.
 
 The first version of the stage took the clock and reset of the nearest
 accumulator register alone. Sign-off then failed electrical, because two
@@ -86,11 +92,11 @@ leaf buffers had reached nine loads:
 The stage now passes over a clock or reset net that is already at the SDC's
 fanout limit of 8 and looks among all FIR data registers.
 
-The flag on ``clknet_leaf_190_clk`` made that leaf's net 18 fF heavier
-once routed (27.8 to 45.9 fF), so the output registers on it see their
-clock 26 ps later and clock to output 16 ps slower. That is why the
+The flag on ``clknet_leaf_190_clk`` made that leaf's net 20 fF heavier
+once routed (27.8 to 47.9 fF), so the output registers on it see their
+clock 29 ps later and clock to output 18 ps slower. That is why the
 partition's worst setup path, ``u_fir.out_data[24]`` to its port, lost
-42 ps. It still meets its budget.
+46 ps (0.244 to 0.198 ns). It still meets its budget.
 
 The new output cone is now the longest path inside the partition. Flat
 timing across both levels (``scripts/flat_timing``) reads +0.141 ns at the
@@ -117,15 +123,22 @@ partition.
    bhs_port_eco  PASS  frozen  6 of 6 items passed
                  PASS  goals   cells_moved 0 (at most 0), cells_resized 0 (at most 0),
                                cells_added 346 (at most 350), cells_removed 102 (at most 120),
-                               nets_rerouted 591 (at most 620)
-                 SIGNOFF PASS bhs_port_eco: 30 passed
+                               nets_rerouted 595 (at most 620)
+                 PASS  faults  3 of 3 items passed
+                 SIGNOFF PASS bhs_port_eco: 31 passed
    bhs_top_eco   PASS  frozen  22 of 22 items passed
                  PASS  goals   8 of 8 items passed, all ECO figures 0
                  SIGNOFF PASS bhs_top_eco: 31 passed
 
-The sign-off command counts 591 nets rerouted against the stage's own 567:
+The sign-off command counts 595 nets rerouted against the stage's own 571:
 the router also moved wires of 24 neighbouring nets that the stage did
 not touch.
+
+A second version left the two flags as plain registers. A review against
+specification 12, which asks for full scan, found them outside the chains
+(the scan shift check then listed 2 flops without scan), so the stage now
+places them as scan registers and stitches them. The partition's scan
+check now fails on any register outside its chains.
 
 The sign-off command's equivalence check compares the ECO netlist with the
 patched RTL's synthesis (equiv) and with the patched RTL (rtl). As in
@@ -168,26 +181,23 @@ Figure                         Partition 1.0   Partition 1.1   Top 1.0        To
 =============================  ==============  ==============  =============  =============
 Placed cells                   11,264          11,508          15,667         15,667
 Cells added, removed           \-              346, 102        \-             0, 0
-Nets routed again              \-              591             \-             0
-Setup slack, slow              +0.244 ns       +0.203 ns       +0.630 ns      +0.630 ns
+Nets routed again              \-              595             \-             0
+Setup slack, slow              +0.244 ns       +0.198 ns       +0.630 ns      +0.630 ns
 Hold slack                     +0.032 ns       +0.032 ns       +0.078 ns      +0.078 ns
 Flat timing, slow setup        +0.363 ns       +0.141 ns
 Flat timing, fast hold         +0.066 ns       +0.066 ns
 Power, workload                26.82 mW        26.93 mW        161.5 mW       162.0 mW
 Static IR drop, VDD            0.104%          0.104%          0.315%         0.315%
 Static IR drop, VSS            0.098%          0.098%          0.471%         0.472%
-Standard-cell area             227,914 um2     230,487 um2
+Standard-cell area             227,914 um2     230,516 um2
 =============================  ==============  ==============  =============  =============
 
 Not checked or weaker than before
 ---------------------------------
 
-* The two tie flags are plain registers outside the scan chains, so scan
-  test does not reach them (the scan shift check reports 2 flops without
-  scan in the partition).
 * Partition utilization is a placement target and the ECO does not place
   the design again. The released placement gives 52.4%. The ECO cells add
-  2,573 um2, which would put it at 52.8%. The final layout reads 54.5%
+  2,602 um2, which would put it at 52.8%. The final layout reads 54.5%
   against 54.1% in release 1.0, tree and repair cells included.
 * A new top mutant survives the sign-off draw: 31, ``line_guard`` without
   reset. After a reset the coefficients return to pass-through and the

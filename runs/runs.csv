@@ -37,3 +37,5 @@ f6-top-c,6_final,0.627,0.00,0.011,4,0,4517711,
 f6-top-d,signoff,0.592,0.00,0.045,4,0,4517711,15554
 release-1.0-port,signoff,0.244,0.00,0.032,1,0,617553,11264
 release-1.0-top,signoff,0.630,0.00,0.078,4,0,4517711,15667
+eco-rounding-port,signoff,0.198,0.00,0.032,,0,617553,11508
+eco-rounding-top,signoff,0.630,0.00,0.078,4,0,4517711,15667

@@ -17,18 +17,18 @@ bhs_port,wire_length_um,497551
 bhs_port_eco,bench_latency_cycles,287
 bhs_port_eco,bench_latency_spread_cycles,0
 bhs_port_eco,bench_throughput_permille,1000
-bhs_port_eco,cell_area_um2,230487
+bhs_port_eco,cell_area_um2,230516
 bhs_port_eco,core_area_um2,604202
 bhs_port_eco,die_area_um2,617553
 bhs_port_eco,excepted_endpoints,0
 bhs_port_eco,exceptions,4
-bhs_port_eco,hold_slack_ns,0.031625
+bhs_port_eco,hold_slack_ns,0.031626
 bhs_port_eco,period_ns,7.14
-bhs_port_eco,power_mw,26.9302
-bhs_port_eco,setup_slack_ns,0.20269
+bhs_port_eco,power_mw,26.9252
+bhs_port_eco,setup_slack_ns,0.198331
 bhs_port_eco,synth_cells,9327
-bhs_port_eco,timed_endpoints,13314
-bhs_port_eco,wire_length_um,507987
+bhs_port_eco,timed_endpoints,13318
+bhs_port_eco,wire_length_um,508122
 bhs_top,bench_latency_cycles,287
 bhs_top,bench_latency_spread_cycles,0
 bhs_top,bench_throughput_permille,1000
@@ -56,7 +56,7 @@ bhs_top_eco,exceptions,37
 bhs_top_eco,hold_slack_ns,0.078113
 bhs_top_eco,max_delays_ns,7.14
 bhs_top_eco,period_ns,7.14
-bhs_top_eco,power_mw,161.963
+bhs_top_eco,power_mw,161.943
 bhs_top_eco,setup_slack_ns,0.629715
 bhs_top_eco,synth_cells,8480
 bhs_top_eco,timed_endpoints,17592
