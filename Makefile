@@ -83,7 +83,7 @@ top:
 # (make signoff), so that no flow stage is rerun here.
 views:
 	$(MAKE) -f tools/views.mk all TOP_BUILD=$(CURDIR)/build/bhs_top_eco PORT_BUILD=$(CURDIR)/build/bhs_port_eco
-	$(MAKE) -f scripts/checks.mk integration-reports $(ECO_CHECKS) TOP_CONFIG=signoff/bhs_top_eco.toml
+	$(MAKE) -f scripts/checks.mk integration-reports $(ECO_CHECKS)
 
 views-check-bad:
 	$(MAKE) -f tools/views.mk check-bad

@@ -125,3 +125,32 @@ feed points on straps of their own net, the PHY keep-out and the slow-corner
 margin of the SRAM read. It could not check the IR-drop magnitudes, which
 need the layout's currents, or the clock insertion delay to the east
 partition, which section 11 gives from the built tree.
+
+4 Rounding change review
+========================
+
+The rounding change of release 1.1 (specification 8 and 16), its patch and
+its ECO record were reviewed before the release run, with the tie rule, the
+registered tie flag, reset, the guard mute and the saturation limits worked
+through the RTL, the model and the testbench. Its two cases are listed
+below.
+
+==  =====================================================  ========  ================================================  ==============================
+#   Failing case                                           Severity  Fix                                               Covered by
+==  =====================================================  ========  ================================================  ==============================
+1   The two tie flags that the ECO adds were plain         medium    The ECO stage places them as scan registers and   scan shift check, which now
+    registers outside the scan chains, against full                  stitches each into the chain of its nearest scan  fails on any partition
+    scan in specification 12.                                        register, in front of it.                         register outside a chain
+2   The vectors of release 1.1 lie in ``eco/cases``, not   low       None. The patch and the files generated from it   ``make eco-vectors-check``
+    in ``tests/cases``.                                              are kept together in ``eco/``, and the 1.0
+                                                                     vectors stay in ``tests/cases``.
+==  =====================================================  ========  ================================================  ==============================
+
+The review found these to hold: the RTL's
+``((acc + 512) >>> 10) - tie_down`` equals the specification's
+``(acc + 511 + acc[10]) >>> 10`` over every sum the filter can reach
+(-20,961,280 to 20,971,520), the flag is registered in the accumulator's
+stage, its reset value cannot change an output, the model, the
+testbench's own reference and the RTL agree on every class of the table in
+section 8, and the tie test catches flags that drop a bit, inverted
+parity, swapped lanes, a late flag and a step taken after saturation.

@@ -99,7 +99,7 @@ partition's worst setup path, ``u_fir.out_data[24]`` to its port, lost
 46 ps (0.244 to 0.198 ns). It still meets its budget.
 
 The new output cone is now the longest path inside the partition. Flat
-timing across both levels (``scripts/flat_timing``) reads +0.141 ns at the
+timing across both levels (``scripts/flat_timing``) reads +0.138 ns at the
 slow corner, from ``u_fir.acc_i[9]`` through the rounding, the tie step
 and the saturation to ``u_fir.out_data[1]``, in each of the four
 partitions. Release 1.0 read +0.363 ns there. The cone's cells keep the
@@ -184,8 +184,8 @@ Cells added, removed           \-              346, 102        \-             0,
 Nets routed again              \-              595             \-             0
 Setup slack, slow              +0.244 ns       +0.198 ns       +0.630 ns      +0.630 ns
 Hold slack                     +0.032 ns       +0.032 ns       +0.078 ns      +0.078 ns
-Flat timing, slow setup        +0.363 ns       +0.141 ns
-Flat timing, fast hold         +0.066 ns       +0.066 ns
+Flat timing, slow setup        +0.363 ns       +0.138 ns
+Flat timing, fast hold         +0.066 ns       +0.067 ns
 Power, workload                26.82 mW        26.93 mW        161.5 mW       162.0 mW
 Static IR drop, VDD            0.104%          0.104%          0.315%         0.315%
 Static IR drop, VSS            0.098%          0.098%          0.471%         0.472%
@@ -199,6 +199,10 @@ Not checked or weaker than before
   the design again. The released placement gives 52.4%. The ECO cells add
   2,602 um2, which would put it at 52.8%. The final layout reads 54.5%
   against 54.1% in release 1.0, tree and repair cells included.
+* The tie test counts fractions one bit above a tie without the parity of
+  the kept value. Its stimulus gives both parities, but a change to the
+  stimulus could lose one of them without the test noticing. Some
+  single-bit mutants of the flag were caught by four errors only.
 * A new top mutant survives the sign-off draw: 31, ``line_guard`` without
   reset. After a reset the coefficients return to pass-through and the
   delay line's samples to zero, so a stale guard flag mutes a zero sample

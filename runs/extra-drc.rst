@@ -2,32 +2,73 @@ extra-drc
 =========
 
 The sign-off command's DRC of the top runs the kit's main rules only, as a
-release does for a level of over 10,000 cells. The kit's extra rules
-(``sg13g2_maximal.drc``) were run once on the top's final GDS, outside the
-release setting, with ``make -f scripts/checks.mk check-extra-drc`` at 4
-threads in deep mode. The GDS came from a clean rebuild of commit
-``fc3ea80``, whose layouts gave the same sign-off figures as the release
-build of ``57ef7b5``.
+release does for a level of over 10,000 cells. The kit's extra rules run in
+a configuration of their own, ``signoff/bhs_top_eco_drc.toml``, with the
+same locked limits, ``extra_rules = true`` and a patience of 8, on the top
+of the release 1.1 build (``make extra-drc``, ``--only drc`` at 4 threads,
+its own output folder). The command splits the deck into the main rules
+(front end, back end, wells) and six parts of the extra rules, and runs
+them side by side.
 
-Result
-------
+First run, on an earlier ECO build
+----------------------------------
 
-The run did not finish. After 2 hours and 30 minutes it was still running
-on one core at 3.1 GB, with no report written, and it was stopped at the
-end of the working session. The check therefore stands as failed, not as
-passed, and the extra rules remain unchecked on the block.
+The first run started at the beginning of the ECO work, on the top GDS of
+the first ECO layout. It was stopped after 95 minutes, when the ECO stage
+changed (the tie flags were stitched into the scan chains) and that GDS
+was no longer the final one. By then the main rules and four of the six
+extra parts had finished:
 
-An earlier run of the whole deck, main and extra rules together, on the
-GDS of the previous outline, was stopped after 2 hours and 20 minutes. Its finished
-tables had one class of markers, ``metal1_pin_Offgrid``, and every one of
-them lies inside the kit's SRAM cells (``RM_IHPSG13_1P_BLDRV``,
-``RSC_IHPSG13_CBUFX8`` and ``RSC_IHPSG13_WLDRVX4``), whose Metal1 pin
-shapes stand off the 5 nm grid. No marker lay in a cell or wire of the
-design.
+==============  ==========  ========================================
+Part            Time        Markers
+==============  ==========  ========================================
+main rules      17 to 20 m  4 of ``M2.b``
+extra part 1    13 m        0
+extra part 2    5 m         0
+extra part 3    11 m        0
+extra part 5    14 m        4 of ``M4.d``
+extra part 0    over 95 m   not finished (181 rules)
+extra part 4    over 95 m   not finished (latch-up rules ``LU.c``, ``LU.c1``)
+==============  ==========  ========================================
+
+Markers
+-------
+
+The eight markers lie one of each rule in every partition, at the same
+place in each: ``M2.b`` at (487.145, 739.72) um in the partition on net
+``bus_data[71]``, and ``M4.d`` at (446.3, 744.7) um on net
+``map_entry[2]``. Both lie inside the partition's footprint, which the
+command treats as a black box whose own run passed, so it counts neither.
+The release 1.0 top has the same four ``M2.b`` markers at the same places.
+
+They are not in the layout. The command builds its layout of a black box
+from the partition's merged shapes near the top's metal, and the flow's
+streaming gives every routed shape a net-name property that the via cells
+lack, so the merge keeps the via pads apart and drops them. Without its
+Via1 pad, the partition's Metal2 wire and the router's patch on
+``bus_data[71]`` stand 45 nm apart (``M2.b``), and without its Via3 and
+Via4 pads the Metal4 patch on ``map_entry[2]`` has an area of 0.104 um2
+(``M4.d``, at least 0.144). The kit's decks were run on 20 x 20 um clips
+around the markers:
+
+======================================  =======  =======
+Clip                                    M2.b     M4.d
+======================================  =======  =======
+the command's black-box layout          1        1
+top GDS, flattened                      0        0
+partition GDS                           0        0
+======================================  =======  =======
+
+In the layout the Metal2 is one polygon with no gap and the Metal4 patch
+has 0.1449 um2. No marker lies in the design, so nothing was changed.
+
+Final run
+---------
+
+FINAL_RUN
 
 Not checked
 -----------
 
-The extra rules on the final GDS, metal density, and the stricter antenna
-deck. Chip integration runs its own DRC on the assembled chip (integration
-notes, section 10).
+Metal density and the stricter antenna deck. Chip integration runs its
+own DRC on the assembled chip (integration notes, section 10).

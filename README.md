@@ -19,85 +19,110 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Both levels give SIGNOFF PASS in whole runs of the sign-off command on the
-outline fixed at RTL freeze, the partition `bhs_port` first and the top
-`bhs_top` on its report. Flat timing across both levels closes at the slow
-and fast corners with extracted parasitics and meets every partition port
-budget, and the project's own checks pass. The outline is 5.02:1: 825.12 x
-748.44 um partitions, each with its SRAM pair stacked, at 52.4% placed
-utilization, in a 4,761.6 x 948.78 um die (specification 13). The top's
-core clock runs on a designed trunk along the north strip (specification
-11.1). No item is open in `signoff/pending`.
+Release 1.1 is the current release. It changes one thing against release
+1.0: the FIR output rounds ties to even instead of up (specification 8 and
+16), delivered as a functional ECO on the routed partition of 1.0
+(`eco/`, `runs/eco-rounding.rst`). The 1.0 sources, flow scripts and
+databases stay as released, and `make signoff` rebuilds them before it
+applies the ECO.
 
-Weaknesses that no check fails on:
+All four sign-off configurations give SIGNOFF PASS in whole runs of the
+sign-off command: `bhs_port` and `bhs_top` (release 1.0), and
+`bhs_port_eco` and `bhs_top_eco` (release 1.1), each top on its partition's
+report. The ECO levels hold their frozen tables: no cell of the released
+partition moved or changed size, its ports, pins, outline and clock tree
+stayed (the two new tie flags apart), and the top's netlist, placement and
+wires are those of release 1.0. Flat timing across both levels closes at
+the slow and fast corners on the ECO build and meets every partition port
+budget, and the project's own checks pass on both builds. No item is open
+in `signoff/pending`.
 
-- Two mutants of the top survive the sign-off draw. Mutant 19 holds the
+Open, or weaker than a check shows:
+
+- The kit's extra DRC rules on the top's GDS of the ECO build: see
+  `runs/extra-drc.rst` for the run, its time and its markers.
+- The tie test counts fractions one bit above a tie without the parity of
+  the kept value, so only its stimulus makes sure that both parities occur.
+- The ECO's new output cone is now the partition's longest internal path:
+  flat timing reads +0.138 ns at the slow corner, against +0.363 ns in
+  release 1.0. Its cells keep the sizes that synthesis chose.
+- Three mutants of the top survive the sign-off draw. Mutant 19 holds the
   read enable of a dwell SRAM high, which in the kit's model only passes
   the write data of an APB write to that bank's read port. Every read word
-  is taken by the access that read it, so no pin changes, and the
-  testbench may not watch the SRAM pins. Mutant 107 leaves `map_load`
-  without reset, so a reset met during a map load is followed by eight
-  loads of zero entries into the pending maps. Every hop loads all eight
-  entries before its swap, so no pin changes either.
+  is taken by the access that read it, so no pin changes. Mutant 107 leaves
+  `map_load` without reset, so a reset met during a map load is followed by
+  eight loads of zero entries into the pending maps, and every hop loads
+  all eight entries before its swap. Mutant 31 (new in the draw of 1.1)
+  leaves the FIR's guard flags without reset. After a reset the
+  coefficients return to pass-through and the delay line to zero, so a
+  stale flag mutes only a zero sample. None of the three changes a pin.
 - Mutant 17 of the partition (`pending` not reset) is caught only by the
   partition's own testbench, which the sign-off command does not count at
-  a release. The top's testbench reaches the pending maps only through
-  hops, which load them first.
+  a release. The sign-off draw of the partition reached no mutant of the
+  tie rule, so three tie-rule mutants stand as sign-off faults of
+  `bhs_port_eco`, each caught by the bench.
 - The sign-off command's RTL comparison of the partition rests on random
-  simulation for 119 to 120 of 6,865 compare points, all middle bits of the FIR's
-  13 x 6 products (`u_fir.low_i`, `high_i` and their Q twins), which
-  synthesis builds in radix-4 digits. The equivalence tool proves the
-  placed and the routed partition equal to the RTL, products included
-  (`runs/f5-port-equiv.rst`).
-- Global routing ends with one to four tracks over capacity at each level,
-  which the router clears with no violation.
+  simulation for 118 to 120 compare points, all middle bits of the FIR's
+  products, which synthesis builds in radix-4 digits. The equivalence tool
+  proves the routed partitions of both releases equal to their RTL,
+  products included. The tie flags are registers that the released RTL did
+  not have, so the ECO's frozen clock tree excepts them as new sinks.
+- Partition utilization is a placement target, and the ECO does not place
+  the design again. The released placement gives 52.4%, and the ECO's
+  cells would put it at 52.8%.
+- Global routing of release 1.0 ends with one to four tracks over capacity
+  at each level, which the router clears with no violation.
 - The `VDDA` drop is scaled from the sign-off run, which loads the PHY with
   12 mA, to its 40 mA. Figures that rest on the PHY's views are estimates,
   since those views are written from the mixed-signal team's figures.
-- Metal density is left to chip integration. The kit's extra DRC rules,
-  which sign-off leaves out at both levels as at a release, remain
-  unchecked: a run of them on the final top GDS had not finished after
-  2.5 hours and was stopped (`runs/extra-drc.rst`). That run is not part
-  of `make signoff`.
+- Metal density is left to chip integration, and the stricter antenna deck
+  was not run.
 
 The block is smaller than the requirements' estimate of about 81,000
-cells: about 11,300 placed cells a partition and 15,700 at the top, about
-61,000 in all. The FIR tap count `TAPS` stays at 5, because TAPS = 7 gives a
+cells: about 11,500 placed cells a partition and 15,700 at the top, about
+61,700 in all. The FIR tap count `TAPS` stays at 5, because TAPS = 7 gives a
 route latency of 295 cycles against the limit of 288 (specification 1).
 
-The table below gives the targets against the measured results. Figures
-come from the release run of `runs/release-1.0.rst`, a `make signoff` of a
-clean checkout at commit `57ef7b5`, and from the runs it names.
+The table below gives the targets against the measured results of
+release 1.1. Figures come from the release run of `runs/release-1.1.rst`,
+a `make signoff`, `make release` and `make views` of a clean checkout at
+commit `7566b2b`, and from the runs it names.
 
-| Target | Limit | Partition | Top | Run |
+| Target | Limit | Partition `bhs_port_eco` | Top `bhs_top_eco` | Run |
 |---|---|---|---|---|
-| Clock period, slow corner | 7.14 ns | met, setup +0.244 ns | met, setup +0.630 ns | release |
+| Clock period, slow corner | 7.14 ns | met, setup +0.198 ns | met, setup +0.630 ns | release |
 | Hold, slow and fast corners, both modes | >= 0 ns | +0.032 ns | +0.078 ns | release |
-| Flat timing, both levels | >= 0 ns | setup +0.363 ns slow | hold +0.066 ns fast | release |
+| Flat timing, both levels | >= 0 ns | setup +0.138 ns slow | hold +0.067 ns fast | release |
 | Partition port budgets, flat | specification 6 | met | met | release |
 | Throughput (`FIGURE throughput_permille`) | 1000 | 1000 | 1000 | bench, test=workload |
 | Route latency (`FIGURE latency_cycles`) | <= 288 cycles | 287 | 287 | bench, test=workload |
 | Latency spread over 25 routes | 0 cycles | 0 | 0 | bench, test=workload |
+| Ties to even, each parity, sign and limit | every class seen | pass | pass | bench, test=ties |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 99.3% | release |
-| Mutants caught, all and control draws | 26 of 30, 14 of 20 | 30, 20 | 29, 19 | release |
+| Mutants caught, all and control draws | 26 of 30, 14 of 20 | 30, 20 | 28, 19 | release |
+| Tie-rule faults caught | 3 of 3 | 3 | | release |
+| ECO: cells moved, resized | 0 | 0, 0 | 0, 0 | release |
+| ECO: cells added, removed, nets routed again | estimate 350, 120, 620 at the partition, 0 at the top | 346, 102, 595 | 0, 0, 0 | release |
 | Router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | release |
 | Static IR drop, VDD | 1.0% partition, 2.0% top, 3% summed | 0.104% | 0.315%, sum 0.419% | release |
-| Static IR drop, VSS | 1.0% / 2.0% | 0.098% | 0.471% | release |
+| Static IR drop, VSS | 1.0% / 2.0% | 0.098% | 0.472% | release |
 | Static IR drop, VDDA (estimate) | 2.0% | | 0.027% at 40 mA | release, integration notes |
 | VDDA current density (estimate) | 16 mA/um on TopMetal2 | | 2 mA/um, 20 mA in each 10 um strap | release |
-| Clock insertion delay, slow | 2.5 ns | 0.92 ns | 2.361 ns (2.320 to 2.399 ns on other layouts of the outline) | release, f6-top-d |
-| Port-register skew | 300 ps | 72 ps | 161 ps | release |
-| Skew between the four partition clock pins | reported | | 40 ps after the tree, 41 ps at their earliest port registers, routed | release |
-| Partition utilization, placed | 52% +/- 1 | 52.4% | | release |
+| Clock insertion delay, slow | 2.5 ns | 0.92 ns | 2.361 ns | release |
+| Port-register skew | 300 ps | 71 ps | 160 ps | release |
+| Partition utilization, placed | 52% +/- 1 | 52.4% placed in 1.0, 52.8% with the ECO's cells | | release, eco-rounding |
 | Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 5.02:1, 4,517,711 um2 | release |
 | Channels between partitions | at most 30 um | | 29.76 um | release |
-| Power, workload | | 26.8 mW | 162 mW | release |
-| Cells with scan and tree, fill apart | estimate 17,000 / 13,000 | 11,264 | 15,667 | release |
+| Power, workload | | 26.9 mW | 162 mW | release |
+| Cells with scan and tree, fill apart | estimate 17,000 / 13,000 | 11,508 | 15,667 | release |
 
 ## Release
 
+The releases and the runs that signed them off are listed below.
+
 | Release | Commit | Runs |
 |---|---|---|
+| 1.1 (tag `v1.1`) | `7566b2b` | `make signoff`, `make release` and `make views` from a clean checkout, four levels SIGNOFF PASS (`runs/release-1.1.rst`) |
 | 1.0 (tag `v1.0`) | `57ef7b5` | `make signoff` and `make release` from a clean checkout, both levels SIGNOFF PASS (`runs/release-1.0.rst`) |
 
 ## Building and testing
@@ -120,10 +145,13 @@ ends with a line such as `13 passed, 0 failed`. Other entry points:
 | `make bench` | every testbench run in the simulator, four-state and two-state |
 | `make port` | the partition from RTL to GDS and its views |
 | `make top` | the top level from RTL to GDS |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of signed-off levels, with their checks and the integration reports |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of the signed-off levels of release 1.1, with their checks and the integration reports |
 | `make integration-doc` | copies the generated tables and drop map of the last views run into `doc/` |
-| `make signoff` | both levels rebuilt and signed off, then the project's own checks |
-| `make release` | the sign-off command's release bars on both levels, after `make signoff` |
+| `make eco-src` | the patches of `eco/` applied to a copy of the sources in `build/eco/src` |
+| `make eco` | the ECO of release 1.1 on the routed partition of release 1.0, its views, the top's GDS and the equivalence proof |
+| `make signoff` | release 1.0 rebuilt, the ECO applied, all four levels signed off, then the project's own checks on both builds |
+| `make release` | the sign-off command's release bars on both levels of release 1.1, after `make signoff` |
+| `make extra-drc` | the kit's extra DRC rules on the top of release 1.1, in a sign-off run of their own |
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools named with
@@ -141,7 +169,8 @@ IHP SG13G2 kit and Python 3 with pytest and docutils.
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings, floorplan generation and layout scripts |
 | `views/` | PHY abstract and timing views, with their generator |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | the release 1.1 patch, its generated vectors and its tie-rule faults |
+| `signoff/` | sign-off configurations of both releases, locked limits and open items |
 | `scripts/` | the project's own checks and the CI script |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/` | tool invocations, synthesis scripts and versions |
