@@ -8,8 +8,8 @@ a copy of the sources, the patched RTL is synthesized, and the changed
 register cones are copied into the released routed database by
 ``flow/eco/eco_functional.tcl``. The top keeps its released database and
 changes only through the partition's GDS and views. The figures below come
-from the runs of this record on commit ``76245d7`` and later, with the
-ECO stage as committed.
+from the ECO stage as committed at ``9099982``, run in a working build, and
+the release build of ``7566b2b`` gave the same (``runs/release-1.1.rst``).
 
 Change and cone
 ---------------
@@ -116,7 +116,9 @@ targets on the frozen figures. ``signoff/bhs_top_eco.toml`` includes the
 top's locked limits and keeps its whole database: netlist, placement, base
 layers and every wire layer. The top's database is read and written out
 again by ``flow/eco/eco_top.tcl``, and its GDS is merged with the ECO
-partition.
+partition. A first version copied the released files, and the frozen
+check refused to compare a file with itself (``error run: frozen.start is
+the final layout itself``).
 
 .. code-block:: text
 
