@@ -65,7 +65,34 @@ has 0.1449 um2. No marker lies in the design, so nothing was changed.
 Final run
 ---------
 
-FINAL_RUN
+The final run started at 01:20 on the top GDS of the ECO build whose
+DEFs, netlists and geometry the release build of ``runs/release-1.1.rst``
+repeats. It passed after 6,451 s (107.5 minutes) at 4 threads:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6451 s
+           note: black boxes, not checked inside: bhs_port (passed in build/bhs_port_eco/signoff/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck  ran 862 KLayout rules; drc_violations = 0
+
+==============  =====================  ========================================
+Part            Finished after         Markers
+==============  =====================  ========================================
+main rules      16 to 19 m             4 of ``M2.b``, inside the partitions
+extra part 1    12 m                   0
+extra part 2    5 m                    0
+extra part 3    10 m                   0
+extra part 4    105 m                  0 (latch-up rules)
+extra part 5    14 m                   4 of ``M4.d``, inside the partitions
+extra part 0    83 m                   0 (181 rules)
+==============  =====================  ========================================
+
+The eight markers are the ones described above, at the same places, and
+the command did not count them. The partition's own sign-off run, whose
+DRC covers the kit's main and extra rules on its GDS, passed. The kit's
+extra rules are therefore checked on both levels of release 1.1.
 
 Not checked
 -----------

@@ -37,10 +37,14 @@ the slow and fast corners on the ECO build and meets every partition port
 budget, and the project's own checks pass on both builds. No item is open
 in `signoff/pending`.
 
-Open, or weaker than a check shows:
+Weaker than a check shows, or not checked:
 
-- The kit's extra DRC rules on the top's GDS of the ECO build: see
-  `runs/extra-drc.rst` for the run, its time and its markers.
+- The kit's extra DRC rules, which the sign-off command leaves out at a
+  release of over 10,000 cells, passed on the top of the ECO build in a
+  run of their own of 107 minutes (`make extra-drc`, `runs/extra-drc.rst`).
+  Its layout of the partition black boxes drops via pads and shows eight
+  markers inside the partitions, which it does not count. Clips of the
+  real GDS are clean there.
 - The tie test counts fractions one bit above a tie without the parity of
   the kept value, so only its stimulus makes sure that both parities occur.
 - The ECO's new output cone is now the partition's longest internal path:
