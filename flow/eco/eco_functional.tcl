@@ -14,7 +14,7 @@ set record [open $::env(REPORTS_DIR)/5_eco_functional.txt w]
 source $::env(ECO_CONE_TCL)
 
 # ------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ------------------------------------------------------------------------
 
 proc routed_slack {stem} {
