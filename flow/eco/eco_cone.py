@@ -58,10 +58,9 @@ def net_name(token):
     return re.sub(r"\s+", "", token)
 
 
-def read_netlist(path, top):
-    """Returns (ports {name: direction}, instances {name: (master, {pin: [nets]})})."""
-    tokens = TOKEN.findall(open(path).read())
-    ports = {}
+def read_netlist(text, top):
+    """Returns the instances of top as {name: (master, {pin: [nets]})}."""
+    tokens = TOKEN.findall(text)
     instances = {}
     position = 0
     inside = False
@@ -78,18 +77,10 @@ def read_netlist(path, top):
             continue
         if token == "endmodule":
             break
+        # declarations; port bits come from bus_ports
         if token in ("input", "output", "inout", "wire"):
-            direction = token
-            position += 1
-            names = []
             while tokens[position] != ";":
-                names.append(tokens[position])
                 position += 1
-            if direction != "wire":
-                for name in names:
-                    if name == ",":
-                        continue
-                    ports[net_name(name)] = direction
             position += 1
             continue
         if token == "assign":
@@ -112,12 +103,11 @@ def read_netlist(path, top):
             position += 1
         instances[name] = (master, pins)
         position += 1
-    return ports, instances
+    return instances
 
 
-def bus_ports(path, top):
+def bus_ports(text):
     """Port bit names, as the netlist refers to them (out_data[3])."""
-    text = open(path).read()
     bits = {}
     for direction, msb, lsb, names in re.findall(
             r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", text, re.M):
@@ -133,8 +123,9 @@ def bus_ports(path, top):
 
 class Design:
     def __init__(self, path, top, cells):
-        _, self.instances = read_netlist(path, top)
-        self.ports = bus_ports(path, top)
+        text = open(path).read()
+        self.instances = read_netlist(text, top)
+        self.ports = bus_ports(text)
         self.cells = cells
         self.driver = {}
         for name, (master, pins) in self.instances.items():

@@ -59,6 +59,22 @@ proc centre_of {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The candidate nearest to inst, the first of equals, or "" for none.
+proc nearest {inst candidates} {
+    lassign [centre_of $inst] x y
+    set best ""
+    set best_distance 0
+    foreach candidate $candidates {
+        lassign [centre_of $candidate] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 set start_places [placement_of $block]
 lassign [routed_slack 5_eco_before] setup_before hold_before
 puts $record [format "before  setup %.3f ns  hold %.3f ns" $setup_before $hold_before]
@@ -303,21 +319,14 @@ foreach inst [$block getInsts] {
 }
 foreach entry $eco_added_registers {
     set inst [$block findInst [lindex $entry 0]]
-    lassign [centre_of $inst] x y
     foreach pin {CLK RESET_B} {
-        set best ""
-        set best_distance 0
+        set candidates {}
         foreach reference $references {
-            if {[load_count [[$reference findITerm $pin] getNet]] >= $::env(ECO_MAX_FANOUT)} {
-                continue
-            }
-            lassign [centre_of $reference] rx ry
-            set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $reference
-                set best_distance $distance
+            if {[load_count [[$reference findITerm $pin] getNet]] < $::env(ECO_MAX_FANOUT)} {
+                lappend candidates $reference
             }
         }
+        set best [nearest $inst $candidates]
         if {$best eq ""} {
             error "ECO: no register of $::env(ECO_CLOCK_FROM) has room on its $pin net"
         }
@@ -335,23 +344,16 @@ foreach entry $eco_added_registers {
 # whose scan enable net is at the fanout limit, is passed over.
 foreach entry $eco_added_registers {
     set inst [$block findInst [lindex $entry 0]]
-    lassign [centre_of $inst] x y
-    set best ""
-    set best_distance 0
+    set candidates {}
     foreach reference $references {
         set scan_in [[$reference findITerm SCD] getNet]
         set enable [[$reference findITerm SCE] getNet]
-        if {$scan_in eq "NULL" || $enable eq "NULL" || [llength [$scan_in getBTerms]]
-            || [load_count $enable] >= $::env(ECO_MAX_FANOUT)} {
-            continue
-        }
-        lassign [centre_of $reference] rx ry
-        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $reference
-            set best_distance $distance
+        if {$scan_in ne "NULL" && $enable ne "NULL" && ![llength [$scan_in getBTerms]]
+            && [load_count $enable] < $::env(ECO_MAX_FANOUT)} {
+            lappend candidates $reference
         }
     }
+    set best [nearest $inst $candidates]
     if {$best eq ""} {
         error "ECO: no scan register of $::env(ECO_CLOCK_FROM) to join"
     }
