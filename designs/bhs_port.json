@@ -59,7 +59,8 @@
       "+test=dwell",
       "+test=phy_rx",
       "+test=fir",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=ties"
     ]
   },
   "spec": "doc/specification.rst",

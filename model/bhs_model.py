@@ -60,6 +60,15 @@ def saturate12(value):
     return max(-2048, min(2047, value))
 
 
+def round_half_even(value):
+    """value / 1024 to the nearest integer, an exact half to the even one."""
+    quotient = value >> 10
+    fraction = value & 0x3FF
+    if fraction > 0x200 or (fraction == 0x200 and quotient & 1):
+        quotient += 1
+    return quotient
+
+
 def sample_word(i, q, subband, sos):
     return (int(sos) << 27) | ((subband & 7) << 24) | ((q & 0xFFF) << 12) | (i & 0xFFF)
 
@@ -124,7 +133,7 @@ def fir_output(taps, coefficients, line):
             if far[4] == epoch:
                 pre_add += far[part]
             acc += coefficients[j] * pre_add
-        result.append(saturate12((acc + 512) >> 10))
+        result.append(saturate12(round_half_even(acc)))
     if centre[5]:
         return 0, 0
     return result[0], result[1]

@@ -157,8 +157,8 @@ def simulate(writes, cycles, preroll, guard_cycle, preroll_rng=None):
 # Files
 # ------------------------------------------------------------------------
 
-def write_mem(name, words):
-    path = os.path.join(CASES, name)
+def write_mem(folder, name, words):
+    path = os.path.join(folder, name)
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
         for word in words:
@@ -167,6 +167,7 @@ def write_mem(name, words):
 
 
 def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else CASES
     started = time.time()
     rng = random.Random(SEED)
     writes = configuration(rng)
@@ -211,18 +212,18 @@ def main():
     for n, pin in enumerate(pins):
         expected_words += [0x1F if n >= check_from else 0] + pin
 
-    os.makedirs(CASES, exist_ok=True)
+    os.makedirs(folder, exist_ok=True)
     sizes = [
-        write_mem("vec_config.mem", config_words),
-        write_mem("vec_timed.mem", timed_words),
-        write_mem("vec_stimulus.mem", stimulus_words),
-        write_mem("vec_expected.mem", expected_words),
+        write_mem(folder, "vec_config.mem", config_words),
+        write_mem(folder, "vec_timed.mem", timed_words),
+        write_mem(folder, "vec_stimulus.mem", stimulus_words),
+        write_mem(folder, "vec_expected.mem", expected_words),
     ]
     print("vectors: %d cycles, %d configuration writes, %d timed writes" %
           (CYCLES, len(writes), len(GUARD_WRITES)))
     print("vectors: hops at slots %s, pins checked from cycle %d, %d saturated outputs" %
           ([edge - 5 for edge in model.hop_edges], check_from, saturated))
-    print("vectors: %d bytes in tests/cases, %.1f s" % (sum(sizes), time.time() - started))
+    print("vectors: %d bytes in %s, %.1f s" % (sum(sizes), os.path.relpath(folder), time.time() - started))
 
 
 if __name__ == "__main__":

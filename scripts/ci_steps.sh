@@ -43,6 +43,7 @@ signoff_step() {
 
 step model-tests        python3 -m pytest -q tests
 step docs               make docs-check
+step vectors            make vectors-check
 step port-function      signoff_step signoff/bhs_port.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/port_function
 step top-function       signoff_step signoff/bhs_top.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/top_function
 step port-place         make port-ci-place
@@ -50,13 +51,6 @@ step port-equivalence   make port-ci-equivalence
 step port-floorplan     make port-ci-floorplan
 step port-early         make port-ci-early
 step top-early          make top-ci-early
-
-# Release 1.1: the ECO patch on a copy of the sources, its model, its
-# generated vectors against the committed ones, and its testbench
-step eco-source         make eco-src
-step eco-model-tests    python3 -m pytest -q build/eco/src/tests
-step eco-vectors        make eco-vectors-check
-step eco-function       signoff_step signoff/bhs_port_eco.toml --only lock,design,bench -j 8 --out build/ci/eco_function
 
 echo
 if [ "$failed" -ne 0 ]; then

@@ -26,3 +26,21 @@ gds   = "build/bhs_port/orfs/results/ihp-sg13g2/bhs_port/base/6_final.gds"
 top      = "bhs_port_tb"
 files    = ["tb/bhs_port_tb.sv"]
 plusargs = ["+test=maps_after_reset"]
+
+# ------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------
+
+# Mutants of the tie rule, which the sign-off draw does not reach. The tie
+# test must catch each of them, as do the workload runs.
+[[fault]]
+patch = "tb/faults/ties_always_down.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/ties_up.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tb/faults/tie_flag_short.patch"
+fails = "bench"

@@ -146,9 +146,9 @@ def line_of(values, epochs=None):
 
 
 @pytest.mark.parametrize("coefficients, taps, expected", [
-    ([0, 0, 0x200], [0, 0, 3, 0, 0], 2),                  # 1.5 rounds up
-    ([0, 0, 0x200], [0, 0, -3, 0, 0], -1),                # -1.5 rounds up
-    ([0, 0, 0x200], [0, 0, -5, 0, 0], -2),                # -2.5 rounds up
+    ([0, 0, 0x200], [0, 0, 3, 0, 0], 2),                  # 1.5 to even 2
+    ([0, 0, 0x200], [0, 0, -3, 0, 0], -2),                # -1.5 to even -2
+    ([0, 0, 0x200], [0, 0, -5, 0, 0], -2),                # -2.5 to even -2
     ([0, 0, 0x155], [0, 0, 7, 0, 0], 2),                  # 2387/1024 = 2.33
     ([0x0F0, -128, 0x300], [100, -50, 700, 33, -2048], 71),
     ([0x7FF, 0x7FF, 0x7FF], [2047] * 5, 2047),            # positive saturation
@@ -161,10 +161,68 @@ def test_fir_rounding_and_saturation(coefficients, taps, expected):
 
 
 def test_fir_rounding_on_negated_samples():
-    # 0x200 * -3 = -1536, +512 = -1024, >> 10 = -1
-    assert bhs.fir_output(5, [0, 0, 0x200], line_of([0, 0, 3, 0, 0]))[1] == -1
-    # 0x200 * 3 = 1536, +512 = 2048, >> 10 = 2
+    # 0x200 * -3 = -1536, -1.5 to even -2
+    assert bhs.fir_output(5, [0, 0, 0x200], line_of([0, 0, 3, 0, 0]))[1] == -2
+    # 0x200 * 3 = 1536, 1.5 to even 2
     assert bhs.fir_output(5, [0, 0, 0x200], line_of([0, 0, -3, 0, 0]))[1] == 2
+
+
+# Half of the centre plus the inner pair at 0.5 gives b + a/2, so an odd
+# centre a makes an exact tie anywhere up to both saturation limits.
+HALF = [0, 0x200, 0x200]
+
+
+@pytest.mark.parametrize("coefficients, taps, expected", [
+    # ties in range, both parities and signs
+    ([0, 0, 0x200], [0, 0, 1, 0, 0], 0),                  # 0.5
+    ([0, 0, 0x200], [0, 0, 5, 0, 0], 2),                  # 2.5
+    ([0, 0, 0x200], [0, 0, 7, 0, 0], 4),                  # 3.5
+    ([0, 0, 0x200], [0, 0, -1, 0, 0], 0),                 # -0.5
+    ([0, 0, 0x200], [0, 0, -7, 0, 0], -4),                # -3.5
+    ([0, 0, 0x200], [0, 0, -9, 0, 0], -4),                # -4.5
+    (HALF, [0, 1000, 1, 1000, 0], 1000),                  # 1000.5
+    (HALF, [0, -1000, -1, -1000, 0], -1000),              # -1000.5
+    (HALF, [0, 1000, 3, 1000, 0], 1002),                  # 1001.5
+    (HALF, [0, -1000, -3, -1000, 0], -1002),              # -1001.5
+
+    # ties at the upper limit
+    (HALF, [0, 2045, 1, 2045, 0], 2046),                  # 2045.5
+    (HALF, [0, 2046, 1, 2046, 0], 2046),                  # 2046.5
+    (HALF, [0, 2047, -1, 2047, 0], 2046),                 # 2046.5
+    (HALF, [0, 2047, 1, 2047, 0], 2047),                  # 2047.5, saturated
+    (HALF, [0, 2047, 3, 2047, 0], 2047),                  # 2048.5, saturated
+    (HALF, [0, 2047, 5, 2047, 0], 2047),                  # 2049.5, saturated
+
+    # ties at the lower limit
+    (HALF, [0, -2047, 1, -2047, 0], -2046),               # -2046.5
+    (HALF, [0, -2048, 1, -2048, 0], -2048),               # -2047.5
+    (HALF, [0, -2048, -1, -2048, 0], -2048),              # -2048.5
+    (HALF, [0, -2048, -3, -2048, 0], -2048),              # -2049.5, saturated
+    (HALF, [0, -2048, -5, -2048, 0], -2048),              # -2050.5, saturated
+
+    # one LSB of the accumulator off a tie
+    ([0, 0, 0x201], [0, 0, 1, 0, 0], 1),                  # 0.5 + 1/1024
+    ([0, 0, 0x1FF], [0, 0, 1, 0, 0], 0),                  # 0.5 - 1/1024
+    ([0, 0, 0x1FF], [0, 0, -1, 0, 0], 0),                 # -0.5 + 1/1024
+    ([0, 0, 0x201], [0, 0, -1, 0, 0], -1),                # -0.5 - 1/1024
+    ([0, 0x200, 0x201], [0, 2046, 1, 2046, 0], 2047),     # 2046.5 + 1/1024
+    ([0, 0x200, 0x1FF], [0, 2046, 1, 2046, 0], 2046),     # 2046.5 - 1/1024
+    ([0, 0x200, 0x1FF], [0, 2047, 1, 2047, 0], 2047),     # 2047.5 - 1/1024
+    ([0, 0x200, 0x201], [0, 2047, 1, 2047, 0], 2047),     # 2047.5 + 1/1024, saturated
+    ([0, 0x200, 0x1FF], [0, -2048, 1, -2048, 0], -2048),  # -2047.5 - 1/1024
+    ([0, 0x200, 0x201], [0, -2048, 1, -2048, 0], -2047),  # -2047.5 + 1/1024
+    ([0, 0x200, 0x1FF], [0, -2048, -1, -2048, 0], -2048), # -2048.5 + 1/1024
+    ([0, 0x200, 0x201], [0, -2048, -1, -2048, 0], -2048), # -2048.5 - 1/1024, saturated
+])
+def test_fir_ties_to_even(coefficients, taps, expected):
+    assert bhs.fir_output(5, coefficients, line_of(taps))[0] == expected
+
+
+def test_rounding_matches_half_even_division():
+    # Python's round() of an exact binary fraction is itself half to even
+    for centre in (-(2048 << 10), 0, 2047 << 10):
+        for value in range(centre - 4096, centre + 4096):
+            assert bhs.round_half_even(value) == round(value / 1024), value
 
 
 def test_fir_three_taps():

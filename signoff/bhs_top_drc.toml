@@ -1,34 +1,32 @@
 # ------------------------------------------------------------------------
-# bhs_top_eco_drc.toml
-# Top-level DRC with the kit's extra rules, after the ECO
+# bhs_top_drc.toml
+# Top-level DRC with the kit's extra rules
 # ------------------------------------------------------------------------
 
 include = ["signoff/bhs_top.limits.toml", "signoff/bhs_top.common.toml"]
-design  = "designs/bhs_top_eco.json"
+design  = "designs/bhs_top.json"
 patience = 8
 
 # ------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------
 
-# The top's netlist and database are the released ones. Its GDS is merged
-# again with the ECO partition's.
 [files]
 synth = "build/bhs_top/synth/bhs_top.v"
-def   = "build/bhs_top_eco/orfs/results/ihp-sg13g2/bhs_top/base/6_final.def"
-gds   = "build/bhs_top_eco/orfs/results/ihp-sg13g2/bhs_top/base/6_final.gds"
+def   = "build/bhs_top/orfs/results/ihp-sg13g2/bhs_top/base/6_final.def"
+gds   = "build/bhs_top/orfs/results/ihp-sg13g2/bhs_top/base/6_final.gds"
 
 # ------------------------------------------------------------------------
 # Partition and PHY
 # ------------------------------------------------------------------------
 
-# The ECO partition, placed four times.
+# The port partition is hardened on its own and placed four times.
 [[macro]]
 name   = "bhs_port"
-lef    = "build/bhs_port_eco/views/bhs_port.lef"
-gds    = "build/bhs_port_eco/orfs/results/ihp-sg13g2/bhs_port/base/6_final.gds"
-lib    = { slow = "build/bhs_port_eco/views/bhs_port_slow.lib", typical = "build/bhs_port_eco/views/bhs_port_typ.lib", fast = "build/bhs_port_eco/views/bhs_port_fast.lib" }
-report = "build/bhs_port_eco/signoff/report.json"
+lef    = "build/bhs_port/views/bhs_port.lef"
+gds    = "build/bhs_port/orfs/results/ihp-sg13g2/bhs_port/base/6_final.gds"
+lib    = { slow = "build/bhs_port/views/bhs_port_slow.lib", typical = "build/bhs_port/views/bhs_port_typ.lib", fast = "build/bhs_port/views/bhs_port_fast.lib" }
+report = "build/bhs_port/signoff/report.json"
 
 # The PHY is a black box whose views are estimates from the mixed-signal
 # team's figures.
@@ -36,7 +34,7 @@ report = "build/bhs_port_eco/signoff/report.json"
 name  = "bhs_phy"
 lef   = "views/bhs_phy.lef"
 lib   = { slow = "views/bhs_phy_slow_1p08V_125C.lib", typical = "views/bhs_phy_typ_1p20V_25C.lib", fast = "views/bhs_phy_fast_1p32V_m40C.lib" }
-model = ["build/eco/src/tb/bhs_link_pkg.sv", "build/eco/src/tb/bhs_phy_model.sv"]
+model = ["tb/bhs_link_pkg.sv", "tb/bhs_phy_model.sv"]
 
 # ------------------------------------------------------------------------
 # Decks
