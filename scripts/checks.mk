@@ -73,12 +73,13 @@ need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CH
 .PHONY: check-utilization check-clocks check-vdda check-targets
 .PHONY: check-scan-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad
 .PHONY: check-vdda-bad check-targets-bad integration-reports integration-reports-bad
+.PHONY: check-spares check-spares-bad
 
 checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
-        check-clocks check-vdda check-targets
+        check-clocks check-vdda check-targets check-spares
 
 checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
-            check-vdda-bad check-targets-bad
+            check-vdda-bad check-targets-bad check-spares-bad
 
 # ------------------------------------------------------------------------
 # Scan shift
@@ -129,6 +130,34 @@ check-scan-bad:
 	    | tee $(CHECKS_OUT)/scan_bad/plain.txt
 	grep -q "^flops without scan .* FAIL" $(CHECKS_OUT)/scan_bad/plain.txt
 	@echo "scan shift failed on a plain register in the partition, as it must"
+
+# ------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------
+
+# Each level's spares in its final layout, held where placement put them
+SPARE_LEFS := --lef $(CELL_LEF)
+
+check-spares:
+	$(call need,$(PORT_DEF) $(PORT_PLACED_DEF) $(TOP_DEF) $(TOP_PLACED_DEF))
+	$(CHECKS_PYTHON) scripts/check_spares.py --def $(PORT_DEF) --reference $(PORT_PLACED_DEF) \
+	    --config flow/bhs_port/config.mk $(SPARE_LEFS)
+	$(CHECKS_PYTHON) scripts/check_spares.py --def $(TOP_DEF) --reference $(TOP_PLACED_DEF) \
+	    --config flow/bhs_top/config.mk $(SPARE_LEFS)
+
+# A spare cell taken out of the final layout, and one moved, must fail.
+check-spares-bad:
+	$(call need,$(PORT_DEF) $(PORT_PLACED_DEF))
+	mkdir -p $(CHECKS_OUT)/spares_bad
+	grep -v "^ *- spare_c00_nand2_0 " $(PORT_DEF) > $(CHECKS_OUT)/spares_bad/missing.def
+	! $(CHECKS_PYTHON) scripts/check_spares.py --def $(CHECKS_OUT)/spares_bad/missing.def \
+	    --config flow/bhs_port/config.mk $(SPARE_LEFS) | tee $(CHECKS_OUT)/spares_bad/missing.txt
+	grep -q "spare_c00 holds .* not the planned mix" $(CHECKS_OUT)/spares_bad/missing.txt
+	sed -E "s/^( *- spare_c01_inv_0 [^ ]+ \+ FIXED \( )([0-9]+)/\1999999/" $(PORT_DEF) > $(CHECKS_OUT)/spares_bad/moved.def
+	! $(CHECKS_PYTHON) scripts/check_spares.py --def $(CHECKS_OUT)/spares_bad/moved.def --reference $(PORT_PLACED_DEF) \
+	    --config flow/bhs_port/config.mk $(SPARE_LEFS) | tee $(CHECKS_OUT)/spares_bad/moved.txt
+	grep -q "spare_c01_inv_0 changed" $(CHECKS_OUT)/spares_bad/moved.txt
+	@echo "spare check failed on a missing and on a moved spare cell, as it must"
 
 # ------------------------------------------------------------------------
 # Shift-mode hold cut

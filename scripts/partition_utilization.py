@@ -24,8 +24,10 @@ def main():
         design = read_def(arguments.def_file)
         low_x, low_y, high_x, high_y = core_box(design)
         cell_area = 0.0
+        spare_area = 0.0
         sram_area = 0.0
         counted = 0
+        spares = 0
         for name, component in design["components"].items():
             master = macros.get(component["master"])
             if master is None:
@@ -36,8 +38,13 @@ def main():
             if master["class"] == "CORE SPACER":
                 continue
             area = master["width"] * master["height"]
+            # Spare cells stand apart, since the target is on the function's cells.
             if master["class"] == "BLOCK":
                 sram_area += area
+            elif name.startswith("spare_c"):
+                spare_area += area
+                spares += 1
+                continue
             else:
                 cell_area += area
             counted += 1
@@ -52,9 +59,12 @@ def main():
         print("PARTITION UTILIZATION FAIL")
         return 1
     percent = 100.0 * (cell_area + sram_area) / core_area
+    with_spares = 100.0 * (cell_area + spare_area + sram_area) / core_area
     print("core area                INFO  %.2f x %.2f um = %.0f um2" % (high_x - low_x, high_y - low_y, core_area))
     print("standard cells           INFO  %.0f um2 in %d cells" % (cell_area, counted))
+    print("spare cells              INFO  %.0f um2 in %d cells" % (spare_area, spares))
     print("SRAMs                    INFO  %.0f um2" % sram_area)
+    print("with spares              INFO  %.1f%%" % with_spares)
     state = "PASS" if abs(percent - TARGET_PCT) <= TOLERANCE_PCT else "FAIL"
     print("utilization              %s  %.1f%% against %.0f%% +/- %.0f" % (state, percent, TARGET_PCT, TOLERANCE_PCT))
     print("PARTITION UTILIZATION %s" % state)

@@ -55,6 +55,14 @@ foreach gate [$block getInsts] {
 puts "Clock gate nets given a tree: $repaired"
 
 # ------------------------------------------------------------------------
+# Spare registers
+# ------------------------------------------------------------------------
+
+# The tree has reached the spare registers, so they are held from here on.
+# Held earlier, they would stop the tree builder.
+source [file join [file dirname [info script]] spare_hold.tcl]
+
+# ------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------
 

@@ -30,4 +30,9 @@ foreach term [$block getBTerms] {
 }
 puts "Output buffers moved to their pins: $moved"
 
+# ------------------------------------------------------------------------
+# Spare cells and scan chains
+# ------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spare_cells.tcl]
 source [file join [file dirname [info script]] top_scan_stitch.tcl]

@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------
+# check_spares.py
+# Spare cell clusters against the spare plan
+# ------------------------------------------------------------------------
+
+import argparse
+import collections
+import fnmatch
+import re
+import sys
+
+SPARE = re.compile(r"^(spare_c\d+)_")
+REGISTER = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
+CHAIN_PINS = {"SCD"}
+LIVE_INPUTS = {"CLK", "RESET_B", "SCE", "SCD"}
+
+
+def read_settings(path):
+    text = open(path).read().replace("\\\n", " ")
+    settings = {}
+    for line in text.splitlines():
+        found = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if found:
+            settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def pin_directions(paths):
+    directions = {}
+    for path in paths:
+        text = open(path).read()
+        for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", macro.group(2), re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
+            directions[macro.group(1)] = pins
+    return directions
+
+
+def read_def(path):
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    components = {}
+    nets = {}
+    for found in re.finditer(r"^(COMPONENTS|NETS)\s+\d+\s*;(.*?)^END\s+\1", text, re.S | re.M):
+        for entry in found.group(2).split(";"):
+            words = entry.split()
+            if not words or words[0] != "-":
+                continue
+            if found.group(1) == "COMPONENTS":
+                place = re.search(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\s*(?:\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+))?", entry)
+                status = place.group(1) if place else "UNPLACED"
+                location = None
+                if place and place.group(2) is not None:
+                    location = (float(place.group(2)) / units, float(place.group(3)) / units, place.group(4))
+                components[words[1]] = (words[2], status, location)
+            else:
+                connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+                nets[words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
+    return components, nets
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--reference", help="DEF whose spare placement must be kept")
+    args = parser.parse_args()
+
+    settings = read_settings(args.config)
+    for key in ("SPARE_MIX", "SPARE_REACH_UM", "SPARE_GROUPS", "SPARE_GROUP_CLUSTERS", "SPARE_GROUP_MARGIN_UM"):
+        if key not in settings:
+            print("spare check: %s is not set in %s" % (key, args.config))
+            return 1
+    words = settings["SPARE_MIX"].split()
+    mix = collections.Counter({name: int(count) for name, count in zip(words[0::2], words[1::2])})
+    reach = float(settings["SPARE_REACH_UM"])
+    directions = pin_directions(args.lef)
+    components, nets = read_def(args.def_path)
+    faults = []
+
+    # Pins of each net, and the net of each pin
+    net_of = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+
+    def direction(inst, pin):
+        if inst == "PIN":
+            return "PORT"
+        return directions.get(components[inst][0], {}).get(pin, "UNKNOWN")
+
+    def drivers(net):
+        return [(inst, pin) for inst, pin in nets.get(net, []) if direction(inst, pin) == "OUTPUT"]
+
+    # Clusters and their contents
+    clusters = collections.defaultdict(list)
+    for name, (master, status, location) in components.items():
+        found = SPARE.match(name)
+        if found:
+            clusters[found.group(1)].append(name)
+    if not clusters:
+        faults.append("no spare clusters in the layout")
+    centres = {}
+    for cluster, members in sorted(clusters.items()):
+        held = collections.Counter(components[name][0] for name in members)
+        if held != mix:
+            faults.append("%s holds %s, not the planned mix" % (cluster, dict(held)))
+        boxes = []
+        for name in members:
+            master, status, location = components[name]
+            if status != "FIXED" or location is None:
+                faults.append("%s is %s, not fixed in place" % (name, status))
+                continue
+            boxes.append(location[:2])
+        if boxes:
+            centres[cluster] = (sum(x for x, y in boxes) / len(boxes), sum(y for x, y in boxes) / len(boxes))
+
+    # Inputs tied within the cluster, registers on live clock, reset and enable
+    for cluster, members in sorted(clusters.items()):
+        for name in members:
+            master = components[name][0]
+            pins = directions.get(master)
+            if pins is None:
+                faults.append("%s: no LEF for %s" % (name, master))
+                continue
+            sequential = REGISTER.match(master) is not None
+            for pin, kind in pins.items():
+                net = net_of.get((name, pin))
+                if kind == "INPUT":
+                    if net is None:
+                        faults.append("%s/%s is unconnected" % (name, pin))
+                        continue
+                    sources = drivers(net)
+                    tied = [inst for inst, _ in sources if inst != "PIN" and "tie" in components[inst][0]]
+                    if sequential and pin in LIVE_INPUTS:
+                        if tied or not (sources or any(inst == "PIN" for inst, _ in nets[net])):
+                            faults.append("%s/%s is on %s, which no logic or port drives" % (name, pin, net))
+                        continue
+                    if not tied or any(not inst.startswith(cluster + "_") for inst in tied):
+                        faults.append("%s/%s is not tied by its own cluster (net %s)" % (name, pin, net))
+                elif kind == "OUTPUT":
+                    if net is None:
+                        continue
+                    loads = [(inst, load) for inst, load in nets[net] if (inst, load) != (name, pin)]
+                    if "tie" in master:
+                        for inst, load in loads:
+                            if not inst.startswith(cluster + "_"):
+                                faults.append("%s drives %s/%s outside its cluster" % (name, inst, load))
+                        continue
+                    for inst, load in follow_chain(loads, nets, net_of, components, directions):
+                        if inst == "PIN":
+                            if not load.startswith("scan_out"):
+                                faults.append("%s/%s drives port %s" % (name, pin, load))
+                        elif load not in CHAIN_PINS:
+                            faults.append("%s/%s drives %s/%s, a load outside the scan chain" % (name, pin, inst, load))
+
+    # Distance rule
+    worst = (0.0, None)
+    registers = [(name, location) for name, (master, status, location) in components.items()
+                 if REGISTER.match(master) and not SPARE.match(name) and location]
+    if centres:
+        for name, (x, y, orient) in registers:
+            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values())
+            if distance > worst[0]:
+                worst = (distance, name)
+        if worst[0] > reach:
+            far = sum(1 for name, (x, y, orient) in registers
+                      if min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values()) > reach)
+            faults.append("%d registers lie over %.0f um from a cluster, the farthest %s at %.1f um" %
+                          (far, reach, worst[1], worst[0]))
+
+    # Clusters by logic group
+    margin = float(settings["SPARE_GROUP_MARGIN_UM"])
+    needed = int(settings["SPARE_GROUP_CLUSTERS"])
+    group_words = settings["SPARE_GROUPS"].split()
+    for group, pattern in zip(group_words[0::2], group_words[1::2]):
+        places = [(x, y) for name, (x, y, orient) in registers if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+        if not places:
+            faults.append("logic group %s (%s) has no registers" % (group, pattern))
+            continue
+        x0 = min(x for x, y in places) - margin
+        x1 = max(x for x, y in places) + margin
+        y0 = min(y for x, y in places) - margin
+        y1 = max(y for x, y in places) + margin
+        inside = sum(1 for cx, cy in centres.values() if x0 <= cx <= x1 and y0 <= cy <= y1)
+        if inside < needed:
+            faults.append("logic group %s has %d clusters in its area, under %d" % (group, inside, needed))
+
+    # Placement kept since the reference layout
+    if args.reference:
+        reference, _ = read_def(args.reference)
+        before = {name: value for name, value in reference.items() if SPARE.match(name)}
+        after = {name: components[name] for name in components if SPARE.match(name)}
+        for name in sorted(set(before) | set(after)):
+            if name not in after:
+                faults.append("%s of the reference layout is gone" % name)
+            elif name not in before:
+                faults.append("%s is not in the reference layout" % name)
+            elif before[name][0] != after[name][0] or before[name][2] != after[name][2]:
+                faults.append("%s changed from %s to %s" % (name, before[name], after[name]))
+
+    cells = sum(len(members) for members in clusters.values())
+    print("spare clusters %d, cells %d, registers %d, farthest register %.1f um (rule %.0f um)" %
+          (len(clusters), cells, len(registers), worst[0], reach))
+    for fault in faults[:40]:
+        print("  " + fault)
+    if len(faults) > 40:
+        print("  ... %d faults in all" % len(faults))
+    print("spare cells                  %s" % ("FAIL" if faults else "PASS"))
+    return 1 if faults else 0
+
+
+def follow_chain(loads, nets, net_of, components, directions):
+    """Loads reached through buffers, which scan repair may put in a chain."""
+    reached = []
+    pending = list(loads)
+    seen = set()
+    while pending:
+        inst, pin = pending.pop()
+        if (inst, pin) in seen:
+            continue
+        seen.add((inst, pin))
+        if inst != "PIN" and re.match(r"sg13g2_(buf|dlygate)", components[inst][0]):
+            for out_pin, kind in directions.get(components[inst][0], {}).items():
+                if kind == "OUTPUT" and (inst, out_pin) in net_of:
+                    pending.extend(load for load in nets[net_of[(inst, out_pin)]] if load != (inst, out_pin))
+            continue
+        reached.append((inst, pin))
+    return reached
+
+
+if __name__ == "__main__":
+    sys.exit(main())
