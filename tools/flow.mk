@@ -251,6 +251,8 @@ CHECK_DEF ?= $(GP_ODB:.odb=.def)
 ci-floorplan: $(CHECK_DEF)
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --def $(CHECK_DEF) --config $(DESIGN_CONFIG) \
 	    --floorplan $(FLOORPLAN_INCLUDE) --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+	$(PYTHON) $(ROOT)/scripts/check_spares.py --def $(CHECK_DEF) --config $(DESIGN_CONFIG) \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
 .PHONY: ci
 ci: ci-flow ci-equivalence ci-floorplan ci-early
