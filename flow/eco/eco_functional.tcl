@@ -17,13 +17,7 @@ source $::env(ECO_CONE_TCL)
 # Procedures
 # ------------------------------------------------------------------------
 
-proc routed_slack {stem} {
-    set spef $::env(RESULTS_DIR)/$stem.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
-    return [list [sta::worst_slack -max] [sta::worst_slack -min]]
-}
+source [file join [file dirname [info script]] .. scripts routed_slack.tcl]
 
 proc placement_of {block} {
     set places [dict create]

@@ -15,13 +15,7 @@ set record [open $::env(REPORTS_DIR)/5_4_eco.txt w]
 # Routed timing
 # ------------------------------------------------------------------------
 
-proc routed_slack {} {
-    set spef $::env(RESULTS_DIR)/5_4_eco.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
-    return [list [sta::worst_slack -max] [sta::worst_slack -min]]
-}
+source [file join [file dirname [info script]] routed_slack.tcl]
 
 proc instance_masters {block} {
     set masters [dict create]
@@ -33,7 +27,7 @@ proc instance_masters {block} {
 
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
-lassign [routed_slack] setup_before hold_before
+lassign [routed_slack 5_4_eco] setup_before hold_before
 puts $record [format "before  setup %.3f ns  hold %.3f ns" $setup_before $hold_before]
 
 # ------------------------------------------------------------------------
@@ -113,7 +107,7 @@ if {[dict size $touched]} {
     filler_placement $::env(FILL_CELLS)
 }
 
-lassign [routed_slack] setup_after hold_after
+lassign [routed_slack 5_4_eco] setup_after hold_after
 puts $record [format "after   setup %.3f ns  hold %.3f ns" $setup_after $hold_after]
 puts $record "added   [llength $added] cells"
 puts $record "resized [llength $resized] cells"
