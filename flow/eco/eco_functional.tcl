@@ -299,30 +299,43 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Added registers take clock and reset from the nearest registers of the
-# groups given, so that they hang on a clock leaf beside their neighbours.
-# A leaf or reset buffer already at the fanout limit is passed over.
-set references {}
-foreach inst [$block getInsts] {
-    foreach pattern $::env(ECO_CLOCK_FROM) {
-        if {[string match $pattern [$inst getName]] && [lsearch -exact $new_inst $inst] < 0} {
-            lappend references $inst
-            break
+# Added registers take clock and reset from the nearest register that
+# shares their sources in the new synthesis, so that they hang on a clock
+# leaf beside their neighbours. A leaf or reset buffer already at the
+# fanout limit is passed over.
+set peers [dict create]
+foreach entry $eco_added_controls {
+    lassign $entry name pins group
+    set members [dict create]
+    foreach member [lindex $eco_peer_groups $group] {
+        set inst [$block findInst $member]
+        if {$inst eq "NULL"} {
+            error "ECO: no register $member, a peer of $name"
+        }
+        dict set members $inst 1
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $members $inst] && [lsearch -exact $new_inst $inst] < 0} {
+            lappend found $inst
         }
     }
+    dict set peers $name [list $pins $found]
 }
+
 foreach entry $eco_added_registers {
     set inst [$block findInst [lindex $entry 0]]
-    foreach pin {CLK RESET_B} {
+    lassign [dict get $peers [lindex $entry 0]] pins found
+    foreach pin $pins {
         set candidates {}
-        foreach reference $references {
-            if {[load_count [[$reference findITerm $pin] getNet]] < $::env(ECO_MAX_FANOUT)} {
-                lappend candidates $reference
+        foreach peer $found {
+            if {[load_count [[$peer findITerm $pin] getNet]] < $::env(ECO_MAX_FANOUT)} {
+                lappend candidates $peer
             }
         }
         set best [nearest $inst $candidates]
         if {$best eq ""} {
-            error "ECO: no register of $::env(ECO_CLOCK_FROM) has room on its $pin net"
+            error "ECO: no peer of [$inst getName] has room on its $pin net"
         }
         set net [[$best findITerm $pin] getNet]
         [$inst findITerm $pin] connect $net
@@ -331,25 +344,28 @@ foreach entry $eco_added_registers {
     }
 }
 
-# Each added register joins the chain of the nearest scan register of the
-# same groups, in front of it: it takes over that register's scan input and
-# feeds it. The released chains keep their order and grow by one register
-# each time. A register whose scan input comes straight from a port, or
-# whose scan enable net is at the fanout limit, is passed over.
+# Each added register joins the chain of its nearest scan peer, in front
+# of it: it takes over that register's scan input and feeds it. The
+# released chains keep their order and grow by one register each time. A
+# register whose scan input comes straight from a port, or whose scan
+# enable net is at the fanout limit, is passed over.
 foreach entry $eco_added_registers {
     set inst [$block findInst [lindex $entry 0]]
     set candidates {}
-    foreach reference $references {
-        set scan_in [[$reference findITerm SCD] getNet]
-        set enable [[$reference findITerm SCE] getNet]
+    foreach peer [lindex [dict get $peers [lindex $entry 0]] 1] {
+        if {[$peer findITerm SCD] eq "NULL"} {
+            continue
+        }
+        set scan_in [[$peer findITerm SCD] getNet]
+        set enable [[$peer findITerm SCE] getNet]
         if {$scan_in ne "NULL" && $enable ne "NULL" && ![llength [$scan_in getBTerms]]
             && [load_count $enable] < $::env(ECO_MAX_FANOUT)} {
-            lappend candidates $reference
+            lappend candidates $peer
         }
     }
     set best [nearest $inst $candidates]
     if {$best eq ""} {
-        error "ECO: no scan register of $::env(ECO_CLOCK_FROM) to join"
+        error "ECO: no scan peer of [$inst getName] to join"
     }
     set scan_in [[$best findITerm SCD] getNet]
     set enable [[$best findITerm SCE] getNet]
@@ -362,6 +378,12 @@ foreach entry $eco_added_registers {
         dict set touched [$net getName] 1
     }
     puts $record "scan: [$inst getName] in front of [$best getName], from [$scan_in getName]"
+}
+
+# Registers that only the frozen synthesis has stay placed and in their
+# chain. Their outputs may drive nothing now.
+foreach name $eco_removed_registers {
+    puts $record "kept: $name, which the new synthesis no longer has"
 }
 
 # ------------------------------------------------------------------------
