@@ -3,7 +3,7 @@
 # Functional ECO of the partition with gatesyn and laypnr
 # ------------------------------------------------------------------------
 
-# Run from the repository root after make eco-src: make -f tools/eco.mk TARGET
+# Run from the repository root: make -f tools/eco.mk TARGET [ECO_...=...]
 
 SHELL        := /bin/bash
 ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -16,12 +16,32 @@ LAYPNR       := $(shell command -v laypnr)
 export NUM_CORES
 
 # ------------------------------------------------------------------------
+# Base, change and build folder
+# ------------------------------------------------------------------------
+
+# Relative paths are taken from the repository root, where make runs.
+ECO_BASE     ?= $(ROOT)/build/bhs_port
+ECO_TOP_BASE ?= $(ROOT)/build/bhs_top
+ECO_PATCHES  ?= $(sort $(wildcard $(ROOT)/eco/*.patch))
+ECO_SOURCES  ?= $(ROOT)
+ECO_OUT      ?= $(ROOT)/build
+
+PATCHES  := $(abspath $(ECO_PATCHES))
+SOURCES  := $(abspath $(ECO_SOURCES))
+OUT      := $(abspath $(ECO_OUT))
+
+ifeq ($(strip $(PATCHES)),)
+$(error No ECO patch: eco/ holds no *.patch and ECO_PATCHES is empty, so there is no change to carry into the base)
+endif
+$(foreach patch,$(PATCHES),$(if $(wildcard $(patch)),,$(error ECO patch $(patch) does not exist)))
+
+# ------------------------------------------------------------------------
 # Paths
 # ------------------------------------------------------------------------
 
-ECO_SRC        := $(ROOT)/build/eco/src
-FROZEN_BUILD   := $(ROOT)/build/bhs_port
-ECO_BUILD      := $(ROOT)/build/bhs_port_eco
+ECO_SRC        := $(OUT)/eco/src
+FROZEN_BUILD   := $(abspath $(ECO_BASE))
+ECO_BUILD      := $(OUT)/bhs_port_eco
 FROZEN_NETLIST := $(FROZEN_BUILD)/synth_taps$(TAPS)/$(DESIGN).v
 FROZEN_RESULTS := $(FROZEN_BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 ECO_NETLIST    := $(ECO_BUILD)/synth_taps$(TAPS)/$(DESIGN).v
@@ -37,31 +57,45 @@ include $(DESIGN_CONFIG)
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(ROOT)/designs/$(DESIGN).json))
 
 # ------------------------------------------------------------------------
+# Patched copy of the sources
+# ------------------------------------------------------------------------
+
+# The patches are applied in the order given. Only files whose content
+# changed are written, so that a later step is made again only when its
+# inputs really changed.
+.PHONY: src
+src:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new $(ECO_SRC)
+	cp -r $(addprefix $(SOURCES)/,rtl tb model tests) $(ECO_SRC).new/
+	for patch in $(PATCHES); do \
+	    echo "patch $$patch"; \
+	    patch -d $(ECO_SRC).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	rsync -r --checksum --delete --itemize-changes $(ECO_SRC).new/ $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new
+
+# ------------------------------------------------------------------------
 # Synthesis of the patched RTL (gatesyn, the partition's own script)
 # ------------------------------------------------------------------------
 
 .PHONY: synth
-synth:
-	test -s $(ECO_SRC)/rtl/bhs_fir.sv
+synth: src
 	$(MAKE) -f $(ROOT)/tools/flow.mk synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" NUM_CORES=$(NUM_CORES)
 
 # ------------------------------------------------------------------------
 # Changed cones
 # ------------------------------------------------------------------------
 
-# The FIR's output registers are the ones the change reaches; those whose
-# cone is the same in both syntheses are left alone. Registers that only
-# the new RTL has are added with their cones.
-ECO_REGISTERS  := u_fir.out_data[[]*[]]$$_DFF_PN0_ u_fir.acc_low_zero_*
-CONE_LIBERTY   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+CONE_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
 
 .PHONY: cone
 cone: synth
 	mkdir -p $(dir $(CONE_TCL))
 	$(PYTHON) $(ROOT)/flow/eco/eco_cone.py --new $(ECO_NETLIST) --old $(FROZEN_NETLIST) \
-	    --top $(DESIGN) --liberty $(CONE_LIBERTY) --registers $(foreach register,$(ECO_REGISTERS),'$(register)') \
-	    -o $(CONE_TCL).new | tee $(dir $(CONE_TCL))/cone.txt
+	    --top $(DESIGN) --liberty $(CONE_LIBERTY) -o $(CONE_TCL).new | tee $(dir $(CONE_TCL))/cone.txt; \
+	    test $${PIPESTATUS[0]} -eq 0
 	cmp -s $(CONE_TCL).new $(CONE_TCL) || mv $(CONE_TCL).new $(CONE_TCL)
 	rm -f $(CONE_TCL).new
 
@@ -74,7 +108,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DES
        SYNTH_NETLIST_FILES=$(ECO_NETLIST)
 
 export ECO_CONE_TCL   := $(CONE_TCL)
-export ECO_CLOCK_FROM := u_fir.acc_* u_fir.out_data* u_fir.low_* u_fir.high_*
 export ECO_MAX_FANOUT := 8
 ECO_SCRIPT := $(ROOT)/flow/eco/eco_functional.tcl
 
@@ -82,13 +115,13 @@ ECO_SCRIPT := $(ROOT)/flow/eco/eco_functional.tcl
 route: cone
 	$(MAKE) -f $(ROOT)/tools/eco.mk $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(CONE_TCL) $(FROZEN_RESULTS)/6_final.odb $(ECO_SCRIPT)
+$(RESULTS)/5_route.odb: $(CONE_TCL) $(FROZEN_RESULTS)/6_final.odb $(ECO_SCRIPT) $(ROOT)/flow/scripts/routed_slack.tcl
 	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
 	cp $(FROZEN_RESULTS)/6_final.odb $(RESULTS)/5_0_start.odb
 	cp $(FROZEN_RESULTS)/6_final.sdc $(RESULTS)/5_0_start.sdc
 	$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco_functional
 	cp $(RESULTS)/5_0_start.sdc $(RESULTS)/5_route.sdc
-	head -9 $(REPORTS)/5_eco_functional.txt
+	grep -v '^  ' $(REPORTS)/5_eco_functional.txt
 
 # Fill, extraction, netlist and GDS as in the partition's own flow
 .PHONY: finish
@@ -100,27 +133,18 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------
-# Views for the top (laypnr), each corner in a session of its own
+# Views for the top (laypnr)
 # ------------------------------------------------------------------------
 
-VIEWS        := $(ECO_BUILD)/views
-VIEW_CORNERS := fast typ slow
+VIEWS := $(ECO_BUILD)/views
+include $(ROOT)/tools/partition_views.mk
 
 .PHONY: views
 views: finish
 	$(MAKE) -f $(ROOT)/tools/eco.mk $(VIEWS)/$(DESIGN).lef
 
 $(VIEWS)/$(DESIGN).lef: $(RESULTS)/6_final.gds
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb
-	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
-	mkdir -p $(VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-	    $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
-	    cp $(RESULTS)/$(DESIGN)_$$corner.lib $(VIEWS)/ || exit 1; \
-	done
-	cp $(RESULTS)/$(DESIGN).lef $(VIEWS)/
-	ls -l $(VIEWS)
+	$(partition_views)
 
 # ------------------------------------------------------------------------
 # Equivalence of the routed ECO partition with the patched RTL (eqcheck)
@@ -141,15 +165,16 @@ all: top equivalence
 # The top's netlist, placement and wires stay as released. Only the
 # partition's GDS and views change, so its database is copied and the GDS
 # merged again.
-TOP_FROZEN_RESULTS := $(ROOT)/build/bhs_top/orfs/results/ihp-sg13g2/bhs_top/base
-TOP_WORK_HOME      := $(ROOT)/build/bhs_top_eco/orfs
+TOP_BASE           := $(abspath $(ECO_TOP_BASE))
+TOP_FROZEN_RESULTS := $(TOP_BASE)/orfs/results/ihp-sg13g2/bhs_top/base
+TOP_WORK_HOME      := $(OUT)/bhs_top_eco/orfs
 TOP_RESULTS        := $(TOP_WORK_HOME)/results/ihp-sg13g2/bhs_top/base
 TOP_FILES          := 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef
 GDS_ALLOW_EMPTY    := RM_IHPSG13_[0-9]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|bhs_phy
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/bhs_top/config.mk \
            WORK_HOME=$(TOP_WORK_HOME) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
-           SYNTH_NETLIST_FILES=$(ROOT)/build/bhs_top/synth/bhs_top.v \
+           SYNTH_NETLIST_FILES=$(TOP_BASE)/synth/bhs_top.v \
            PORT_LEF=$(VIEWS)/$(DESIGN).lef PORT_GDS=$(RESULTS)/6_final.gds \
            PORT_LIB_SLOW=$(VIEWS)/$(DESIGN)_slow.lib PORT_LIB_FAST=$(VIEWS)/$(DESIGN)_fast.lib \
            'GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)'

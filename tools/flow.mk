@@ -137,24 +137,12 @@ clean-flow:
 # Views for the top (laypnr)
 # ------------------------------------------------------------------------
 
-# Each corner's timing view is written in a session of its own, or the fast
-# view takes the slow clock-to-output. The SDC loses its driving cells,
-# which name the slow library and would be counted into every arc.
-VIEWS        := $(BUILD)/views
-VIEW_CORNERS := fast typ slow
+VIEWS := $(BUILD)/views
+include $(ROOT)/tools/partition_views.mk
 
 .PHONY: views
 views: finish
-	grep -v '^set_driving_cell' $(RESULTS)/6_final.sdc > $(RESULTS)/6_views.sdc
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_views.odb
-	cp $(RESULTS)/6_final.spef $(RESULTS)/6_views.spef
-	mkdir -p $(VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-	    $(ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views || exit 1; \
-	    cp $(RESULTS)/$(DESIGN)_$$corner.lib $(VIEWS)/ || exit 1; \
-	done
-	cp $(RESULTS)/$(DESIGN).lef $(VIEWS)/
-	ls -l $(VIEWS)
+	$(partition_views)
 
 .PHONY: all
 all: views $(RESULTS)/3_place.def
