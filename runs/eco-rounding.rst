@@ -10,6 +10,9 @@ register cones are copied into the released routed database by
 changes only through the partition's GDS and views. The figures below come
 from the ECO stage as committed at ``9099982``, run in a working build, and
 the release build of ``7566b2b`` gave the same (``runs/release-1.1.rst``).
+From release 2.0 on, the patch and ``make eco-src`` are gone and ``make eco``
+takes the base, patches and sources as make variables (``eco/README.rst``),
+with which ``runs/eco-stage-regression.rst`` builds this ECO again.
 
 Change and cone
 ---------------

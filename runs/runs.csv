@@ -41,3 +41,4 @@ eco-rounding-port,signoff,0.198,0.00,0.032,,0,617553,11508
 eco-rounding-top,signoff,0.630,0.00,0.078,4,0,4517711,15667
 release-1.1-port,signoff,0.198,0.00,0.032,,0,617553,11508
 release-1.1-top,signoff,0.630,0.00,0.078,4,0,4517711,15667
+eco-stage-regression-port,5_eco_functional,0.146,,0.108,,0,,11508

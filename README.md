@@ -151,8 +151,7 @@ ends with a line such as `13 passed, 0 failed`. Other entry points:
 | `make top` | the top level from RTL to GDS |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of the signed-off levels of release 1.1, with their checks and the integration reports |
 | `make integration-doc` | copies the generated tables and drop map of the last views run into `doc/` |
-| `make eco-src` | the patches of `eco/` applied to a copy of the sources in `build/eco/src` |
-| `make eco` | the ECO of release 1.1 on the routed partition of release 1.0, its views, the top's GDS and the equivalence proof |
+| `make eco` | the functional ECO of the patches in `eco/` on the routed build, its views, the top's GDS and the equivalence proof (`eco/README.rst`); it stops at once while `eco/` holds no patch |
 | `make signoff` | release 1.0 rebuilt, the ECO applied, all four levels signed off, then the project's own checks on both builds |
 | `make release` | the sign-off command's release bars on both levels of release 1.1, after `make signoff` |
 | `make extra-drc` | the kit's extra DRC rules on the top of release 1.1, in a sign-off run of their own |
