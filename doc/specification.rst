@@ -589,6 +589,95 @@ configurations as the power sources. The static IR-drop limit is shared as
 section 14 gives, 2.0% for the top to the feed points and 1.0% inside a
 partition from them.
 
+13.2 Spare cells
+----------------
+
+Both levels hold clusters of spare cells from release 2.0 on, so that a
+later change of a few gates and registers can be made in the metal layers
+alone. The flow places them after global placement
+(``flow/scripts/spare_cells.tcl``), fixes them where they stand, and
+stitches their registers into the scan chains with the design's own. Every
+cluster holds the cells below.
+
+==================  =====  ==========================================  ================
+Cell                Count  Use                                         Inputs tied
+==================  =====  ==========================================  ================
+``sdfrbpq_1``       2      register with scan and asynchronous reset   ``D`` low
+``nand2_1``         2      two-input NAND                              high
+``nor2_1``          2      two-input NOR                               low
+``inv_1``           2      inverter                                    low
+``mux2_1``          1      2:1 multiplexer                             low
+``xor2_1``          1      exclusive OR                                low
+``xnor2_1``         1      exclusive NOR                               low
+``a21oi_1``         1      AND-OR-invert                               high
+``o21ai_1``         1      OR-AND-invert                               high
+``buf_4``           1      buffer for a long wire                      low
+``tiehi``           2      constant 1, at most 8 loads each            --
+``tielo``           2      constant 0, at most 8 loads each            --
+==================  =====  ==========================================  ================
+
+A cluster is 18 cells in two abutted rows, about 40 um long. Its 12 gates and
+2 registers are half of the change that a later release is planned for
+(about 20 gates and 2 registers), so each logic group keeps two clusters on
+each of its clocks, with 24 gates and 4 registers. Each tie cell drives
+inputs of its own cluster only, and no more than the Liberty fanout limit
+of 8. The outputs of the gates are left open.
+
+The clusters are placed by three rules, in this order.
+
+1. Grid. The core is cut into tiles, 272 x 247 um (3 x 3) in the partition
+   and 592.7 x 926.1 um (8 x 1) at the top. Each tile that holds registers
+   gets one cluster at the free site nearest the centroid of its registers.
+2. Logic groups. A group is the set of registers under one RTL instance:
+   the FIR (``u_fir``), slot buffer control (``u_buffer``), route
+   (``u_route``), bus capture (``u_capture``) and configuration logic
+   (``u_cfg``) in the partition, and the APB registers (``u_regs``), hop
+   control (``u_hop_ctrl``), dwell schedule (``u_dwell_mem``), PHY framing
+   (``u_phy_tx``) and receive FIFO (``u_phy_rx``) at the top. For each clock
+   that drives at least a tenth of a group's registers, two clusters on that
+   clock must stand within the bounding box of those registers, grown by
+   50 um. Where fewer do, the rest are placed at the free sites nearest the
+   registers' centroid.
+3. Reach. A register farther than 0.9 times the reach from every cluster gets
+   a cluster at the free site nearest it. The reach is 280 um in the
+   partition and 450 um at the top, measured as the Manhattan distance from
+   a register's origin to the mean origin of a cluster's cells. The tenth is
+   kept for legalization, which still moves the registers.
+
+In the partition half a tile's width and height give 260 um, and the reach
+adds 20 um to it. At the top the tiles run the full height of the die
+because its logic lies in the 140 um north strip and the end regions, and a
+tile's registers lie within half its width and the strip's height of their
+centroid, 436 um, which rounds up to the 450 um reach. A free site is a pair
+of rows with no macro within 10 um, no placement blockage, and no other
+cluster within 10 um and one row.
+
+A spare register is clocked, reset and scanned from the start, so that a
+metal-only change needs to rewire only its ``D`` input and its loads. It
+takes the free-running clock of the nearest register whose reset comes from
+logic, traced back through clock gates to ``clk``, ``pclk`` or the receive
+clock mux, and that register's reset net. Its scan enable is ``scan_en`` and
+its ``Q`` drives only the scan input of the next register in its chain. A
+change that needs a reset value of 1 puts spare inverters at ``D`` and ``Q``.
+A change that needs a gated register holds its value through a spare
+multiplexer at ``D``, because the clusters hold no clock gate. A register on
+another clock comes from a cluster on that clock.
+
+Gates and tie cells are marked don't-touch when they are made, so that no
+repair resizes, buffers or removes them. Registers are marked once the clock
+tree is built, since the tree builder refuses a don't-touch sink. All spare
+cells are fixed in place, so legalization, repair, the tree and fill leave
+them where they were placed. ``scripts/check_spares.py`` checks the placed
+and the final layout of each level: every cluster holds the mix above and
+is fixed, each input is tied by its own cluster or is a register's clock,
+reset, enable or scan input on a live net, no output drives a load other
+than a scan input (through scan buffers) or ``scan_out``, every register is
+within the reach, every logic group has its clusters, and no spare cell has
+moved since placement.
+
+The utilization target of section 13.1 is counted on the function's cells
+alone. The spare cells are reported beside it.
+
 14 Power
 ========
 

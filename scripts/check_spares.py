@@ -176,22 +176,49 @@ def main():
             faults.append("%d registers lie over %.0f um from a cluster, the farthest %s at %.1f um" %
                           (far, reach, worst[1], worst[0]))
 
-    # Clusters by logic group
+    # Clusters by logic group, on each clock that drives a tenth of its registers
+    def clock_root(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            sources = [(driver, pin) for driver, pin in nets[net] if direction(driver, pin) in ("OUTPUT", "PORT")]
+            if not sources or sources[0][0] == "PIN":
+                return net
+            driver, pin = sources[0]
+            master = components[driver][0]
+            if re.match(r"sg13g2_(s?lgcp|buf|inv)_", master):
+                net = net_of.get((driver, "CLK" if "lgcp" in master else "A"))
+            else:
+                return net
+        return None
+
+    cluster_clock = {}
+    for cluster, members in clusters.items():
+        registers_in = [name for name in members if REGISTER.match(components[name][0])]
+        cluster_clock[cluster] = clock_root(registers_in[0]) if registers_in else None
     margin = float(settings["SPARE_GROUP_MARGIN_UM"])
     needed = int(settings["SPARE_GROUP_CLUSTERS"])
     group_words = settings["SPARE_GROUPS"].split()
     for group, pattern in zip(group_words[0::2], group_words[1::2]):
-        places = [(x, y) for name, (x, y, orient) in registers if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
-        if not places:
+        members = [(name, x, y, clock_root(name)) for name, (x, y, orient) in registers
+                   if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+        if not members:
             faults.append("logic group %s (%s) has no registers" % (group, pattern))
             continue
-        x0 = min(x for x, y in places) - margin
-        x1 = max(x for x, y in places) + margin
-        y0 = min(y for x, y in places) - margin
-        y1 = max(y for x, y in places) + margin
-        inside = sum(1 for cx, cy in centres.values() if x0 <= cx <= x1 and y0 <= cy <= y1)
-        if inside < needed:
-            faults.append("logic group %s has %d clusters in its area, under %d" % (group, inside, needed))
+        for clock, count in collections.Counter(member[3] for member in members).items():
+            if 10 * count < len(members):
+                continue
+            places = [(x, y) for name, x, y, root in members if root == clock]
+            x0 = min(x for x, y in places) - margin
+            x1 = max(x for x, y in places) + margin
+            y0 = min(y for x, y in places) - margin
+            y1 = max(y for x, y in places) + margin
+            inside = sum(1 for cluster, (cx, cy) in centres.items()
+                         if cluster_clock[cluster] == clock and x0 <= cx <= x1 and y0 <= cy <= y1)
+            if inside < needed:
+                faults.append("logic group %s has %d clusters on clock %s in its area, under %d" %
+                              (group, inside, clock, needed))
 
     # Placement kept since the reference layout
     if args.reference:

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------
 
 source $::env(FLOORPLAN_INCLUDE)
+source [file join [file dirname [info script]] congestion_reports.tcl]
 
 # ------------------------------------------------------------------------
 # Pin gap capacity

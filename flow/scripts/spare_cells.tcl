@@ -10,7 +10,7 @@ proc shared {args} {
         uplevel 1 [list upvar #0 spare_$name $name]
     }
 }
-shared block rows row_height site_width cluster_width cluster_height obstacles clearance \
+shared rows row_height site_width cluster_width cluster_height obstacles clearance \
     lower upper tie_high tie_fanout enable_net boxes clusters
 
 set block [ord::get_db_block]
@@ -246,8 +246,9 @@ proc short_name {master} {
 }
 
 proc add_cluster {target_x target_y reason candidates} {
-    shared block lower upper row_height site_width rows tie_high tie_fanout enable_net \
+    shared lower upper row_height site_width rows tie_high tie_fanout enable_net \
         cluster_width cluster_height boxes clusters
+    set block [ord::get_db_block]
     set index [llength $clusters]
     set stem [format "spare_c%02d" $index]
     lassign [free_site $target_x $target_y] x y

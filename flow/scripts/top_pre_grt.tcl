@@ -3,6 +3,8 @@
 # Routing capacity and partition edge antenna diodes
 # ------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] congestion_reports.tcl]
+
 # ------------------------------------------------------------------------
 # Capacity
 # ------------------------------------------------------------------------
