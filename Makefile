@@ -5,6 +5,7 @@
 
 SHELL  := /bin/bash
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 .PHONY: help ci test model vectors vectors-check bench docs-check
 .PHONY: port top views views-check-bad integration-doc signoff release clean
@@ -122,6 +123,24 @@ release:
 .PHONY: extra-drc
 extra-drc:
 	signoff run signoff/bhs_top_drc.toml --only drc -j 4 --out build/bhs_top/signoff_drc
+
+# The kit's antenna deck with diffusion counted layer by layer, on the
+# top's GDS with the partitions in it. It runs for over half an hour.
+.PHONY: antenna-strict
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py --gds build/bhs_top/orfs/results/ihp-sg13g2/bhs_top/base/6_final.gds \
+	    --top bhs_top --work build/antenna_strict --threads 4
+
+# A gate under 3,600 um2 of Metal1 whose driver joins it only on Metal2,
+# which the kit's own deck passes, must fail.
+.PHONY: antenna-strict-bad
+antenna-strict-bad:
+	mkdir -p build/antenna_bad
+	$(PYTHON_EXE) scripts/antenna_bad_gds.py build/antenna_bad/antenna_bad.gds
+	set -o pipefail; ! $(PYTHON) scripts/antenna_strict.py --gds build/antenna_bad/antenna_bad.gds --top antenna_bad \
+	    --work build/antenna_bad --threads 2 | tee build/antenna_bad/report.txt
+	grep -q "Ant.b_Metal1 .* 1 markers" build/antenna_bad/report.txt
+	@echo "strict antenna deck failed on the bad layout, as it must"
 
 # ------------------------------------------------------------------------
 # Functional ECO
