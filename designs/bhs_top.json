@@ -65,6 +65,7 @@
       "+test=hops",
       "+test=maps",
       "+test=resets",
+      "+test=load_reset",
       "+test=dwell",
       "+test=phy_rx",
       "+test=fir",

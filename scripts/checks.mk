@@ -73,6 +73,7 @@ need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CH
 .PHONY: check-utilization check-clocks check-vdda check-targets
 .PHONY: check-scan-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad
 .PHONY: check-vdda-bad check-targets-bad integration-reports integration-reports-bad
+.PHONY: mutant-proofs mutant-proofs-bad
 .PHONY: check-spares check-spares-bad
 
 checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
@@ -316,6 +317,55 @@ check-targets-bad:
 	    | tee $(CHECKS_OUT)/targets_bad.txt
 	grep -q "^channel 2-3 .* FAIL" $(CHECKS_OUT)/targets_bad.txt
 	@echo "targets failed on the moved partition, as it must"
+
+# ------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------
+
+# Each proof compares a unit of the RTL with a mutated copy of it, both
+# copied under the build folder, the mutant's modules renamed. The proofs
+# take longer than the checks may, so this target stands alone.
+FORMAL_OUT ?= build/formal
+FORMAL_SV  := scripts/formal/dwell_miter.sv scripts/formal/sram_256x64_oracle.sv scripts/formal/fir_miter.sv \
+              scripts/scan_shift/sg13g2_slgcp_1.v scripts/formal/dwell_ren.sby scripts/formal/fir_guard.sby
+
+# Lays out unit $(2) in $(1), then runs command $(3) on the mutant's copy.
+define miter_copy
+	rm -rf $(1)
+	mkdir -p $(1)/gold $(1)/mutant
+	cp $(addprefix rtl/,$(2)) $(1)/gold/
+	cp $(addprefix rtl/,$(2)) $(1)/mutant/
+	$(3)
+	sed -i $(foreach module,$(basename $(2)),-e 's/\b$(module)\b/$(module)_mutant/') $(1)/mutant/*.sv
+	cp $(FORMAL_SV) $(1)/
+endef
+
+DWELL_UNIT := bhs_dwell_mem.sv bhs_sram_256x64.sv
+FIR_UNIT   := bhs_fir.sv bhs_clock_gate.sv
+
+# Mutant 19 holds A_REN of dwell bank 1 high, mutant 31 drops the reset of
+# FIR guard tap 3, and mutant 7 (the bad input) never flags a register
+# read in the dwell pipeline.
+MUTATE_19 := sed -i "s/\.ren  (pin_ren),/.ren  ((b == 1) ? 1'b1 : pin_ren),/" $(FORMAL_OUT)/m19/mutant/bhs_dwell_mem.sv
+MUTATE_31 := $(CHECKS_PYTHON) scripts/formal/fir_guard.py $(FORMAL_OUT)/m31/mutant/bhs_fir.sv
+MUTATE_7  := sed -i "s/pin_reg   <= reg_grant \& ~reg_write;/pin_reg   <= 1'b0;/" $(FORMAL_OUT)/m7/mutant/bhs_dwell_mem.sv
+
+mutant-proofs:
+	$(call miter_copy,$(FORMAL_OUT)/m19,$(DWELL_UNIT),$(MUTATE_19))
+	grep -q "1'b1 : pin_ren" $(FORMAL_OUT)/m19/mutant/bhs_dwell_mem.sv
+	cd $(FORMAL_OUT)/m19 && sby -f dwell_ren.sby prove
+	grep -q "successful proof by k-induction" $(FORMAL_OUT)/m19/dwell_ren_prove/logfile.txt
+	$(call miter_copy,$(FORMAL_OUT)/m31,$(FIR_UNIT),$(MUTATE_31))
+	cd $(FORMAL_OUT)/m31 && sby -f fir_guard.sby kind
+	grep -q "successful proof by k-induction" $(FORMAL_OUT)/m31/fir_guard_kind/logfile.txt
+	@echo "MUTANT PROOFS PASS"
+
+mutant-proofs-bad:
+	$(call miter_copy,$(FORMAL_OUT)/m7,$(DWELL_UNIT),$(MUTATE_7))
+	grep -q "pin_reg   <= 1'b0;" $(FORMAL_OUT)/m7/mutant/bhs_dwell_mem.sv
+	! (cd $(FORMAL_OUT)/m7 && sby -f dwell_ren.sby bad)
+	grep -q "failed assertion dwell_miter.out_" $(FORMAL_OUT)/m7/dwell_ren_bad/logfile.txt
+	@echo "dwell miter failed on mutant 7 at an output, as it must"
 
 # ------------------------------------------------------------------------
 # Integration reports
