@@ -154,3 +154,70 @@ stage, its reset value cannot change an output, the model, the
 testbench's own reference and the RTL agree on every class of the table in
 section 8, and the tie test catches flags that drop a bit, inverted
 parity, swapped lanes, a late flag and a step taken after saturation.
+
+Release 2.0 folds the rounding change into ``rtl/``, so its vectors now lie
+in ``tests/cases`` and case 2 is closed (``make vectors-check``).
+
+5 Spare cell review
+===================
+
+The spare plan of release 2.0 (specification 13.2), its placement script
+and its check were reviewed on a routed build of both levels by working
+likely metal-only changes through them: a register and a few gates at the
+point of a partition farthest from a cluster, a new bit in the top's APB
+read path, a changed clock-gate enable and a changed reset value at each
+level. Slacks after a change are estimates from the routed netlist and
+parasitics with the spare gates added and each detour loaded at
+0.173 fF/um. The nine cases are listed below.
+
+==  =====================================================  ========  ================================================  ==============================
+#   Failing case                                           Severity  Fix                                               Covered by
+==  =====================================================  ========  ================================================  ==============================
+1   The reach ignored the clock. At the top 133 of 554     high      The reach holds for each clock. A tile's cluster  spare check, per clock, on
+    receive registers and 59 of 2,414 core registers                 takes the clock of most of its registers, and a   the placed and final layouts
+    lay over 450 um from a cluster on their own clock,               cluster's second register takes another clock
+    the farthest 802 um. A two-gate change at                        that drives a tenth of the registers within its
+    ``u_bus.bus_data[103]`` closed with the receive                  reach.
+    cluster's gates at 211 um but missed by 0.43 ns
+    from the nearest core cluster at 481 um.
+2   29 of the 31 FIR output registers had one cluster      medium    The FIR output stage (``u_fir.out_data``) is a    spare check, logic group
+    within reach. Two gates from the second, 338 um                  logic group of its own, with two clusters beside  ``fir_output``
+    away, left 0.21 ns at ``u_fir.out_data[1]``.                     it.
+3   A new read bit at ``u_regs.finish_rdata[5]`` drawn     medium    The read data (``u_regs.finish_rdata``) is a      spare check, logic group
+    from a cluster 197 um away went from 0.61 ns to                  logic group of its own, so that two clusters      ``read_data``
+    -0.23 ns of slack.                                               stand at the end of the read multiplexer.
+4   The check passed spare registers moved to the raw      medium    Each spare register must be on a free-running     ``check-spares-bad`` (gated
+    reset pin, to ``test_mode`` as scan enable, and to a             clock of the design, through buffers only, with   clock, ``test_mode`` enable,
+    gated clock.                                                     the reset of that clock's registers and           tied reset)
+                                                                     ``scan_en``.
+5   After a correct metal-only change the check failed,    medium    Used spares are listed in                         spare check with
+    since it knew no used spare.                                     ``flow/*/spares_used.txt``. The check leaves      ``--used``
+                                                                     them out of its tie and load rules and still
+                                                                     holds their placement.
+6   No flow maps a change onto the spares, and the         medium    Specification 13.2 gives the steps: clear the     open: no stage maps a change
+    don't-touch marks refuse a rewire (ODB-0370,                     don't-touch marks of the cells and tie nets that  onto the spares yet
+    ODB-0372).                                                       are rewired, list the cells, route only the
+                                                                     touched nets. The stage itself is not written.
+7   Both tie-low cells drove 8 loads in every cluster,     low       Multiplexer and buffer inputs are tied high, so   spare check, at least 2 free
+    so no constant 0 was free.                                       each cluster keeps 2 free loads of constant 1     loads of each constant
+                                                                     and 4 of constant 0.
+8   The reason given for the top's 450 um reach did not    low       The text now says that the reach covers the       documents
+    hold in the end regions, where the farthest                      north strip and that the end regions rely on the
+    registers lay 540 to 753 um from their tile's                    reach rule.
+    centroid.
+9   The reach is measured across the SRAMs, so             low       None. The specification states how the reach is   specification 13.2
+    ``u_route.wr_data[4]`` in the SRAM channel counts                measured, and the channel's registers have over
+    195 um from a cluster that is 414 um away by a                   5 ns of slack.
+    route around the SRAM.
+==  =====================================================  ========  ================================================  ==============================
+
+The review found these to hold: a register and 24 gates within 256 um of
+the partition's farthest register (``u_route.wr_data[1]``, 5.95 ns of
+slack), the APB read data with two ``pclk`` clusters 6 to 94 um from
+``prdata``, an extra term on the enable of ``u_hop_ctrl.u_entry_gate``
+(3.87 ns to 3.21 ns, the test enable left on ``scan_en``), a reset value of
+1 for ``u_regs.slot_ref[0]`` with two inverters 10 to 20 um away (2.82 ns)
+and for a FIR coefficient bit in all eight subbands with 9 inverters from
+two clusters (4.87 ns), and the clock, reset and scan enable of every
+spare register. Hold, the fast corner and shift-mode timing of a changed
+spare were not estimated.

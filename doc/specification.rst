@@ -606,74 +606,98 @@ Cell                Count  Use                                         Inputs ti
 ``nand2_1``         2      two-input NAND                              high
 ``nor2_1``          2      two-input NOR                               low
 ``inv_1``           2      inverter                                    low
-``mux2_1``          1      2:1 multiplexer                             low
+``mux2_1``          1      2:1 multiplexer                             high
 ``xor2_1``          1      exclusive OR                                low
 ``xnor2_1``         1      exclusive NOR                               low
 ``a21oi_1``         1      AND-OR-invert                               high
 ``o21ai_1``         1      OR-AND-invert                               high
-``buf_4``           1      buffer for a long wire                      low
-``tiehi``           2      constant 1, at most 8 loads each            --
-``tielo``           2      constant 0, at most 8 loads each            --
+``buf_4``           1      buffer for a long wire                      high
+``tiehi``           2      constant 1, 14 loads                        --
+``tielo``           2      constant 0, 12 loads                        --
 ==================  =====  ==========================================  ================
 
-A cluster is 18 cells in two abutted rows, about 40 um long. Its 12 gates and
-2 registers are half of the change that a later release is planned for
+A cluster is 18 cells in two abutted rows, 38.4 um long. Its 12 gates and 2
+registers are half of the change that a later release is planned for
 (about 20 gates and 2 registers), so each logic group keeps two clusters on
-each of its clocks, with 24 gates and 4 registers. Each tie cell drives
-inputs of its own cluster only, and no more than the Liberty fanout limit
-of 8. The outputs of the gates are left open.
+each of its clocks, with 24 gates and at least 2 registers on that clock.
+Each tie cell drives inputs of its own cluster only, and no more than the
+Liberty fanout limit of 8, which leaves 2 free loads of constant 1 and 4 of
+constant 0 in each cluster. The outputs of the gates are left open.
 
 The clusters are placed by three rules, in this order.
 
-1. Grid. The core is cut into tiles, 272 x 247 um (3 x 3) in the partition
+1. Grid. The core is cut into tiles, 272 x 371 um (3 x 2) in the partition
    and 592.7 x 926.1 um (8 x 1) at the top. Each tile that holds registers
-   gets one cluster at the free site nearest the centroid of its registers.
-2. Logic groups. A group is the set of registers under one RTL instance:
-   the FIR (``u_fir``), slot buffer control (``u_buffer``), route
-   (``u_route``), bus capture (``u_capture``) and configuration logic
-   (``u_cfg``) in the partition, and the APB registers (``u_regs``), hop
-   control (``u_hop_ctrl``), dwell schedule (``u_dwell_mem``), PHY framing
-   (``u_phy_tx``) and receive FIFO (``u_phy_rx``) at the top. For each clock
-   that drives at least a tenth of a group's registers, two clusters on that
-   clock must stand within the bounding box of those registers, grown by
-   50 um. Where fewer do, the rest are placed at the free sites nearest the
-   registers' centroid.
-3. Reach. A register farther than 0.9 times the reach from every cluster gets
-   a cluster at the free site nearest it. The reach is 280 um in the
-   partition and 450 um at the top, measured as the Manhattan distance from
-   a register's origin to the mean origin of a cluster's cells. The tenth is
-   kept for legalization, which still moves the registers.
+   gets one cluster on the clock of most of them, at the free site nearest
+   the centroid of those registers.
+2. Logic groups. A group is the set of registers under one RTL instance, or
+   the register vector that ends a pipeline: the FIR (``u_fir``), its
+   output stage (``u_fir.out_data``), slot buffer control (``u_buffer``),
+   route (``u_route``), bus capture (``u_capture``) and configuration logic
+   (``u_cfg``) in the partition, and the APB registers (``u_regs``), the
+   read data (``u_regs.finish_rdata``), hop control (``u_hop_ctrl``), dwell
+   schedule (``u_dwell_mem``), PHY framing (``u_phy_tx``) and receive FIFO
+   (``u_phy_rx``) at the top. For each clock that drives at least a tenth of
+   a group's registers, two clusters with a register on that clock must
+   stand within the bounding box of those registers, grown by 100 um. Where
+   fewer do, the rest are placed at the free sites nearest the registers'
+   centroid.
+3. Reach. A register farther than 0.9 times the reach from every cluster
+   with a register on its own clock gets a cluster on that clock at the free
+   site nearest it. The reach is 280 um in the partition and 450 um at the
+   top, measured as the Manhattan distance from a register's origin to the
+   mean origin of a cluster's cells. The tenth is kept for legalization,
+   which still moves the registers.
 
-In the partition half a tile's width and height give 260 um, and the reach
-adds 20 um to it. At the top the tiles run the full height of the die
-because its logic lies in the 140 um north strip and the end regions, and a
-tile's registers lie within half its width and the strip's height of their
-centroid, 436 um, which rounds up to the 450 um reach. A free site is a pair
-of rows with no macro within 10 um, no placement blockage, and no other
-cluster within 10 um and one row.
+A cluster's first register takes the cluster's clock. Where another clock
+drives a tenth or more of the registers within the reach of the cluster,
+its second register takes that clock, so that a cluster in the north strip
+serves both the core and the receive domain. Otherwise both registers share
+the cluster's clock.
+
+In the partition half a tile's width and height give 322 um, and the grid
+alone leaves registers up to about 300 um from a cluster near the SRAM
+stack, which the reach rule covers with three or four clusters. The top's
+logic lies in the 140 um north strip and the two end regions. In the strip
+a tile's registers lie within half its width and the strip's height of
+their centroid, 436 um, which rounds up to the 450 um reach. The end
+regions are 948.78 um tall and rely on the reach rule. The reach is
+measured straight, across the SRAMs, so a register in the partition's SRAM
+channel can be counted near a cluster on the far side of an SRAM. A free
+site is a pair of rows with no macro within 10 um, no placement blockage,
+and no other cluster within 10 um and one row.
 
 A spare register is clocked, reset and scanned from the start, so that a
 metal-only change needs to rewire only its ``D`` input and its loads. It
-takes the free-running clock of the nearest register whose reset comes from
-logic, traced back through clock gates to ``clk``, ``pclk`` or the receive
-clock mux, and that register's reset net. Its scan enable is ``scan_en`` and
-its ``Q`` drives only the scan input of the next register in its chain. A
-change that needs a reset value of 1 puts spare inverters at ``D`` and ``Q``.
-A change that needs a gated register holds its value through a spare
-multiplexer at ``D``, because the clusters hold no clock gate. A register on
-another clock comes from a cluster on that clock.
+takes the free-running clock of the nearest register of its clock whose
+reset comes from logic, traced back through clock gates to ``clk``,
+``pclk`` or the receive clock mux, and that register's reset net. Its scan
+enable is ``scan_en`` and its ``Q`` drives only the scan input of the next
+register in its chain. A change that needs a reset value of 1 puts spare
+inverters at ``D`` and ``Q``. A change that needs a gated register holds
+its value through a spare multiplexer at ``D``, because the clusters hold
+no clock gate.
 
-Gates and tie cells are marked don't-touch when they are made, so that no
-repair resizes, buffers or removes them. Registers are marked once the clock
-tree is built, since the tree builder refuses a don't-touch sink. All spare
-cells are fixed in place, so legalization, repair, the tree and fill leave
-them where they were placed. ``scripts/check_spares.py`` checks the placed
-and the final layout of each level: every cluster holds the mix above and
-is fixed, each input is tied by its own cluster or is a register's clock,
-reset, enable or scan input on a live net, no output drives a load other
-than a scan input (through scan buffers) or ``scan_out``, every register is
-within the reach, every logic group has its clusters, and no spare cell has
-moved since placement.
+Gates, tie cells and tie nets are marked don't-touch when they are made, so
+that no repair resizes, buffers or removes them. Registers are marked once
+the clock tree is built, since the tree builder refuses a don't-touch sink.
+All spare cells are fixed in place, so legalization, repair, the tree and
+fill leave them where they were placed. A metal-only change clears the
+don't-touch mark of each spare cell and tie net that it rewires, lists the
+cells it takes in ``flow/bhs_port/spares_used.txt`` or
+``flow/bhs_top/spares_used.txt``, and routes only the nets it touched. The
+functional ECO stage (``eco/README.rst``) still places new cells and does
+not yet map a change onto the spares.
+
+``scripts/check_spares.py`` checks the placed and the final layout of each
+level. Every cluster holds the mix above and is fixed. Each input of an
+unused spare is tied by its own cluster, and each cluster keeps at least 2
+free loads of each constant. Each spare register is on a free-running
+clock of the design, with the reset of that clock's registers and
+``scan_en``. No output of an unused spare drives a load other than a scan
+input, through scan buffers, or ``scan_out``. Every register lies within
+the reach of a cluster on its clock, every logic group has its clusters,
+and no spare cell has moved since placement.
 
 The utilization target of section 13.1 is counted on the function's cells
 alone. The spare cells are reported beside it.

@@ -6,6 +6,7 @@
 
 import argparse
 import collections
+import os
 import fnmatch
 import re
 import sys
@@ -13,6 +14,8 @@ import sys
 SPARE = re.compile(r"^(spare_c\d+)_")
 REGISTER = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
 CHAIN_PINS = {"SCD"}
+TIE_FANOUT = 8
+FREE_TIE_LOADS = 2
 LIVE_INPUTS = {"CLK", "RESET_B", "SCE", "SCD"}
 
 
@@ -71,6 +74,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reference", help="DEF whose spare placement must be kept")
+    parser.add_argument("--used", help="file naming the spare cells that a metal-only change has taken")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -84,6 +88,11 @@ def main():
     directions = pin_directions(args.lef)
     components, nets = read_def(args.def_path)
     faults = []
+    used = set()
+    if args.used and os.path.exists(args.used):
+        used = {line.split("#")[0].strip() for line in open(args.used)} - {""}
+        for name in sorted(used - set(components)):
+            faults.append("%s is listed as used but is not in the layout" % name)
 
     # Pins of each net, and the net of each pin
     net_of = {}
@@ -94,7 +103,13 @@ def main():
     def direction(inst, pin):
         if inst == "PIN":
             return "PORT"
+        if inst not in components:
+            return "UNKNOWN"
         return directions.get(components[inst][0], {}).get(pin, "UNKNOWN")
+
+    for name in sorted({inst for pins in nets.values() for inst, pin in pins if inst != "PIN"} - set(components)):
+        if SPARE.match(name):
+            faults.append("%s is on nets but is not in the layout" % name)
 
     def drivers(net):
         return [(inst, pin) for inst, pin in nets.get(net, []) if direction(inst, pin) == "OUTPUT"]
@@ -122,34 +137,71 @@ def main():
         if boxes:
             centres[cluster] = (sum(x for x, y in boxes) / len(boxes), sum(y for x, y in boxes) / len(boxes))
 
-    # Inputs tied within the cluster, registers on live clock, reset and enable
+    # Sources traced back through buffers and inverters, and clock gates
+    def source_of(net, through_gates=False):
+        for _ in range(64):
+            if net is None:
+                return None
+            sources = [(driver, pin) for driver, pin in nets[net] if direction(driver, pin) in ("OUTPUT", "PORT")]
+            if not sources or sources[0][0] == "PIN":
+                return net
+            driver, pin = sources[0]
+            master = components[driver][0]
+            if re.match(r"sg13g2_(buf|inv)_", master):
+                net = net_of.get((driver, "A"))
+            elif through_gates and re.match(r"sg13g2_s?lgcp_", master):
+                net = net_of.get((driver, "CLK"))
+            else:
+                return net
+        return None
+
+    def clock_root(inst):
+        return source_of(net_of.get((inst, "CLK")), through_gates=True)
+
+    # Clocks and resets of the design's own registers
+    registers = [(name, location, clock_root(name)) for name, (master, status, location) in components.items()
+                 if REGISTER.match(master) and not SPARE.match(name) and location]
+    domain_resets = collections.defaultdict(set)
+    for name, location, clock in registers:
+        domain_resets[clock].add(source_of(net_of.get((name, "RESET_B"))))
+
+    # Inputs tied within the cluster, registers on a free-running clock of
+    # the design, their domain's reset and the scan enable
+    free_loads = collections.Counter()
     for cluster, members in sorted(clusters.items()):
         for name in members:
+            if name in used:
+                continue
             master = components[name][0]
             pins = directions.get(master)
             if pins is None:
                 faults.append("%s: no LEF for %s" % (name, master))
                 continue
             sequential = REGISTER.match(master) is not None
+            if sequential:
+                clock = source_of(net_of.get((name, "CLK")))
+                if clock is None or clock != clock_root(name) or clock not in domain_resets:
+                    faults.append("%s is not on a free-running clock of the design" % name)
+                elif source_of(net_of.get((name, "RESET_B"))) not in domain_resets[clock]:
+                    faults.append("%s is not reset as the registers of its clock are" % name)
+                if source_of(net_of.get((name, "SCE"))) != "scan_en":
+                    faults.append("%s/SCE does not come from scan_en" % name)
             for pin, kind in pins.items():
                 net = net_of.get((name, pin))
                 if kind == "INPUT":
                     if net is None:
                         faults.append("%s/%s is unconnected" % (name, pin))
                         continue
-                    sources = drivers(net)
-                    tied = [inst for inst, _ in sources if inst != "PIN" and "tie" in components[inst][0]]
                     if sequential and pin in LIVE_INPUTS:
-                        if tied or not (sources or any(inst == "PIN" for inst, _ in nets[net])):
-                            faults.append("%s/%s is on %s, which no logic or port drives" % (name, pin, net))
                         continue
+                    tied = [inst for inst, _ in drivers(net) if inst != "PIN" and "tie" in components[inst][0]]
                     if not tied or any(not inst.startswith(cluster + "_") for inst in tied):
                         faults.append("%s/%s is not tied by its own cluster (net %s)" % (name, pin, net))
                 elif kind == "OUTPUT":
-                    if net is None:
-                        continue
-                    loads = [(inst, load) for inst, load in nets[net] if (inst, load) != (name, pin)]
+                    loads = [] if net is None else [(inst, load) for inst, load in nets[net] if (inst, load) != (name, pin)]
                     if "tie" in master:
+                        constant = "high" if "tiehi" in master else "low"
+                        free_loads[(cluster, constant)] += max(0, TIE_FANOUT - len(loads))
                         for inst, load in loads:
                             if not inst.startswith(cluster + "_"):
                                 faults.append("%s drives %s/%s outside its cluster" % (name, inst, load))
@@ -160,48 +212,32 @@ def main():
                                 faults.append("%s/%s drives port %s" % (name, pin, load))
                         elif load not in CHAIN_PINS:
                             faults.append("%s/%s drives %s/%s, a load outside the scan chain" % (name, pin, inst, load))
+        for constant in ("high", "low"):
+            if free_loads[(cluster, constant)] < FREE_TIE_LOADS:
+                faults.append("%s has %d free loads of constant %s, under %d" %
+                              (cluster, free_loads[(cluster, constant)], constant, FREE_TIE_LOADS))
 
-    # Distance rule
+    # Distance rule, to a cluster with a register on the same clock
+    cluster_clocks = {cluster: {clock_root(name) for name in members if REGISTER.match(components[name][0])}
+                      for cluster, members in clusters.items()}
     worst = (0.0, None)
-    registers = [(name, location) for name, (master, status, location) in components.items()
-                 if REGISTER.match(master) and not SPARE.match(name) and location]
-    if centres:
-        for name, (x, y, orient) in registers:
-            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values())
-            if distance > worst[0]:
-                worst = (distance, name)
-        if worst[0] > reach:
-            far = sum(1 for name, (x, y, orient) in registers
-                      if min(abs(x - cx) + abs(y - cy) for cx, cy in centres.values()) > reach)
-            faults.append("%d registers lie over %.0f um from a cluster, the farthest %s at %.1f um" %
-                          (far, reach, worst[1], worst[0]))
+    far = 0
+    for name, (x, y, orient), clock in registers:
+        distances = [abs(x - cx) + abs(y - cy) for cluster, (cx, cy) in centres.items() if clock in cluster_clocks[cluster]]
+        distance = min(distances) if distances else float("inf")
+        far += distance > reach
+        if distance > worst[0]:
+            worst = (distance, name)
+    if far:
+        faults.append("%d registers lie over %.0f um from a cluster on their clock, the farthest %s at %.1f um" %
+                      (far, reach, worst[1], worst[0]))
 
     # Clusters by logic group, on each clock that drives a tenth of its registers
-    def clock_root(inst):
-        net = net_of.get((inst, "CLK"))
-        for _ in range(64):
-            if net is None:
-                return None
-            sources = [(driver, pin) for driver, pin in nets[net] if direction(driver, pin) in ("OUTPUT", "PORT")]
-            if not sources or sources[0][0] == "PIN":
-                return net
-            driver, pin = sources[0]
-            master = components[driver][0]
-            if re.match(r"sg13g2_(s?lgcp|buf|inv)_", master):
-                net = net_of.get((driver, "CLK" if "lgcp" in master else "A"))
-            else:
-                return net
-        return None
-
-    cluster_clock = {}
-    for cluster, members in clusters.items():
-        registers_in = [name for name in members if REGISTER.match(components[name][0])]
-        cluster_clock[cluster] = clock_root(registers_in[0]) if registers_in else None
     margin = float(settings["SPARE_GROUP_MARGIN_UM"])
     needed = int(settings["SPARE_GROUP_CLUSTERS"])
     group_words = settings["SPARE_GROUPS"].split()
     for group, pattern in zip(group_words[0::2], group_words[1::2]):
-        members = [(name, x, y, clock_root(name)) for name, (x, y, orient) in registers
+        members = [(name, x, y, clock) for name, (x, y, orient), clock in registers
                    if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
         if not members:
             faults.append("logic group %s (%s) has no registers" % (group, pattern))
@@ -215,7 +251,7 @@ def main():
             y0 = min(y for x, y in places) - margin
             y1 = max(y for x, y in places) + margin
             inside = sum(1 for cluster, (cx, cy) in centres.items()
-                         if cluster_clock[cluster] == clock and x0 <= cx <= x1 and y0 <= cy <= y1)
+                         if clock in cluster_clocks[cluster] and x0 <= cx <= x1 and y0 <= cy <= y1)
             if inside < needed:
                 faults.append("logic group %s has %d clusters on clock %s in its area, under %d" %
                               (group, inside, clock, needed))
@@ -254,7 +290,7 @@ def follow_chain(loads, nets, net_of, components, directions):
         if (inst, pin) in seen:
             continue
         seen.add((inst, pin))
-        if inst != "PIN" and re.match(r"sg13g2_(buf|dlygate)", components[inst][0]):
+        if inst != "PIN" and inst in components and re.match(r"sg13g2_(buf|dlygate)", components[inst][0]):
             for out_pin, kind in directions.get(components[inst][0], {}).items():
                 if kind == "OUTPUT" and (inst, out_pin) in net_of:
                     pending.extend(load for load in nets[net_of[(inst, out_pin)]] if load != (inst, out_pin))

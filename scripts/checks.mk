@@ -142,23 +142,33 @@ SPARE_LEFS := --lef $(CELL_LEF)
 check-spares:
 	$(call need,$(PORT_DEF) $(PORT_PLACED_DEF) $(TOP_DEF) $(TOP_PLACED_DEF))
 	$(CHECKS_PYTHON) scripts/check_spares.py --def $(PORT_DEF) --reference $(PORT_PLACED_DEF) \
-	    --config flow/bhs_port/config.mk $(SPARE_LEFS)
+	    --config flow/bhs_port/config.mk --used flow/bhs_port/spares_used.txt $(SPARE_LEFS)
 	$(CHECKS_PYTHON) scripts/check_spares.py --def $(TOP_DEF) --reference $(TOP_PLACED_DEF) \
-	    --config flow/bhs_top/config.mk $(SPARE_LEFS)
+	    --config flow/bhs_top/config.mk --used flow/bhs_top/spares_used.txt $(SPARE_LEFS)
 
-# A spare cell taken out of the final layout, and one moved, must fail.
+# A spare cell taken out of the final layout, one moved, and spare
+# registers on a gated clock, on the test mode pin instead of the scan
+# enable, or on a tie instead of their reset, must each fail.
+SPARE_BAD := $(CHECKS_OUT)/spares_bad
+spare_bad = $(CHECKS_PYTHON) scripts/spare_bad_def.py --def $(PORT_DEF) -o $(SPARE_BAD)/$(1).def $(2) && \
+    ! $(CHECKS_PYTHON) scripts/check_spares.py --def $(SPARE_BAD)/$(1).def --config flow/bhs_port/config.mk \
+        $(SPARE_LEFS) | tee $(SPARE_BAD)/$(1).txt && grep -q "$(3)" $(SPARE_BAD)/$(1).txt
+
 check-spares-bad:
 	$(call need,$(PORT_DEF) $(PORT_PLACED_DEF))
-	mkdir -p $(CHECKS_OUT)/spares_bad
-	grep -v "^ *- spare_c00_nand2_0 " $(PORT_DEF) > $(CHECKS_OUT)/spares_bad/missing.def
-	! $(CHECKS_PYTHON) scripts/check_spares.py --def $(CHECKS_OUT)/spares_bad/missing.def \
-	    --config flow/bhs_port/config.mk $(SPARE_LEFS) | tee $(CHECKS_OUT)/spares_bad/missing.txt
-	grep -q "spare_c00 holds .* not the planned mix" $(CHECKS_OUT)/spares_bad/missing.txt
-	sed -E "s/^( *- spare_c01_inv_0 [^ ]+ \+ FIXED \( )([0-9]+)/\1999999/" $(PORT_DEF) > $(CHECKS_OUT)/spares_bad/moved.def
-	! $(CHECKS_PYTHON) scripts/check_spares.py --def $(CHECKS_OUT)/spares_bad/moved.def --reference $(PORT_PLACED_DEF) \
-	    --config flow/bhs_port/config.mk $(SPARE_LEFS) | tee $(CHECKS_OUT)/spares_bad/moved.txt
-	grep -q "spare_c01_inv_0 changed" $(CHECKS_OUT)/spares_bad/moved.txt
-	@echo "spare check failed on a missing and on a moved spare cell, as it must"
+	mkdir -p $(SPARE_BAD)
+	grep -v "^ *- spare_c00_nand2_0 " $(PORT_DEF) > $(SPARE_BAD)/missing.def
+	! $(CHECKS_PYTHON) scripts/check_spares.py --def $(SPARE_BAD)/missing.def \
+	    --config flow/bhs_port/config.mk $(SPARE_LEFS) | tee $(SPARE_BAD)/missing.txt
+	grep -q "spare_c00 holds .* not the planned mix" $(SPARE_BAD)/missing.txt
+	sed -E "s/^( *- spare_c01_inv_0 [^ ]+ \+ FIXED \( )([0-9]+)/\1999999/" $(PORT_DEF) > $(SPARE_BAD)/moved.def
+	! $(CHECKS_PYTHON) scripts/check_spares.py --def $(SPARE_BAD)/moved.def --reference $(PORT_PLACED_DEF) \
+	    --config flow/bhs_port/config.mk $(SPARE_LEFS) | tee $(SPARE_BAD)/moved.txt
+	grep -q "spare_c01_inv_0 changed" $(SPARE_BAD)/moved.txt
+	$(call spare_bad,gated,--pin spare_c02_sdfrbpq_0/CLK --driven-by sg13g2_slgcp_1,spare_c02_sdfrbpq_0 is not on a free-running clock)
+	$(call spare_bad,enable,--pin spare_c02_sdfrbpq_1/SCE --net test_mode,spare_c02_sdfrbpq_1/SCE does not come from scan_en)
+	$(call spare_bad,reset,--pin spare_c03_sdfrbpq_0/RESET_B --net spare_c03_tiehi_0_net,spare_c03_sdfrbpq_0 is not reset as)
+	@echo "spare check failed on each bad layout, as it must"
 
 # ------------------------------------------------------------------------
 # Shift-mode hold cut

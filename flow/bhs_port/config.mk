@@ -76,16 +76,20 @@ export SCAN_SKIP_PATTERNS           = *.meta*
 # ------------------------------------------------------------------------
 
 # Clusters are placed after global placement (specification, section 13.2).
-# A 3 x 3 grid of tiles over the core, and two clusters on each clock of
+# A 3 x 2 grid of tiles over the core, and two clusters on each clock of
 # each logic group.
 export SPARE_MIX             = sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1 sg13g2_tiehi 2 sg13g2_tielo 2
-export SPARE_TIE_HIGH        = nand2_1 a21oi_1 o21ai_1
-export SPARE_TILE_UM         = 272.0 247.0
-export SPARE_GROUPS          = fir u_fir.* buffer u_buffer.* route u_route.* capture u_capture.* config u_cfg.*
+export SPARE_TIE_HIGH        = nand2_1 a21oi_1 o21ai_1 mux2_1 buf_4
+export SPARE_TILE_UM         = 272.0 371.0
+export SPARE_GROUPS          = fir u_fir.* fir_output u_fir.out_data* buffer u_buffer.* route u_route.* capture u_capture.* config u_cfg.*
 export SPARE_GROUP_CLUSTERS  = 2
-export SPARE_GROUP_MARGIN_UM = 50
+export SPARE_GROUP_MARGIN_UM = 100
 export SPARE_CLEARANCE_UM    = 10
 export SPARE_REACH_UM        = 280
+
+# The gap beside the SRAM stack carries all 184 north nets, so no cluster
+# stands in it from the lower SRAM's south edge up.
+export SPARE_KEEPOUT_UM      = 421.44 438.48 547.20 748.44
 
 # ------------------------------------------------------------------------
 # Clock tree and repair

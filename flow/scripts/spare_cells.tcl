@@ -11,7 +11,7 @@ proc shared {args} {
     }
 }
 shared rows row_height site_width cluster_width cluster_height obstacles clearance \
-    lower upper tie_high tie_fanout enable_net boxes clusters
+    lower upper tie_high tie_fanout enable_net boxes clusters registers reach
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -34,6 +34,7 @@ lassign $::env(SPARE_TILE_UM) tile_width tile_height
 set group_margin [um $::env(SPARE_GROUP_MARGIN_UM)]
 set group_count  $::env(SPARE_GROUP_CLUSTERS)
 set clearance    [um $::env(SPARE_CLEARANCE_UM)]
+set reach        [um $::env(SPARE_REACH_UM)]
 set tie_fanout   8
 
 # ------------------------------------------------------------------------
@@ -72,6 +73,13 @@ foreach inst [$block getInsts] {
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Areas kept for wires, such as a partition's pin gap
+if {[info exists ::env(SPARE_KEEPOUT_UM)]} {
+    foreach {x0 y0 x1 y1} $::env(SPARE_KEEPOUT_UM) {
+        lappend obstacles [list [um $x0] [um $y0] [um $x1] [um $y1]]
+    }
 }
 
 # Row segments by height; rows are cut around the macros
@@ -247,7 +255,7 @@ proc short_name {master} {
 
 proc add_cluster {target_x target_y reason candidates} {
     shared lower upper row_height site_width rows tie_high tie_fanout enable_net \
-        cluster_width cluster_height boxes clusters
+        cluster_width cluster_height boxes clusters registers reach
     set block [ord::get_db_block]
     set index [llength $clusters]
     set stem [format "spare_c%02d" $index]
@@ -321,45 +329,85 @@ proc add_cluster {target_x target_y reason candidates} {
     }
 
     # Registers clocked, reset and scan-enabled as their neighbours are;
-    # the chain is stitched with the design's own registers
+    # the chain is stitched with the design's own registers. The first
+    # takes the cluster's clock. Where another clock drives a tenth or more
+    # of the registers within reach, the second takes that clock instead.
     set centre_x [expr {$x + $cluster_width / 2}]
     set centre_y [expr {$y + $row_height}]
-    lassign [domain_of $centre_x $centre_y $candidates] clock_net reset_net
+    set domains [list [domain_of $centre_x $centre_y $candidates]]
+    set primary [[lindex $domains 0 0] getName]
+    set roots [dict create]
+    set near 0
+    foreach register $registers {
+        lassign $register rx ry inst root
+        if {abs($rx - $centre_x) + abs($ry - $centre_y) > $reach} continue
+        incr near
+        if {$root ne $primary} {
+            dict incr roots $root
+        }
+    }
+    set second ""
+    foreach {root count} [lsort -stride 2 -index 0 $roots] {
+        if {10 * $count >= $near && ($second eq "" || $count > [dict get $roots $second])} {
+            set second $root
+        }
+    }
+    if {$second ne ""} {
+        lappend domains [domain_of $centre_x $centre_y [lsearch -all -inline -exact -index 3 $registers $second]]
+    } else {
+        lappend domains [lindex $domains 0]
+    }
+    set flop 0
     foreach inst $cells {
         if {![[$inst getMaster] isSequential]} {
             $inst setDoNotTouch 1
             continue
         }
+        lassign [lindex $domains [expr {min($flop, 1)}]] clock_net reset_net
         [$inst findITerm CLK] connect $clock_net
         [$inst findITerm RESET_B] connect $reset_net
         [$inst findITerm SCE] connect $enable_net
+        incr flop
     }
-    lappend clusters [list $stem $centre_x $centre_y $reason [$clock_net getName] [$reset_net getName] [llength $cells]]
+    set clocks [lsort -unique [lmap domain $domains {[lindex $domain 0] getName}]]
+    set resets [lsort -unique [lmap domain $domains {[lindex $domain 1] getName}]]
+    lappend clusters [list $stem $centre_x $centre_y $reason $clocks $resets [llength $cells]]
 }
 
 # ------------------------------------------------------------------------
 # Grid clusters
 # ------------------------------------------------------------------------
 
-# One cluster for each tile that holds registers, at the free site nearest
-# the centroid of the tile's registers
+# Each register with the free-running clock above it
+set registers [lmap register $registers {
+    lappend register [[clock_root [[lindex $register 2] findITerm CLK]] getName]
+}]
+
+# One cluster for each tile that holds registers, on the clock of most of
+# them, at the free site nearest the centroid of those registers
 set core [$block getCoreArea]
 set tiles [dict create]
 foreach register $registers {
     lassign $register x y
     set column [expr {int(([microns $x] - [microns [$core xMin]]) / $tile_width)}]
     set row    [expr {int(([microns $y] - [microns [$core yMin]]) / $tile_height)}]
-    dict lappend tiles [format "%02d_%02d" $column $row] [list $x $y]
+    dict lappend tiles [format "%02d_%02d" $column $row] $register
 }
 foreach key [lsort [dict keys $tiles]] {
     set members [dict get $tiles $key]
+    set roots [dict create]
+    foreach member $members {
+        dict incr roots [lindex $member 3]
+    }
+    set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $roots]] 0]
+    set clocked [lsearch -all -inline -exact -index 3 $members $clock]
     set sum_x 0
     set sum_y 0
-    foreach member $members {
+    foreach member $clocked {
         incr sum_x [lindex $member 0]
         incr sum_y [lindex $member 1]
     }
-    add_cluster [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] "tile $key" $registers
+    add_cluster [expr {$sum_x / [llength $clocked]}] [expr {$sum_y / [llength $clocked]}] "tile $key" $clocked
 }
 
 # ------------------------------------------------------------------------
@@ -375,14 +423,13 @@ foreach {group pattern} $::env(SPARE_GROUPS) {
     set roots [dict create]
     foreach register $registers {
         if {![string match $pattern [[lindex $register 2] getName]]} continue
-        set root [[clock_root [[lindex $register 2] findITerm CLK]] getName]
-        dict incr roots $root
-        lappend members [list {*}$register $root]
+        dict incr roots [lindex $register 3]
+        lappend members $register
     }
     if {![llength $members]} {
         utl::error FLW 46 "logic group $group ($pattern) has no registers"
     }
-    dict for {clock count} $roots {
+    foreach {clock count} [lsort -stride 2 -index 0 $roots] {
         if {10 * $count < [llength $members]} continue
         set clocked [lsearch -all -inline -exact -index 3 $members $clock]
         set xs [lmap member $clocked {lindex $member 0}]
@@ -394,7 +441,7 @@ foreach {group pattern} $::env(SPARE_GROUPS) {
         set inside 0
         foreach cluster $clusters {
             lassign $cluster stem cx cy reason cluster_clock
-            if {$cluster_clock eq $clock && $cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+            if {$clock in $cluster_clock && $cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
                 incr inside
             }
         }
@@ -410,38 +457,39 @@ foreach {group pattern} $::env(SPARE_GROUPS) {
 # Coverage clusters
 # ------------------------------------------------------------------------
 
-# A register still farther than the reach from every cluster gets one of
-# its own. The placement aims a tenth inside the reach, since legalization
-# still moves the registers.
-proc nearest_cluster {x y} {
+# A register still farther than the reach from every cluster on its own
+# clock gets one of its own. The placement aims a tenth inside the reach,
+# since legalization still moves the registers.
+proc nearest_cluster {x y clock} {
     shared clusters
     set nearest ""
     foreach cluster $clusters {
-        lassign $cluster stem cx cy
+        lassign $cluster stem cx cy reason cluster_clock
+        if {$clock ni $cluster_clock} continue
         set distance [expr {abs($x - $cx) + abs($y - $cy)}]
         if {$nearest eq "" || $distance < $nearest} {
             set nearest $distance
         }
     }
-    return $nearest
+    return [expr {$nearest eq "" ? 1e12 : $nearest}]
 }
 
 set aim [um [expr {0.9 * $::env(SPARE_REACH_UM)}]]
 while 1 {
     set worst 0
     foreach register $registers {
-        lassign $register x y
-        set distance [nearest_cluster $x $y]
+        lassign $register x y inst clock
+        set distance [nearest_cluster $x $y $clock]
         if {$distance > $worst} {
             set worst $distance
             set farthest $register
         }
     }
     if {$worst <= $aim} break
-    lassign $farthest x y
-    add_cluster $x $y "reach" $registers
-    if {[nearest_cluster $x $y] > $aim} {
-        utl::error FLW 47 "no free site within reach of [[lindex $farthest 2] getName]"
+    lassign $farthest x y inst clock
+    add_cluster $x $y "reach" [lsearch -all -inline -exact -index 3 $registers $clock]
+    if {[nearest_cluster $x $y $clock] > $aim} {
+        utl::error FLW 47 "no free site within reach of [$inst getName]"
     }
 }
 
@@ -460,5 +508,5 @@ foreach cluster $clusters {
 puts $record [format "clusters %d  cells %d  registers %d  farthest register %.1f um" \
     [llength $clusters] $total [llength $registers] [microns $worst]]
 close $record
-puts [format "Spare cells: %d clusters, %d cells, farthest register %.1f um from a cluster" \
+puts [format "Spare cells: %d clusters, %d cells, farthest register %.1f um from a cluster on its clock" \
     [llength $clusters] $total [microns $worst]]
