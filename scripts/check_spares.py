@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--reference", help="DEF whose spare placement must be kept")
     parser.add_argument("--used", help="file naming the spare cells that a metal-only change has taken")
+    parser.add_argument("--list", help="writes every spare cell with its place, clock and reset")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -268,6 +269,23 @@ def main():
                 faults.append("%s is not in the reference layout" % name)
             elif before[name][0] != after[name][0] or before[name][2] != after[name][2]:
                 faults.append("%s changed from %s to %s" % (name, before[name], after[name]))
+
+    if args.list:
+        with open(args.list, "w") as out:
+            out.write("# Spare cells of %s, made by scripts/check_spares.py from the final layout\n" %
+                      os.path.basename(args.def_path))
+            out.write("%-24s %-18s %10s %10s %-6s %-8s %-24s %s\n" %
+                      ("cell", "master", "x_um", "y_um", "orient", "state", "clock", "reset"))
+            for cluster, members in sorted(clusters.items()):
+                for name in sorted(members):
+                    master, status, location = components[name]
+                    x, y, orient = location if location else (0.0, 0.0, "-")
+                    clock = reset = "-"
+                    if REGISTER.match(master):
+                        clock = str(source_of(net_of.get((name, "CLK"))))
+                        reset = str(source_of(net_of.get((name, "RESET_B"))))
+                    out.write("%-24s %-18s %10.2f %10.2f %-6s %-8s %-24s %s\n" %
+                              (name, master, x, y, orient, "used" if name in used else "spare", clock, reset))
 
     cells = sum(len(members) for members in clusters.values())
     print("spare clusters %d, cells %d, registers %d, farthest register %.1f um (rule %.0f um)" %
