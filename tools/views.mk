@@ -73,11 +73,12 @@ NETLIST_OUT := $(VIEWS)/verilog/bhs_top.v $(VIEWS)/verilog/bhs_port.v
 SPEF_OUT    := $(foreach corner,$(CORNERS),$(VIEWS)/spef/bhs_top_$(corner).spef $(VIEWS)/spef/bhs_port_$(corner).spef)
 SDC_NAMES   := bhs_top_func.sdc bhs_top_shift.sdc bhs_port_func.sdc bhs_port_shift.sdc
 SDC_OUT     := $(addprefix $(VIEWS)/sdc/,$(SDC_NAMES))
+SPARES_OUT  := $(VIEWS)/spares/bhs_top_spares.txt $(VIEWS)/spares/bhs_port_spares.txt
 
-.PHONY: all inputs gds lef liberty netlist spef sdc check-bad clean
-all: gds lef liberty netlist spef sdc
+.PHONY: all inputs gds lef liberty netlist spef sdc spares check-bad clean
+all: gds lef liberty netlist spef sdc spares
 	cd $(VIEWS) && sha256sum $(patsubst $(VIEWS)/%,%,$(GDS_OUT) $(LEF_OUT) $(LIB_OUT) $(NETLIST_OUT) \
-	    $(SPEF_OUT) $(SDC_OUT)) > SHA256SUMS
+	    $(SPEF_OUT) $(SDC_OUT) $(SPARES_OUT)) > SHA256SUMS
 	@echo "views in $(VIEWS)"
 
 # ------------------------------------------------------------------------
@@ -198,6 +199,23 @@ sdc: $(SDC_OUT)
 $(VIEWS)/sdc/%.sdc: $(ROOT)/constraints/%.sdc
 	mkdir -p $(dir $@)
 	cp $< $@
+
+# ------------------------------------------------------------------------
+# Spare cells: every cell of each level with its place, clock and reset,
+# written by the spare check on the final layout
+# ------------------------------------------------------------------------
+
+spares: inputs $(SPARES_OUT)
+
+$(VIEWS)/spares/bhs_top_spares.txt: $(TOP_DEF)
+	mkdir -p $(dir $@)
+	$(PYTHON) $(ROOT)/scripts/check_spares.py --def $< --config $(ROOT)/flow/bhs_top/config.mk \
+	    --used $(ROOT)/flow/bhs_top/spares_used.txt --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --list $@
+
+$(VIEWS)/spares/bhs_port_spares.txt: $(PORT_DEF)
+	mkdir -p $(dir $@)
+	$(PYTHON) $(ROOT)/scripts/check_spares.py --def $< --config $(ROOT)/flow/bhs_port/config.mk \
+	    --used $(ROOT)/flow/bhs_port/spares_used.txt --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --list $@
 
 # ------------------------------------------------------------------------
 # Checks on bad inputs
