@@ -15,6 +15,8 @@ SPARE = re.compile(r"^(spare_c\d+)_")
 REGISTER = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
 CHAIN_PINS = {"SCD"}
 TIE_FANOUT = 8
+PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna)")
+AREAS = {}
 FREE_TIE_LOADS = 2
 LIVE_INPUTS = {"CLK", "RESET_B", "SCE", "SCD"}
 
@@ -34,6 +36,9 @@ def pin_directions(paths):
     for path in paths:
         text = open(path).read()
         for macro in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(2))
+            if size:
+                AREAS[macro.group(1)] = float(size.group(1)) * float(size.group(2))
             pins = {}
             for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", macro.group(2), re.S | re.M):
                 direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
@@ -270,10 +275,19 @@ def main():
             elif before[name][0] != after[name][0] or before[name][2] != after[name][2]:
                 faults.append("%s changed from %s to %s" % (name, before[name], after[name]))
 
+    function = [master for name, (master, status, location) in components.items()
+                if master.startswith("sg13g2_") and not PHYSICAL.match(master) and not SPARE.match(name)]
+    spare_masters = [components[name][0] for members in clusters.values() for name in members]
+    spare_area = sum(AREAS.get(master, 0.0) for master in spare_masters)
+    function_area = sum(AREAS.get(master, 0.0) for master in function)
     if args.list:
         with open(args.list, "w") as out:
             out.write("# Spare cells of %s, made by scripts/check_spares.py from the final layout\n" %
                       os.path.basename(args.def_path))
+            out.write("# clusters %d cells %d registers %d area_um2 %.0f function_cells %d function_area_um2 %.0f "
+                      "farthest_um %.1f reach_um %.0f\n" %
+                      (len(clusters), len(spare_masters), sum(1 for master in spare_masters if REGISTER.match(master)),
+                       spare_area, len(function), function_area, worst[0], reach))
             out.write("%-24s %-18s %10s %10s %-6s %-8s %-24s %s\n" %
                       ("cell", "master", "x_um", "y_um", "orient", "state", "clock", "reset"))
             for cluster, members in sorted(clusters.items()):
@@ -288,8 +302,10 @@ def main():
                               (name, master, x, y, orient, "used" if name in used else "spare", clock, reset))
 
     cells = sum(len(members) for members in clusters.values())
-    print("spare clusters %d, cells %d, registers %d, farthest register %.1f um (rule %.0f um)" %
-          (len(clusters), cells, len(registers), worst[0], reach))
+    print("spare clusters %d, cells %d (%.2f%% of %d other standard cells), %.0f um2, registers %d, "
+          "farthest register %.1f um (rule %.0f um)" %
+          (len(clusters), cells, 100.0 * cells / max(1, len(function)), len(function), spare_area, len(registers),
+           worst[0], reach))
     for fault in faults[:40]:
         print("  " + fault)
     if len(faults) > 40:

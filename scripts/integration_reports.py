@@ -454,9 +454,38 @@ def views_table(views_folder):
             ["Verilog", "``verilog/bhs_top.v``, ``verilog/bhs_port.v``", "-", "routed netlists"],
             ["SPEF", "``spef/bhs_top_CORNER.spef``, ``spef/bhs_port_CORNER.spef``", corners,
              "sign-off extraction of the database in hand: %s" % verdict("signoff_top.txt", r"PASS")],
-            ["SDC", "``sdc/bhs_top_func.sdc`` and three more", "func, shift", "copied as signed off"]]
+            ["SDC", "``sdc/bhs_top_func.sdc`` and three more", "func, shift", "copied as signed off"],
+            ["Spares", "``spares/bhs_top_spares.txt``, ``spares/bhs_port_spares.txt``", "-",
+             "written by the spare check on the final layouts"]]
     return table("The views are written under ``build/views`` and checked as listed below.",
                  ["View", "Files", "Corners or modes", "Checks"], rows)
+
+
+# ------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------
+
+def spares_table(views_folder):
+    rows = []
+    for level in ("bhs_port", "bhs_top"):
+        path = os.path.join(views_folder, "spares", "%s_spares.txt" % level)
+        try:
+            header = [line for line in open(path) if line.startswith("# clusters ")]
+        except OSError:
+            raise ReportError("no spare list %s" % path)
+        if len(header) != 1:
+            raise ReportError("no summary line in %s" % path)
+        words = header[0].split()[1:]
+        figures = {key: float(value) for key, value in zip(words[0::2], words[1::2])}
+        rows.append(["``%s``" % level, "%d" % figures["clusters"], "%d" % figures["cells"],
+                     "%d" % figures["registers"], "%.0f" % figures["area_um2"],
+                     "%.2f%%" % (100.0 * figures["cells"] / figures["function_cells"]),
+                     "%.0f um" % figures["reach_um"], "%.1f um" % figures["farthest_um"]])
+    return table("The spare cells of each level are listed below. The share is of the level's other standard "
+                 "cells, fill, decap and antenna diodes apart, and the farthest register is measured to the "
+                 "nearest cluster on its own clock.",
+                 ["Level", "Clusters", "Cells", "Registers", "Area (um2)", "Share", "Reach", "Farthest register"],
+                 rows)
 
 
 # ------------------------------------------------------------------------
@@ -494,6 +523,7 @@ def main():
     density, vdda_wires = vdda_density(design, arguments.tech_lef, arguments.vdda_report)
     budgets, timing = flat(arguments.flat)
     views = views_table(arguments.views)
+    spares = spares_table(arguments.views)
 
     revision = subprocess.run(["git", "-C", ROOT, "rev-parse", "--short", "HEAD"], capture_output=True,
                               text=True).stdout.strip() or "unknown"
@@ -503,7 +533,8 @@ def main():
                "from 0 mV (blue) to %.2f mV (red), with the macros outlined. The partitions' own grids are "
                "analysed in their own run.\n" % worst_mv)
     parts = {"outline": outline + "\n" + pins, "supply": straps + "\n" + bumps, "phy": placement + "\n" + figures,
-             "ir": ir + "\n" + caption, "density": density, "budgets": budgets, "timing": timing, "views": views}
+             "ir": ir + "\n" + caption, "density": density, "budgets": budgets, "timing": timing, "views": views,
+             "spares": spares}
     for name, text in parts.items():
         with open(os.path.join(arguments.out, "%s.inc" % name), "w") as out:
             out.write(stamp + text)
