@@ -557,10 +557,11 @@ The channel holds the read data registers of both SRAMs (64 scan flops) and
 the tie cells of their BIST and delay inputs. Over each SRAM, Metal5 straps 1.8 um wide at a 9 um
 pitch join its supply pins on Metal4 to the partition's TopMetal1 straps.
 
-On the layout of record the placed partition has 52.4% utilization by the
-project's own count (``scripts/partition_utilization.py``, 10,645 cells with
-scan flops, 217,372 um2, and 98,977 um2 of SRAM over the 815.52 x 740.88 um
-core). The partitions stand at x = 852.96, 1,707.84, 2,562.72 and 3,417.60 um and
+On the layout of record (release 2.0) the placed partition has 52.6%
+utilization by the project's own count (``scripts/partition_utilization.py``,
+10,801 cells with scan flops, 218,684 um2, and 98,977 um2 of SRAM over the
+815.52 x 740.88 um core). Its 216 spare cells add 3,309 um2, which gives
+53.1%. Release 1.0 had 52.4% from 10,645 cells. The partitions stand at x = 852.96, 1,707.84, 2,562.72 and 3,417.60 um and
 y = 49.14 um, each origin snapped to the site grid from the one before, so
 that every channel is 29.76 um. The north strip is 139.86 um tall between the
 partitions' north edge at 797.58 um and the core's north edge at 937.44 um,
@@ -737,8 +738,9 @@ far more than the distance from the east face to the die edge.
 
 The self-checking testbench is written from this specification and checks
 every output against a reference model. Its runs are ``test=workload``,
-``test=hops``, ``test=maps``, ``test=resets``, ``test=dwell``, ``test=phy_rx``
-and ``test=vectors``. The workload run drives traffic and hops on all five
+``test=hops``, ``test=maps``, ``test=resets``, ``test=load_reset``,
+``test=dwell``, ``test=phy_rx``, ``test=fir``, ``test=vectors`` and
+``test=ties``. The workload run drives traffic and hops on all five
 inputs and prints the lowest output throughput in samples per thousand cycles
 (1000 required), the longest route latency (at most 288) and the spread of
 route latencies over the 25 routes (0 required). A scan shift simulation
@@ -757,7 +759,14 @@ Release    Change                                               Reason
 1.1        FIR output rounds ties to even (section 8), applied  the 1.0 rule sent every tie up, a
            as a functional ECO on the routed partition          positive bias of half an LSB on ties
            ``bhs_port``
+2.0        new base of both levels from the RTL of 1.1, with    1.0 and 1.1 hold no spare cells, so
+           spare cells at both levels (section 13.2)            no change could be made in the metal
+                                                                layers alone
 =========  ===================================================  ======================================
 
 Release 1.1 keeps the latency, throughput, register map and ports of 1.0, and
-the four partitions still share one netlist.
+the four partitions still share one netlist. Release 2.0 keeps the function,
+ports, register map, latency and throughput of 1.1, and its outline,
+floorplan, pins, power grid, clock structure and limits. Both levels are
+built again from the RTL, with the spare cells of section 13.2, and the four
+partitions still share one netlist.

@@ -42,3 +42,11 @@ eco-rounding-top,signoff,0.630,0.00,0.078,4,0,4517711,15667
 release-1.1-port,signoff,0.198,0.00,0.032,,0,617553,11508
 release-1.1-top,signoff,0.630,0.00,0.078,4,0,4517711,15667
 eco-stage-regression-port,5_eco_functional,0.146,,0.108,,0,,11508
+f7-port-a,5_4_eco,0.223,0.00,0.093,0,0,,
+f7-port-c,signoff,0.190,0.00,0.047,0,0,617553,
+f7-port-d,5_4_eco,0.185,0.00,0.099,2,,,
+f7-port-e,signoff,0.186,0.00,0.031,0,0,617553,
+f7-top-a,5_4_eco,0.690,0.00,0.059,2,,,
+f7-top-b,5_1_grt,,,,54,,,
+f7-top-c,5_4_eco,0.309,0.00,0.082,0,,,
+f7-top-d,signoff (crossings failed),0.333,0.00,0.054,0,0,4517711,

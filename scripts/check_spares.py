@@ -167,9 +167,12 @@ def main():
     # Clocks and resets of the design's own registers
     registers = [(name, location, clock_root(name)) for name, (master, status, location) in components.items()
                  if REGISTER.match(master) and not SPARE.match(name) and location]
-    domain_resets = collections.defaultdict(set)
+    domain_resets = collections.defaultdict(collections.Counter)
     for name, location, clock in registers:
-        domain_resets[clock].add(source_of(net_of.get((name, "RESET_B"))))
+        reset = source_of(net_of.get((name, "RESET_B")))
+        if reset is not None and not any(inst != "PIN" and "tie" in components[inst][0]
+                                          for inst, pin in drivers(reset)):
+            domain_resets[clock][reset] += 1
 
     # Inputs tied within the cluster, registers on a free-running clock of
     # the design, their domain's reset and the scan enable
@@ -188,8 +191,8 @@ def main():
                 clock = source_of(net_of.get((name, "CLK")))
                 if clock is None or clock != clock_root(name) or clock not in domain_resets:
                     faults.append("%s is not on a free-running clock of the design" % name)
-                elif source_of(net_of.get((name, "RESET_B"))) not in domain_resets[clock]:
-                    faults.append("%s is not reset as the registers of its clock are" % name)
+                elif source_of(net_of.get((name, "RESET_B"))) != domain_resets[clock].most_common(1)[0][0]:
+                    faults.append("%s is not reset as most registers of its clock are" % name)
                 if source_of(net_of.get((name, "SCE"))) != "scan_en":
                     faults.append("%s/SCE does not come from scan_en" % name)
             for pin, kind in pins.items():

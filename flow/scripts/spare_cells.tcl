@@ -82,7 +82,7 @@ if {[info exists ::env(SPARE_KEEPOUT_UM)]} {
     }
 }
 
-# Row segments by height; rows are cut around the macros
+# Row segments by height, since the rows are cut around the macros
 set rows [dict create]
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -208,22 +208,51 @@ proc clock_root {iterm} {
     return $net
 }
 
-proc driven_by_tie {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
+# The cell or port above a net, through buffers and inverters
+proc net_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
         }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match {sg13g2_tie*} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] &&
+            ![string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
     }
-    return 0
+    return ""
 }
 
-# Nearest register of a list whose reset is driven by logic
+# Nearest register of a list that is reset as most registers of its clock
+# are. This leaves out the reset synchronizers' own stages, whose reset is
+# the raw pin.
 proc domain_of {x y candidates} {
+    set sources [dict create]
+    foreach register $candidates {
+        set source [net_source [[[lindex $register 2] findITerm RESET_B] getNet]]
+        if {$source ne ""} {
+            dict incr sources $source
+        }
+    }
+    set reset_source [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $sources]] 0]
     set best ""
     foreach register $candidates {
         lassign $register rx ry inst
         set reset [[$inst findITerm RESET_B] getNet]
-        if {$reset eq "NULL" || [driven_by_tie $reset]} continue
+        if {$reset eq "NULL" || $reset_source eq "" || [net_source $reset] ne $reset_source} continue
         set distance [expr {abs($rx - $x) + abs($ry - $y)}]
         if {$best eq "" || $distance < $best} {
             set best $distance
@@ -231,7 +260,7 @@ proc domain_of {x y candidates} {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 43 "no register with a reset near ([microns $x], [microns $y]) um"
+        utl::error FLW 43 "no register with its clock's common reset near ([microns $x], [microns $y]) um"
     }
     return [list [clock_root [$nearest findITerm CLK]] [[$nearest findITerm RESET_B] getNet]]
 }
