@@ -18,8 +18,10 @@ No.   Place                       Change
 ====  ==========================  =====================================================
 
 Mutant 107 changes the pins and is now caught by a new bench run. Mutant
-19 is proved equivalent at the pins of ``bhs_top``. The proof of mutant 31
-did not finish, so it stays a survivor.
+19 is proved equivalent at the pins of ``bhs_top``. Mutant 31 is proved
+equivalent at the outputs of ``bhs_fir`` under an input assumption that is
+argued from the RTL and not proved, so it stays a survivor of the draw with
+that proof.
 
 1 Mutant 107
 ============
@@ -99,17 +101,52 @@ zero words.
 
 The miter ``scripts/formal/fir_miter.sv`` compares ``bhs_fir`` with a copy
 whose tap 3 is a flop of its own without reset (``scripts/formal/fir_guard.py``).
-It is built with ``clk2fflogic``, so that a reset can rise and fall between
-two clock edges, and it assumes ``in_iq`` zero during a reset and for 13
-edges after each release. Every output is compared in every cycle, and
-helper assertions state that all registers agree except the guard chain,
-and where a guard flag differs, where it stands and that the data it meets
-are zero. The base case passed to 36 steps, but the induction step at
-depth 4 did not finish in 10 minutes, nor did a second try with unrolled
-induction. The input assumption is argued from the RTL (the slot buffer
-mutes every word until a map load, a swap and two slot starts have passed
-the route, and the first map load leaves the sequencer 14 edges after a
-release), and is not proved.
+It is built with ``clk2fflogic -nopeepopt``, so that a reset can rise and
+fall between two clock edges and the clock gates keep their latches, and
+it assumes ``in_iq`` zero during a reset and for 13 edges after each
+release. Every output is compared in every cycle, and helper assertions
+state that all registers agree except the guard chain, and where a guard
+flag differs, where it stands and that the data it meets are zero.
+
+The proof runs in ABC on the AIGER model. Signal correspondence
+(``scorr``, induction over one frame) proves every one of the 167
+assertion outputs constant false, with the equalities it finds between the
+two copies' registers, so ``pdr`` then closes all of them at frame 0. The
+run takes 35 s on one thread. Earlier tries did not finish: k-induction in
+smtbmc at depth 4 in 10 minutes, also unrolled, and ``pdr`` alone on the
+full model, which was at frame 20 after about 9 minutes when it was
+stopped. Without the helper assertions ``scorr`` leaves the outputs open,
+and ``pdr`` had not closed them in a run of 14 minutes, so the helpers are
+part of the proof.
+
+Two steps of the model are new, and neither loses a behaviour:
+
+- Every register but the mutant's tap 3 starts at zero, which ``scorr``
+  needs to pair the copies. Every flop with a reset is reset in the first
+  step, which the miter assumes, so its start value is never seen. A gate
+  latch holds its start value only while the clock is high, so it gives no
+  rising gated clock. Tap 3 keeps a free start value.
+- The coefficient select reads ``x`` beyond the end of the bank once it
+  is mapped to gates, which the AIGER export refuses, so those bits are
+  free inputs. ``line_sb`` has three bits, so the select never leaves the
+  bank.
+
+The task ``short`` of ``scripts/formal/fir_guard.sby`` gives the input
+only 12 quiet edges and runs without the helper assertions. It fails at
+``out_data`` in step 43: a reset falls at a clock edge, so tap 3 keeps the
+flag of tap 2, and 17 edges after the release the mutant mutes a word that
+the design drives. So the model reaches the stale flag, and the 13 quiet
+edges are needed. ``mutant-proofs`` runs both tasks.
+
+What is proved: from a reset in the first step, with ``in_iq`` zero during
+every reset and for 13 edges after each release and all other inputs
+free, ``out_data`` and ``coef_bank`` of ``bhs_fir`` are the same in both
+designs in every step, for any order of clock and reset edges. The input
+assumption is argued from the RTL (the slot buffer mutes every word until
+a map load, a swap and two slot starts have passed the route, and the
+first map load leaves the sequencer 14 edges after a release), and is not
+proved. Mutant 31 is therefore equivalent at the FIR's outputs under that
+assumption, and not shown equivalent at the pins of ``bhs_top``.
 
 4 Results
 =========
@@ -122,7 +159,9 @@ No.    Proof or test                          Engine           Depth           T
 107    bench run ``load_reset``, RTL          Verilator        57 us of sim.   0.2 s     pass
 107    same run, mutated netlist              Verilator        57 us of sim.   0.2 s     caught
 19     ``bhs_dwell_mem`` miter, unbounded     smtbmc, Yices    k-induction 6   1 s       proved
-31     ``bhs_fir`` miter, unbounded           smtbmc, Yices    k-induction 4   > 600 s   undecided
+31     ``bhs_fir`` miter, unbounded           ABC scorr, pdr   scorr 1 frame   35 s      proved
+31     same, 12 quiet edges, outputs only     ABC scorr, bmc3  BMC 50          46 s      fails, as
+                                                                                          it must
 7      bad input, dwell miter, outputs only   smtbmc, Yices    BMC 12          1 s       fails, as
                                                                                           it must
 =====  =====================================  ===============  ==============  ========  =========
@@ -146,6 +185,6 @@ run through sign-off's bench check:
    signoff run signoff/bhs_top.toml --only bench -j 3 --out <folder>
    signoff run signoff/bhs_top.toml --only mutants -j 4 --out <folder>
 
-``mutant-proofs`` fails while the proof of mutant 31 is undecided, and it
-takes about 10 minutes for that reason, so it is not in the ``checks``
-list. The mutant draw was not run again after the bench run was added.
+``mutant-proofs`` takes about 90 s and is one of the ``checks`` that
+``make signoff`` runs. The mutant draw of the release run counts the new
+bench run (``runs/release-2.0.rst``).

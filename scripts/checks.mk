@@ -77,10 +77,10 @@ need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CH
 .PHONY: check-spares check-spares-bad
 
 checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
-        check-clocks check-vdda check-targets check-spares
+        check-clocks check-vdda check-targets check-spares mutant-proofs
 
 checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
-            check-vdda-bad check-targets-bad check-spares-bad
+            check-vdda-bad check-targets-bad check-spares-bad mutant-proofs-bad
 
 # ------------------------------------------------------------------------
 # Scan shift
@@ -366,8 +366,10 @@ mutant-proofs:
 	cd $(FORMAL_OUT)/m19 && sby -f dwell_ren.sby prove
 	grep -q "successful proof by k-induction" $(FORMAL_OUT)/m19/dwell_ren_prove/logfile.txt
 	$(call miter_copy,$(FORMAL_OUT)/m31,$(FIR_UNIT),$(MUTATE_31))
-	cd $(FORMAL_OUT)/m31 && sby -f fir_guard.sby kind
-	grep -q "successful proof by k-induction" $(FORMAL_OUT)/m31/fir_guard_kind/logfile.txt
+	cd $(FORMAL_OUT)/m31 && sby -f fir_guard.sby prove
+	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/m31/fir_guard_prove/logfile.txt
+	! (cd $(FORMAL_OUT)/m31 && sby -f fir_guard.sby short)
+	grep -q "failed assertion fir_miter.out_data" $(FORMAL_OUT)/m31/fir_guard_short/logfile.txt
 	@echo "MUTANT PROOFS PASS"
 
 mutant-proofs-bad:
