@@ -450,11 +450,12 @@ of the partition's timing view at the pin's slew. A group whose mean
 register arrival is earlier gets pad buffers ahead of its tap, one at a
 time, until the next would not bring it closer. Groups behind gates are
 later than the partitions and are left as they are. On the layout of
-record the earliest port registers of the four partitions lie within
-0.016 ns of each other, and the insertion delay is 2.399 ns at the slow
-corner, 0.079 ns from the 2.320 ns of a second placement
-(``runs/f6-outline.rst``; the trunk's design runs are in
-``runs/f6-clock-trunk.rst``).
+release 2.0 the insertion delay is 2.414 ns at the slow corner and the port
+registers lie within 0.237 ns of their mean arrival. On that of release 1.0
+the earliest port registers of the four partitions lay within 0.016 ns of
+each other, and the insertion delay was 2.399 ns, 0.079 ns from the
+2.320 ns of a second placement (``runs/f6-outline.rst``). The trunk's
+design runs are in ``runs/f6-clock-trunk.rst``.
 
 12 Modes and scan
 =================
