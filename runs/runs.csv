@@ -50,3 +50,5 @@ f7-top-a,5_4_eco,0.690,0.00,0.059,2,,,
 f7-top-b,5_1_grt,,,,54,,,
 f7-top-c,5_4_eco,0.309,0.00,0.082,0,,,
 f7-top-d,signoff (crossings failed),0.333,0.00,0.054,0,0,4517711,
+antenna-a,antenna (strict),,,,,0,,
+antenna-b,antenna (strict),,,,,0,,

@@ -1,0 +1,46 @@
+antenna-strict
+==============
+
+The kit's antenna deck counts a net as protected when diffusion joins it
+anywhere in the finished layout. A gate whose driver is reached only
+through a higher metal is then judged against the rule with a diode on the
+lower layers too, although the diffusion is not yet joined while those
+layers are made. ``make antenna-strict`` runs a copy of the deck, written
+at run time by ``scripts/antenna_strict.py``, that asks at each layer
+whether diffusion is joined up to that layer and judges every ratio against
+the rule without a diode (Ant.b).
+
+Bad input
+---------
+
+``make antenna-strict-bad`` draws a gate of 0.2 um2 under a Metal1 plate of
+3,600 um2, whose only diffusion is joined through Metal2. The kit's deck
+reports nothing on it. The strict copy fails it on every layer:
+
+.. code-block:: text
+
+   Ant.b_Metal1             1 markers
+   ...
+   Ant.b_TopMetal2          1 markers
+   antenna (strict)             FAIL  7 markers
+
+Top of release 2.0
+------------------
+
+The strict copy ran on the top's GDS, which holds the four partitions, at 3
+threads. Both runs found no marker.
+
+===============================  ==============  ========  =======
+GDS                              Run             Markers   Time
+===============================  ==============  ========  =======
+top of ``f7-top-c``              ``antenna-a``      0         11.7 min
+top of the signed-off 2.0 build  ``antenna-b``      0         11.4 min
+===============================  ==============  ========  =======
+
+The second GDS is the one that the sign-off runs of ``runs/f7-base-2.0.rst``
+passed (its SHA-256 begins ``5b024ae1``). The diodes that
+``flow/scripts/top_pre_grt.tcl`` places beside the partitions' inputs and
+beside each gate that a partition drives protect the nets that cross a
+partition edge, which the abstracts leave without antenna values. Ratios
+with a diode (Ant.e) are not judged by this copy, since every ratio is held
+to the rule without one.
