@@ -47,14 +47,15 @@ partition's paths.
 
 Open, or weaker than a check shows:
 
-- Mutant 31 of the top (one FIR guard tap without reset) survives the
-  sign-off draw. It differs only after a reset pulse with no clock edge in
-  it, and its formal proof of equivalence at the unit's outputs did not
-  finish in 10 minutes, so `make -f scripts/checks.mk mutant-proofs` fails
-  (`runs/mutant-proofs.rst`). Mutant 19 is proved equivalent at the pins
-  and mutant 107 is caught by the new run `test=load_reset`. Mutant 17 of
-  the partition is caught only by the partition's own testbench, which the
-  sign-off command does not count at a release.
+- Mutants 19 and 31 of the top survive the sign-off draw. Each is proved
+  equivalent at the outputs of its unit as the rest of the top reads them,
+  the dwell memory by k-induction and the FIR by signal correspondence
+  with PDR, and each proof rests on one input assumption that is argued
+  from the RTL, not proved (`runs/mutant-proofs.rst`,
+  `make -f scripts/checks.mk mutant-proofs`). Mutant 107 is now caught by
+  the run `test=load_reset`. Mutant 17 of the partition is caught only by
+  the partition's own testbench, which the sign-off command does not count
+  at a release.
 - No stage maps a functional change onto the spare cells yet. The
   functional ECO stage (`eco/README.rst`) places new cells, and
   specification 13.2 gives the steps of a metal-only change (design review
@@ -93,7 +94,7 @@ commit tagged `v2.0`, and from the runs it names.
 | Ties to even, each parity, sign, limit and off-tie parity | every bin seen | pass | pass | bench, test=ties |
 | Coverage, lines and branches | 90% | 100% / 100% | 100% / 99.3% | release |
 | Mutants caught, all and control draws | 85%, 70% | 30 of 30, 20 of 20 | 28 of 30, 20 of 20 | release |
-| Surviving mutants of the top | test or proof | | 19 and 31 proved equivalent | mutant proofs |
+| Surviving mutants of the top | test or proof | | 19 and 31 proved equivalent at their units' outputs, under stated assumptions | mutant proofs |
 | Tie-rule faults caught | 3 of 3 | 3 | | release |
 | Global route overflow | 0 | 0 | 0 | release |
 | Router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | release |
