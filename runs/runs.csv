@@ -52,3 +52,5 @@ f7-top-c,5_4_eco,0.309,0.00,0.082,0,,,
 f7-top-d,signoff (crossings failed),0.333,0.00,0.054,0,0,4517711,
 antenna-a,antenna (strict),,,,,0,,
 antenna-b,antenna (strict),,,,,0,,
+release-2.0-port,signoff,0.186,0.00,0.031,0,0,617553,11191
+release-2.0-top,signoff,0.412,0.00,0.066,0,0,4517711,14882

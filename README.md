@@ -41,9 +41,10 @@ The rounding cone is now synthesized and repaired with the rest of the
 partition. The worst flat setup path is now the FIR's accumulator
 (`u_fir.low_i[21]` to `u_fir.acc_i[25]`), at +0.064 ns against +0.138 ns
 in release 1.1 (the rounding cone) and +0.363 ns in release 1.0. The
-partition's own sign-off reads +0.186 ns, and the flat figure is lower
-because the top's clock trunk adds its on-chip variation to the
-partition's paths.
+partition's own sign-off reads +0.186 ns. Flat timing reads the
+partition's paths with the top's clock trunk ahead of the partition's
+tree, which leaves them about 0.12 ns tighter, for a cause not analysed
+further.
 
 Open, or weaker than a check shows:
 
@@ -79,8 +80,8 @@ a route latency of 295 cycles against the limit of 288 (specification 1).
 
 The table below gives the targets against the measured results of release
 2.0. Figures come from the release run of `runs/release-2.0.rst`, a `make
-signoff`, `make release` and `make views` of a clean checkout of the
-commit tagged `v2.0`, and from the runs it names.
+signoff`, `make release` and `make views` of a clean checkout of commit
+`4636e0b` (tag `v2.0`), and from the runs it names.
 
 | Target | Limit | Partition `bhs_port` | Top `bhs_top` | Run |
 |---|---|---|---|---|
@@ -126,7 +127,7 @@ with `make signoff`, `make release` and `make views`, in that order.
 
 | Release | Commit | Runs |
 |---|---|---|
-| 2.0 (tag `v2.0`) | tag `v2.0` | `make signoff`, `make release` and `make views` from a clean checkout, both levels SIGNOFF PASS (`runs/release-2.0.rst`) |
+| 2.0 (tag `v2.0`) | `4636e0b` | `make signoff`, `make release` and `make views` from a clean checkout, both levels SIGNOFF PASS (`runs/release-2.0.rst`) |
 | 1.1 (tag `v1.1`) | `7566b2b` | as above, with release 1.0 rebuilt and its ECO applied, four levels SIGNOFF PASS (`runs/release-1.1.rst`) |
 | 1.0 (tag `v1.0`) | `57ef7b5` | `make signoff` and `make release`, both levels SIGNOFF PASS (`runs/release-1.0.rst`) |
 
