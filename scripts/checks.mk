@@ -168,7 +168,12 @@ check-spares-bad:
 	$(call spare_bad,gated,--pin spare_c02_sdfrbpq_0/CLK --driven-by sg13g2_slgcp_1,spare_c02_sdfrbpq_0 is not on a free-running clock)
 	$(call spare_bad,enable,--pin spare_c02_sdfrbpq_1/SCE --net test_mode,spare_c02_sdfrbpq_1/SCE does not come from scan_en)
 	$(call spare_bad,reset,--pin spare_c03_sdfrbpq_0/RESET_B --net spare_c03_tiehi_0_net,spare_c03_sdfrbpq_0 is not reset as)
-	@echo "spare check failed on each bad layout, as it must"
+	@# A spare inverter taken into use must fail until the used list names it.
+	$(call spare_bad,used,--pin spare_c00_inv_0/A --net rst_n,spare_c00_inv_0/A is not tied by its own cluster)
+	printf 'spare_c00_inv_0\n' > $(SPARE_BAD)/used.txt
+	$(CHECKS_PYTHON) scripts/check_spares.py --def $(SPARE_BAD)/used.def --config flow/bhs_port/config.mk \
+	    --used $(SPARE_BAD)/used.txt $(SPARE_LEFS) | tee $(SPARE_BAD)/used_listed.txt
+	@echo "spare check failed on each bad layout and passed a listed used spare, as it must"
 
 # ------------------------------------------------------------------------
 # Shift-mode hold cut
