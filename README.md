@@ -65,8 +65,8 @@ Open, or weaker than a check shows:
   after a change drawn from a cluster was estimated in the review, not
   routed.
 - The sign-off command's RTL comparison of the partition rests on random
-  simulation for about 120 compare points, all middle bits of the FIR's
-  products. The equivalence tool proves the placed partition equal to the
+  simulation for 115 of its 6,871 compare points, all middle bits of the
+  FIR's products. The equivalence tool proves the placed partition equal to the
   RTL in CI.
 - The `VDDA` drop is scaled from the sign-off run, which loads the PHY with
   12 mA, to its 40 mA. Figures that rest on the PHY's views are estimates.
@@ -75,8 +75,9 @@ Open, or weaker than a check shows:
 The block is smaller than the requirements' estimate of about 81,000
 cells: about 11,190 standard cells a partition and 14,880 at the top, fill,
 decap and antenna diodes apart, about 59,650 in all, and 1,134 spare cells
-besides (216 a partition, 270 at the top). The FIR tap count `TAPS` stays at 5, because TAPS = 7 gives
-a route latency of 295 cycles against the limit of 288 (specification 1).
+besides (216 a partition, 270 at the top). The FIR tap count `TAPS` stays
+at 5, because TAPS = 7 gives a route latency of 295 cycles against the
+limit of 288 (specification 1).
 
 The table below gives the targets against the measured results of release
 2.0. Figures come from the release run of `runs/release-2.0.rst`, a `make
