@@ -60,10 +60,11 @@ The own checks passed:
 The worst flat setup path is the FIR's accumulator in every partition,
 ``u_fir.low_i[21]`` to ``u_fir.acc_i[25]``, at +0.064 ns. Release 1.1 had
 +0.138 ns on its ECO's rounding cone and release 1.0 +0.363 ns. The
-partition's own sign-off reads +0.186 ns on its paths. Flat timing reads
-them with the top's clock trunk and its extraction ahead of the partition's
-tree, which leaves them about 0.12 ns tighter than the partition's own run
-does. The cause was not analysed further.
+partition's own sign-off reads +0.377 ns on the same path, and +0.186 ns
+on its worst, a port path. Flat timing reads the partition with the top's
+clock trunk ahead of its tree and with the flow's own extraction of each
+level rather than the sign-off's. The 0.31 ns between the two readings of
+the accumulator path was not analysed further.
 
 make release
 ------------

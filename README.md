@@ -41,10 +41,11 @@ The rounding cone is now synthesized and repaired with the rest of the
 partition. The worst flat setup path is now the FIR's accumulator
 (`u_fir.low_i[21]` to `u_fir.acc_i[25]`), at +0.064 ns against +0.138 ns
 in release 1.1 (the rounding cone) and +0.363 ns in release 1.0. The
-partition's own sign-off reads +0.186 ns. Flat timing reads the
-partition's paths with the top's clock trunk ahead of the partition's
-tree, which leaves them about 0.12 ns tighter, for a cause not analysed
-further.
+partition's own sign-off reads +0.377 ns on the same path (+0.186 ns on
+its worst, a port path). Flat timing reads the partition with the top's
+clock trunk ahead of its tree and with the flow's own extraction of each
+level, not the sign-off's, and the 0.31 ns between the two readings was
+not analysed further.
 
 Open, or weaker than a check shows:
 
