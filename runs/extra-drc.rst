@@ -3,15 +3,57 @@ extra-drc
 
 The sign-off command's DRC of the top runs the kit's main rules only, as a
 release does for a level of over 10,000 cells. The kit's extra rules run in
-a configuration of their own, ``signoff/bhs_top_eco_drc.toml``, with the
-same locked limits, ``extra_rules = true`` and a patience of 8, on the top
-of the release 1.1 build (``make extra-drc``, ``--only drc`` at 4 threads,
-its own output folder). The command splits the deck into the main rules
-(front end, back end, wells) and six parts of the extra rules, and runs
-them side by side.
+a configuration of their own, ``signoff/bhs_top_drc.toml``, with the same
+locked limits, ``extra_rules = true`` and a patience of 8 (``make
+extra-drc``, ``--only drc`` at 4 threads, its own output folder). The
+command splits the deck into the main rules (front end, back end, wells)
+and six parts of the extra rules, and runs them side by side.
+
+Release 2.0
+-----------
+
+The run started at 05:41 on the top GDS of the build that the sign-off
+runs of ``runs/f7-base-2.0.rst`` passed, whose DEFs, netlists and geometry
+the release build of ``runs/release-2.0.rst`` repeats. The machine ran the
+release build beside it.
+
+It passed after 8,320 s (139 minutes) at 4 threads. It found no marker in
+any part, the eight black-box markers of release 1.1 included:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8320 s
+           note: black boxes, not checked inside: bhs_port (passed in build/bhs_port/signoff/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   deck  ran 862 KLayout rules; drc_violations = 0
+
+The parts started 4 minutes into the run and finished as listed below.
+
+==============  =====================  ========
+Part            Finished after         Markers
+==============  =====================  ========
+main rules      17 to 20 m             0
+extra part 1    13 m                   0
+extra part 2    5 m                    0
+extra part 3    11 m                   0
+extra part 5    14 m                   0
+extra part 0    98 m                   0
+extra part 4    135 m                  0
+==============  =====================  ========
+
+The partition's own sign-off run, whose DRC covers the kit's main and extra
+rules on its GDS, passed in the release build, so the kit's extra rules are
+checked on both levels of release 2.0.
+
+Release 1.1
+-----------
+
+The runs below used ``signoff/bhs_top_eco_drc.toml`` of release 1.1, on
+the top of the release 1.1 ECO build.
 
 First run, on an earlier ECO build
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first run started at the beginning of the ECO work, on the top GDS of
 the first ECO layout. It was stopped after 95 minutes, when the ECO stage
@@ -32,7 +74,7 @@ extra part 4    over 95 m   not finished (latch-up rules ``LU.c``, ``LU.c1``)
 ==============  ==========  ========================================
 
 Markers
--------
+~~~~~~~
 
 The eight markers lie one of each rule in every partition, at the same
 place in each: ``M2.b`` at (487.145, 739.72) um in the partition on net
@@ -63,7 +105,7 @@ In the layout the Metal2 is one polygon with no gap and the Metal4 patch
 has 0.1449 um2. No marker lies in the design, so nothing was changed.
 
 Final run
----------
+~~~~~~~~~
 
 The final run started at 01:20 on the top GDS of the ECO build whose
 DEFs, netlists and geometry the release build of ``runs/release-1.1.rst``
@@ -97,5 +139,6 @@ extra rules are therefore checked on both levels of release 1.1.
 Not checked
 -----------
 
-Metal density and the stricter antenna deck. Chip integration runs its
-own DRC on the assembled chip (integration notes, section 10).
+Metal density. Chip integration runs its own DRC on the assembled chip
+(integration notes, section 11). The stricter antenna deck ran on the top
+of release 2.0 (``runs/antenna-strict.rst``).

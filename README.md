@@ -31,11 +31,11 @@ top on its partition's report. Global routing ends without overflow at
 both levels before detailed routing. Flat timing across both levels closes
 at the slow and fast corners and meets every partition port budget, and
 every project check passes, the spare cell check and the mutant proofs
-among them. No item is open in `signoff/pending`. A stricter copy of the
-kit's antenna deck found no marker on the top's GDS
-(`runs/antenna-strict.rst`). The kit's extra DRC rules, which the sign-off
-command leaves out at over 10,000 cells, are run on the top's GDS in a run
-of their own (`make extra-drc`), which had not ended at this commit.
+among them. No item is open in `signoff/pending`. The kit's extra DRC
+rules, which the sign-off command leaves out at over 10,000 cells, passed
+on the top's GDS in a run of their own of 139 minutes (`make extra-drc`,
+`runs/extra-drc.rst`), and a stricter copy of the kit's antenna deck found
+no marker there (`runs/antenna-strict.rst`).
 
 The rounding cone is now synthesized and repaired with the rest of the
 partition. The worst flat setup path is now the FIR's accumulator
@@ -101,7 +101,7 @@ signoff`, `make release` and `make views` of a clean checkout of commit
 | Tie-rule faults caught | 3 of 3 | 3 | | release |
 | Global route overflow | 0 | 0 | 0 | release |
 | Router violations, DRC, LVS | 0 | 0, pass, pass | 0, pass, pass | release |
-| Kit's extra DRC rules, strict antenna deck | 0 | | running at this commit, 0 markers | extra-drc, antenna-strict |
+| Kit's extra DRC rules, strict antenna deck | 0 | | 0 (862 rules), 0 markers | extra-drc, antenna-strict |
 | Static IR drop, VDD | 1.0% partition, 2.0% top, 3% summed | 0.085% | 0.315%, sum 0.400% | release |
 | Static IR drop, VSS | 1.0% / 2.0% | 0.102% | 0.469% | release |
 | Static IR drop, VDDA (estimate) | 2.0% | | 0.027% at 40 mA | release, integration notes |
