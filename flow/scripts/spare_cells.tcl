@@ -175,6 +175,23 @@ proc free_site {target_x target_y} {
 # Clock and reset of a spare register
 # ------------------------------------------------------------------------
 
+# The output pin that drives a net, or NULL
+proc driver_of {net} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set driver $candidate
+        }
+    }
+    return $driver
+}
+
+# The key of a dict of counts with the largest count, the first by name
+# among equals
+proc most_common {counts} {
+    return [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $counts]] 0]
+}
+
 # The free-running clock above a register's clock pin: through clock gates
 # and buffers up to a port or the receive clock mux
 proc clock_root {iterm} {
@@ -183,12 +200,7 @@ proc clock_root {iterm} {
         if {[llength [$net getBTerms]]} {
             return $net
         }
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
+        set driver [driver_of $net]
         if {$driver eq "NULL"} {
             return $net
         }
@@ -214,12 +226,7 @@ proc net_source {net} {
         if {[llength [$net getBTerms]]} {
             return [[lindex [$net getBTerms] 0] getName]
         }
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
+        set driver [driver_of $net]
         if {$driver eq "NULL"} {
             return ""
         }
@@ -241,18 +248,19 @@ proc net_source {net} {
 # the raw pin.
 proc domain_of {x y candidates} {
     set sources [dict create]
+    set traced {}
     foreach register $candidates {
         set source [net_source [[[lindex $register 2] findITerm RESET_B] getNet]]
+        lappend traced $source
         if {$source ne ""} {
             dict incr sources $source
         }
     }
-    set reset_source [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $sources]] 0]
+    set reset_source [most_common $sources]
     set best ""
-    foreach register $candidates {
+    foreach register $candidates source $traced {
         lassign $register rx ry inst
-        set reset [[$inst findITerm RESET_B] getNet]
-        if {$reset eq "NULL" || $reset_source eq "" || [net_source $reset] ne $reset_source} continue
+        if {$reset_source eq "" || $source ne $reset_source} continue
         set distance [expr {abs($rx - $x) + abs($ry - $y)}]
         if {$best eq "" || $distance < $best} {
             set best $distance
@@ -310,7 +318,7 @@ proc add_cluster {target_x target_y reason candidates} {
         }
     }
 
-    # Tie-off: NAND and AOI/OAI inputs high, every other input low
+    # Tie-off: inputs of the cells of SPARE_TIE_HIGH high, every other input low
     set high_pins {}
     set low_pins {}
     set ties {high {} low {}}
@@ -428,7 +436,7 @@ foreach key [lsort [dict keys $tiles]] {
     foreach member $members {
         dict incr roots [lindex $member 3]
     }
-    set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $roots]] 0]
+    set clock [most_common $roots]
     set clocked [lsearch -all -inline -exact -index 3 $members $clock]
     set sum_x 0
     set sum_y 0

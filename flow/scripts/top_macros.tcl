@@ -166,13 +166,7 @@ keep_out $block [list $side_start $port_y $::top(east_x) $port_top] 0
 # west region's only way to the north strip below TopMetal1, and global
 # routing overflowed at its mouths once the placer had filled it. A soft
 # blockage keeps the global placer's cells out of it.
-set upper_dwell [$block findInst [lindex $dwell 0]]
-foreach inst $dwell {
-    if {[[[$block findInst $inst] getBBox] yMin] > [[$upper_dwell getBBox] yMin]} {
-        set upper_dwell [$block findInst $inst]
-    }
-}
-set dwell_box [$upper_dwell getBBox]
+set dwell_box [[$block findInst [lindex $dwell 0]] getBBox]
 keep_out $block [list [expr {[ord::dbu_to_microns [$dwell_box xMax]] + $corner}] \
     [expr {[ord::dbu_to_microns [$dwell_box yMin]] - $edge_rows}] \
     [expr {[lindex $::top(port_origins) 0 0] - 10.0}] [lindex $::top(north_strip) 1]] 1
