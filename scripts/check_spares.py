@@ -304,7 +304,7 @@ def main():
                     out.write("%-24s %-18s %10.2f %10.2f %-6s %-8s %-24s %s\n" %
                               (name, master, x, y, orient, "used" if name in used else "spare", clock, reset))
 
-    cells = sum(len(members) for members in clusters.values())
+    cells = len(spare_masters)
     print("spare clusters %d, cells %d (%.2f%% of %d other standard cells), %.0f um2, registers %d, "
           "farthest register %.1f um (rule %.0f um)" %
           (len(clusters), cells, 100.0 * cells / max(1, len(function)), len(function), spare_area, len(registers),

@@ -338,8 +338,7 @@ check-targets-bad:
 # ------------------------------------------------------------------------
 
 # Each proof compares a unit of the RTL with a mutated copy of it, both
-# copied under the build folder, the mutant's modules renamed. The proofs
-# take longer than the checks may, so this target stands alone.
+# copied under the build folder, the mutant's modules renamed.
 FORMAL_OUT ?= build/formal
 FORMAL_SV  := scripts/formal/dwell_miter.sv scripts/formal/sram_256x64_oracle.sv scripts/formal/fir_miter.sv \
               scripts/scan_shift/sg13g2_slgcp_1.v scripts/formal/dwell_ren.sby scripts/formal/fir_guard.sby
