@@ -137,12 +137,14 @@ section 6 are ignored without error.
 The registers are listed below with every field, its access and its reset
 value. Bits not listed read 0 and are ignored on writes. W1C bits are cleared
 by writing 1. A sticky bit that is set and cleared in the same cycle stays
-set.
+set. Fields marked "from release 2.1", here and in section 6, read 0 and
+ignore writes in releases 1.0, 1.1 and 2.0. Their behaviour at a meeting of
+set and clear and around the resets is given in section 9.
 
-===============  ===============  ======  ======  ===========  =============================================
+===============  ===============  ======  ======  ===========  ================================================
 Address          Name             Bits    Access  Reset        Field
-===============  ===============  ======  ======  ===========  =============================================
-0x0000           ``ID``           [31:0]  RO      0x4B480001   identification
+===============  ===============  ======  ======  ===========  ================================================
+0x0000           ``ID``           [31:0]  RO      0x4B480002   identification, 0x4B480001 before release 2.1
 0x0004           ``CORE_STATE``   [0]     RO      live         1 while the core is in reset, seen on ``pclk``
 0x0010           ``SLOT_REF``     [2:0]   RW      0            reference port, 5 to 7 act as 0
 0x0014           ``DWELL_COUNT``  [6:0]   RW      64           dwells in the schedule, used clamped to 1 .. 64
@@ -156,6 +158,7 @@ Address          Name             Bits    Access  Reset        Field
 \                                 [5]     W1C     0            PHY receive out of step, sticky
 \                                 [6]     W1C     0            PHY receive check error, sticky
 \                                 [8]     RO      0            PHY receive locked, live
+\                                 [9]     W1C     0            PHY receive lock lost, sticky, from release 2.1
 0x0028           ``PHY_GUARD``    [5:0]   RW      0            guard of the PHY destination, above 32 act as 32
 0x002C           ``PHY_STATUS``   [0]     W1C     0            collision in the PHY destination map, sticky
 0x0040 + 4o      ``PHY_MAP[o]``   [5:0]   RO      0x38 + o     active map entry o of the PHY destination
@@ -163,7 +166,7 @@ Address          Name             Bits    Access  Reset        Field
 0x1004 + 8a      ``DWELL0[a]``    [31:0]  RW      none         bank 0 word a, bits [63:32]
 0x1800 + 8a      ``DWELL1[a]``    [31:0]  RW      none         bank 1 word a, same layout
 0x2000 + 0x200d  ``PORTd`` cfg    [15:0]  per x   per x        partition d register x at + 4x (section 6)
-===============  ===============  ======  ======  ===========  =============================================
+===============  ===============  ======  ======  ===========  ================================================
 
 Dwell j of a bank occupies words 4j to 4j + 3, and its map entry i (0 to 39)
 sits in word 4j + i div 10 at bits [6(i mod 10) + 5 : 6(i mod 10)]. Entries
@@ -199,6 +202,8 @@ x            Name             Bits    Access  Reset             Field
                                               centre, else 0    j < NCOEF, bits above 11 read 0
 0x20         ``GUARD``        [5:0]   RW      0                 guard in samples, above 32 act as 32
 0x21         ``STATUS``       [0]     W1C     0                 collision in the active map, sticky
+\                             [1]     W1C     0                 FIR output saturated, sticky,
+                                                                from release 2.1
 0x28 + o     ``MAP[o]``       [5:0]   RO      0x38 + o          active map entry o
 ===========  ===============  ======  ======  ================  =================================
 
@@ -315,3 +320,67 @@ After a core reset every output is muted until the first hop, because both
 maps reset to all unrouted and the first partial slot is never valid. The
 output subband and slot-start fields are defined from L cycles after the
 first slot start that the bus launches after the reset.
+
+9 Status bits from release 2.1
+==============================
+
+Release 2.1 adds two sticky W1C bits, ``PORT_STATUS[9]`` (lock lost) at the
+top and ``STATUS[1]`` (FIR output saturated) in each partition. Both are
+``clk`` registers reset by the core reset alone, and ``presetn`` never
+reaches them. The receive domain is reset only together with the core,
+because both resets come from ``rst_n``, so a receive reset alone does not
+exist. The cycles in which each bit is set are given in specification
+sections 5.1 and 8.1, and the edges f and 0 below are those of the
+specification.
+
+The outcomes for ``PORT_STATUS[9]`` are listed below.
+
+=====================================  =====================================================================
+Case                                   Outcome
+=====================================  =====================================================================
+Loss of lock and a clear in the        The bit stays set. A write with ``apb_pwdata[9]`` high that the core
+same cycle                             executes in the cycle from edge f to edge f + 1 has no effect on it.
+                                       A clear executed before edge f is followed by the set at f + 1, and
+                                       one executed from edge f + 1 on clears the bit.
+Core reset, asserted                   The bit clears, together with the lock bit and ``u_regs.lock_seen``,
+                                       so the reset never sets it, even on a locked path.
+First cycle after a core reset         A read is refused at once with ``apb_pslverr`` and read data 0, and
+                                       a write is refused and changes nothing, because ``CORE_STATE[0]``
+                                       still reads 1 (section 8). The bit reads 0 until the receive path
+                                       has locked and then lost lock after the release.
+Receive reset                          None of its own. It happens only with a core reset, as above.
+APB reset alone, asserted              The bit keeps its value and is still set by a loss of lock. A
+                                       ``PORT_STATUS`` write whose request was already set is executed once
+                                       and clears the bit if its bit 9 is 1.
+First cycle after an APB reset alone   A read waits with ``apb_pready`` low until an old handshake has
+                                       finished, then returns the bit's current value. A write is taken
+                                       after the same wait and clears the bit as in normal operation.
+Both resets                            As a core reset.
+=====================================  =====================================================================
+
+The outcomes for ``STATUS[1]`` of every partition are listed below.
+
+=====================================  =====================================================================
+Case                                   Outcome
+=====================================  =====================================================================
+Saturation and a clear in the same     The bit stays set. A write with ``cfg_wdata[1]`` high (APB bit 1)
+cycle                                  captured at the partition pins at edge 0, which would take effect at
+                                       edge 1, has no effect on it. A clear captured before edge 0 is
+                                       followed by the set at edge 1. One captured at a later edge clears
+                                       the bit, unless the word loaded into ``out_data`` at that edge has
+                                       saturated as well.
+Core reset, asserted                   The bit clears, together with ``u_fir.out_saturated``.
+First cycle after a core reset         An APB read or write of ``STATUS`` is refused at once, as for
+                                       ``PORT_STATUS``. No access reaches the partition pins then, because
+                                       the top launches ``cfg_sel`` only for an access that the handshake
+                                       has executed, and it executes none while it flushes. The bit reads 0
+                                       until routed samples reach the FIR after the first hop, since every
+                                       sample is muted to zero before then.
+APB reset alone, asserted              The bit keeps its value and is still set by a saturated word. A
+                                       ``STATUS`` write whose request was already set is executed once at
+                                       the partition and clears the bit if its bit 1 is 1.
+First cycle after an APB reset alone   A read waits with ``apb_pready`` low until an old handshake has
+                                       finished, then returns the bit's current value. A write is taken
+                                       after the same wait and clears the bit as in normal operation.
+Both resets                            As a core reset.
+=====================================  =====================================================================

@@ -181,6 +181,29 @@ chips' slot timing into step is a system condition of the integration notes.
 zero where the guard flag is set, adds the check bits and registers the link
 word at ``tx_data``. During a core reset ``tx_data`` is zero.
 
+5.1 Lock-lost status
+--------------------
+
+From release 2.1 ``PORT_STATUS[9]`` records every loss of lock between core
+resets, which the live lock bit ``PORT_STATUS[8]`` (``u_phy_rx.locked``, on
+``clk``) does not keep. ``u_regs.lock_seen`` holds the lock bit of the cycle
+before, and ``u_regs.lock_lost`` is set at the edge where ``lock_seen`` is 1
+and the lock bit is 0. The edges are listed below, counted from the edge f at
+which the lock bit falls from 1 to 0.
+
+=======  ==================================================================
+Edge     Event
+=======  ==================================================================
+f        lock bit falls, ``PORT_STATUS[8]`` reads 0 from here on
+f + 1    ``u_regs.lock_lost`` set, ``PORT_STATUS[9]`` reads 1 from here on
+=======  ==================================================================
+
+A ``PORT_STATUS`` read takes its bits in the core cycle in which the handshake
+executes it. A read executed in the cycle from edge f to edge f + 1 returns
+bit 8 as 0 and bit 9 still as 0, and a read executed from edge f + 1 on
+returns bit 9 as 1. A lock bit that is low for a single cycle is caught as
+well.
+
 6 Routing
 =========
 
@@ -291,6 +314,39 @@ acc / 1024  y       Release 1.0  Case
 2.75        3       3            no tie
 -2.25       -2      -2           no tie
 ==========  ======  ===========  ===========================================
+
+8.1 Saturation status
+---------------------
+
+From release 2.1 every partition records a saturated output in
+``STATUS[1]``. A word counts when the rounding stage saturates its I or its
+Q part, in any subband, and the centre's guard flag is clear. A part
+saturates when its value after rounding, before the limit, lies outside
+-2048 .. 2047. In the table above the ties at 2047.5 (rounded to 2048) and
+-2049.5 (rounded to -2050) count, and those at -2047.5 and -2048.5, which
+both round to -2048, do not. Words muted at the slot buffer enter the FIR as
+zero, so the guard is the only exclusion.
+
+The decision of both lanes is registered in ``u_fir.out_saturated`` at the
+edge that loads the word into ``out_data``, and it sets
+``u_cfg.saturated_sticky`` at the next edge. The edges are listed below,
+counted from the edge that puts the saturated word on ``out_data`` (edge 0,
+which is n + 287 in section 3).
+
+======  ======================================================================
+Edge    Event
+======  ======================================================================
+0       saturated word loaded into ``out_data``, ``u_fir.out_saturated`` set
+1       ``u_cfg.saturated_sticky`` set, ``STATUS[1]`` reads 1 from here on
+2       ``cfg_rdata`` loaded by the earliest read that returns the bit
+3       the top samples that ``cfg_rdata``
+======  ======================================================================
+
+The earliest partition read that returns the bit is one captured at the
+partition pins at edge 1, which the top launched at edge 0 (t = 0 in the
+interface document's access timing). A read captured at edge 0 or before
+loads ``cfg_rdata`` from the value ahead of edge 1 and does not see this
+word. An APB read of ``STATUS`` returns what the top samples at t + 3.
 
 9 Muting and guard
 ==================
@@ -763,6 +819,13 @@ Release    Change                                               Reason
 2.0        new base of both levels from the RTL of 1.1, with    1.0 and 1.1 hold no spare cells, so
            spare cells at both levels (section 13.2)            no change could be made in the metal
                                                                 layers alone
+2.1        sticky W1C bits ``PORT_STATUS[9]`` (PHY receive      the live lock bit misses a loss of
+           lock lost, section 5.1) and partition ``STATUS[1]``  lock that recovers between two reads,
+           (FIR output saturated, section 8.1), and ``ID``      and no register showed a saturated
+           reads 0x4B480002, applied as a metal-only ECO of     output. The change fits the spare
+           both levels on the routed 2.0 databases              cells of 2.0 (section 13.2), so the
+                                                                base layers are kept. The new ``ID``
+                                                                tells 2.1 from 2.0.
 =========  ===================================================  ======================================
 
 Release 1.1 keeps the latency, throughput, register map and ports of 1.0, and
@@ -770,4 +833,7 @@ the four partitions still share one netlist. Release 2.0 keeps the function,
 ports, register map, latency and throughput of 1.1, and its outline,
 floorplan, pins, power grid, clock structure and limits. Both levels are
 built again from the RTL, with the spare cells of section 13.2, and the four
+partitions still share one netlist. Release 2.1 keeps the ports, latency,
+throughput and limits of 2.0, and every cell of both levels in its place.
+Only the wiring of the metal and via layers changes, and the four
 partitions still share one netlist.
