@@ -14,6 +14,9 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 CORNERS = ("slow", "fast")
 
+# Sign-off corner of each timing corner, as its parasitics are named
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
 # Partition pin budgets in ns, counted from the mean clock arrival
 BUDGETS = (
     ("north inputs", r"^(bus_|map_|cfg_sel|cfg_write|cfg_addr|cfg_wdata)", 3.6, 1.6),
@@ -40,6 +43,27 @@ def estimate(arguments, level, def_path, lefs, netlist, spef):
         return False
     print("estimate %-15s INFO  placement parasitics from %s" % (level, def_path))
     return True
+
+
+# The flow's SPEF is one nominal extraction, read alike at both corners. Each
+# corner is timed instead on the sign-off command's own extraction of the
+# level at that corner (max RC slow, min RC fast), which lies in the
+# signoff/parasitics folder of the level's build, above the flow's results.
+def signoff_spef(level, flow_spef, corner):
+    name = "%s.spef" % SIGNOFF_CORNERS[corner]
+    folder = os.path.dirname(os.path.abspath(flow_spef))
+    while True:
+        path = os.path.join(folder, "signoff", "parasitics", name)
+        if os.path.isfile(path):
+            with open(path) as spef:
+                head = spef.read(4096)
+            match = re.search(r'^\*DESIGN\s+"([^"]+)"', head, re.M)
+            if not match or match.group(1) != level:
+                raise ValueError("%s holds no parasitics of %s" % (path, level))
+            return path
+        if os.path.dirname(folder) == folder:
+            return None
+        folder = os.path.dirname(folder)
 
 
 def main():
@@ -99,6 +123,26 @@ def main():
             print("%s FAIL" % label)
             return 1
 
+    # Sign-off parasitics of each level at each corner
+    parasitics = {}
+    for corner in CORNERS:
+        if arguments.estimated:
+            parasitics[corner] = (arguments.top_spef, arguments.port_spef)
+            continue
+        found = []
+        for level, flow_spef in (("bhs_top", arguments.top_spef), ("bhs_port", arguments.port_spef)):
+            path = signoff_spef(level, flow_spef, corner)
+            if path is None:
+                print("parasitics               FAIL  no sign-off SPEF of %s at %s above %s"
+                      % (level, corner, flow_spef))
+            else:
+                print("parasitics %-13s INFO  %s %s" % (corner, level, path))
+            found.append(path)
+        parasitics[corner] = tuple(found)
+    if None in sum(parasitics.values(), ()):
+        print("%s FAIL" % label)
+        return 1
+
     # One timer session per corner
     runs = {}
     for corner in CORNERS:
@@ -107,8 +151,8 @@ def main():
             os.remove(results)
         environment = dict(os.environ,
                            FLAT_LIBS=" ".join(arguments.libs_slow if corner == "slow" else arguments.libs_fast),
-                           FLAT_TOP_NETLIST=arguments.top_netlist, FLAT_TOP_SPEF=arguments.top_spef,
-                           FLAT_PORT_NETLIST=arguments.port_netlist, FLAT_PORT_SPEF=arguments.port_spef,
+                           FLAT_TOP_NETLIST=arguments.top_netlist, FLAT_TOP_SPEF=parasitics[corner][0],
+                           FLAT_PORT_NETLIST=arguments.port_netlist, FLAT_PORT_SPEF=parasitics[corner][1],
                            FLAT_INSTANCES=arguments.instances, FLAT_SDC=os.path.abspath(arguments.sdc),
                            FLAT_CORNER=corner, FLAT_RESULTS=results, FLAT_REPORTS=arguments.work,
                            FLAT_PARASITICS="estimated" if arguments.estimated else "extracted")
