@@ -70,13 +70,13 @@ endef
 
 # The mapped netlist against the patched RTL's synthesis, scan outputs
 # left out of both, registers paired by function from a reset, since the
-# spare registers keep their names. Unused spare registers are unread.
+# spare registers keep their names.
 # $(call metal_proof,LEVEL,GOLDEN,CANDIDATE,LIBS,FOLDER,CLOCKS,RESETS)
 define metal_proof
 rm -rf $(5) && mkdir -p $(5)/in $(5)/golden $(5)/candidate
 cp $(4) $(5)/in/
-cp $(2) $(5)/golden/netlist.v
-cp $(3) $(5)/candidate/netlist.v
+perl -0pe 's/\.scan_out\(\{[^}]*\}\)/.scan_out()/g' $(2) > $(5)/golden/netlist.v
+perl -0pe 's/\.scan_out\(\{[^}]*\}\)/.scan_out()/g' $(3) > $(5)/candidate/netlist.v
 $(PYTHON) $(ROOT)/tools/eqcheck_prep.py --top $(1) --remove scan_out --netlist $(5)/golden/netlist.v \
     --libs none --findings none --folder $(5)/golden
 $(PYTHON) $(ROOT)/tools/eqcheck_prep.py --top $(1) --remove scan_out --netlist $(5)/candidate/netlist.v \
@@ -93,12 +93,9 @@ cp $(5)/candidate/net.v $(5)/in/candidate.v
   echo "reset: {$(7)}"; \
   echo "reset_cycles: 2"; \
   echo "constants: {scan_en: 0}"; \
-  echo "unread: spare"; \
   echo "golden_x: free"; \
   echo "three_state: refuse"; \
   echo "control_rule: off"; \
-  echo "controls: plain"; \
-  echo "resets: all"; \
   echo "budget_wall_s: 1200"; \
   echo "threads: 4"; \
   echo "report_json: 'report.json'"; \
