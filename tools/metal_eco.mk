@@ -48,7 +48,7 @@ include $(ROOT)/tools/metal_route.mk
 .PHONY: all src port top port-synth port-map port-proof port-route port-views port-equivalence
 .PHONY: top-synth top-map top-proof top-route top-equivalence used-lists map-bad
 
-all: port top
+all: port top used-lists
 
 # ------------------------------------------------------------------------
 # Patched copy of the sources, as the functional ECO stage makes it
@@ -178,10 +178,11 @@ top: top-route top-equivalence
 # The committed used lists must be the stage's own choice.
 used-lists:
 	for level in bhs_port bhs_top; do \
-	    { sed -n '/^#/p' $(ROOT)/flow/$$level/spares_used.txt; echo; \
-	      cat $(OUT)/$${level}_metal_eco/map/spares_used.txt; } > $(OUT)/$${level}_metal_eco/map/spares_used.committed || exit 1; \
+	    grep -v '^#' $(ROOT)/flow/$$level/spares_used.txt | sed '/^$$/d' > $(OUT)/$${level}_metal_eco/map/spares_used.committed; \
+	    diff $(OUT)/$${level}_metal_eco/map/spares_used.txt $(OUT)/$${level}_metal_eco/map/spares_used.committed || \
+	        { echo "flow/$$level/spares_used.txt differs from the stage's choice"; exit 1; }; \
 	done
-	@echo "used lists written next to each map"
+	@echo "used lists match the stage's choice"
 
 # With a reach of 20 um no cluster serves, and the stage must stop.
 map-bad: port-synth

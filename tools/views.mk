@@ -18,10 +18,11 @@ export SIGNOFF_SDC_TCL ?= $(abspath $(dir $(realpath $(shell command -v signoff)
 # Inputs: final databases and sign-off runs of both levels
 # ------------------------------------------------------------------------
 
-TOP_BUILD    := $(ROOT)/build/bhs_top
-PORT_BUILD   := $(ROOT)/build/bhs_port
-TOP_RESULTS  := $(TOP_BUILD)/orfs/results/ihp-sg13g2/bhs_top/base
-PORT_RESULTS := $(PORT_BUILD)/orfs/results/ihp-sg13g2/bhs_port/base
+TOP_BUILD    ?= $(ROOT)/build/bhs_top
+PORT_BUILD   ?= $(ROOT)/build/bhs_port
+VARIANT      ?= base
+TOP_RESULTS  := $(TOP_BUILD)/orfs/results/ihp-sg13g2/bhs_top/$(VARIANT)
+PORT_RESULTS := $(PORT_BUILD)/orfs/results/ihp-sg13g2/bhs_port/$(VARIANT)
 TOP_SIGNOFF  := $(TOP_BUILD)/signoff
 PORT_SIGNOFF := $(PORT_BUILD)/signoff
 
