@@ -90,9 +90,14 @@ top:
 
 # The views are taken from the routed and signed-off levels (make signoff),
 # so that no flow stage is rerun here.
+# Release 2.1's views come from the metal-only layouts.
+VIEW_BUILDS := TOP_BUILD=$(CURDIR)/build/bhs_top_metal_eco PORT_BUILD=$(CURDIR)/build/bhs_port_metal_eco VARIANT=metal_eco
+
 views:
-	$(MAKE) -f tools/views.mk all
-	$(MAKE) -f scripts/checks.mk integration-reports
+	$(MAKE) -f tools/views.mk all $(VIEW_BUILDS)
+	$(MAKE) -f scripts/checks.mk integration-reports TOP_BUILD=build/bhs_top_metal_eco PORT_BUILD=build/bhs_port_metal_eco \
+	    PORT_NETLIST=$(METAL_PORT)/6_final.v PORT_SPEF=$(METAL_PORT)/6_final.spef PORT_DEF=$(METAL_PORT)/6_final.def \
+	    TOP_NETLIST=$(METAL_TOP)/6_final.v TOP_SPEF=$(METAL_TOP)/6_final.spef TOP_DEF=$(METAL_TOP)/6_final.def
 
 views-check-bad:
 	$(MAKE) -f tools/views.mk check-bad
@@ -106,18 +111,31 @@ integration-doc:
 	cp build/views/reports/*.inc doc/generated/
 	cp build/views/reports/bhs_top_ir_vdd.png doc/images/
 
-# The top's sign-off reads the partition's report, so the partition comes
-# first. The own checks run after both, each to its end.
-signoff: port top
+METAL_PORT := build/bhs_port_metal_eco/orfs/results/ihp-sg13g2/bhs_port/metal_eco
+METAL_TOP  := build/bhs_top_metal_eco/orfs/results/ihp-sg13g2/bhs_top/metal_eco
+
+# Release 2.1 is a metal-only change of the 2.0 base of both levels, made
+# by tools/metal_eco.mk from the patch in eco/.
+.PHONY: metal-eco
+metal-eco: port top
+	$(MAKE) -f tools/metal_eco.mk all NUM_CORES=$(LAYOUT_CORES)
+
+# The top's sign-off reads the partition's report, so each partition comes
+# first. The own checks run after all four, each to its end.
+signoff: metal-eco
 	signoff run signoff/bhs_port.toml -j 8 --out build/bhs_port/signoff
 	signoff run signoff/bhs_top.toml -j 8 --out build/bhs_top/signoff
-	$(MAKE) -k -f scripts/checks.mk checks
+	signoff run signoff/bhs_port_metal_eco.toml -j 8 --out build/bhs_port_metal_eco/signoff
+	signoff run signoff/bhs_top_metal_eco.toml -j 8 --out build/bhs_top_metal_eco/signoff
+	$(MAKE) -k -f scripts/checks.mk checks checks-metal-eco
 
-# The release bars of the sign-off command on both levels, after a whole
-# make signoff of the same checkout
+# The release bars of the sign-off command on all four configurations,
+# after a whole make signoff of the same checkout
 release:
 	signoff run signoff/bhs_port.toml -j 8 --release --out build/release/bhs_port
 	signoff run signoff/bhs_top.toml -j 8 --release --out build/release/bhs_top
+	signoff run signoff/bhs_port_metal_eco.toml -j 8 --release --out build/release/bhs_port_metal_eco
+	signoff run signoff/bhs_top_metal_eco.toml -j 8 --release --out build/release/bhs_top_metal_eco
 
 # The kit's extra DRC rules on the top, in a run of their own
 .PHONY: extra-drc

@@ -221,3 +221,338 @@ and for a FIR coefficient bit in all eight subbands with 9 inverters from
 two clusters (4.87 ns), and the clock, reset and scan enable of every
 spare register. Hold, the fast corner and shift-mode timing of a changed
 spare were not estimated.
+
+6 Metal-only change review
+==========================
+
+The metal-only change of release 2.1 was reviewed against the spare plan of
+specification 13.2 before any mapping was written. The review was given the
+three register changes and their rules, the patched RTL and the routed 2.0
+databases of both levels. Nets for the cut were found by simulating the 2.0
+netlists against the functions of the patched RTL. Each level's change was
+then made as a trial on a copy of its routed database: spare cells were
+rewired, only the touched nets were routed again by incremental global and
+detailed routing, and the result was extracted and timed at both corners,
+alone and flat with the other level. Base and trial were extracted the same
+way, so their slacks compare with each other, though not exactly with the
+flow's own figures (6.5). The nine cases are listed below.
+
+==  =====================================================  ========  ================================================  ==============================
+#   Failing case                                           Severity  Fix                                               Covered by
+==  =====================================================  ========  ================================================  ==============================
+1   Remapped from the accumulator bits alone, the two      high      The change is cut at base nets. No net equals     equivalence of the mapped
+    lanes' decisions take 46 to 49 two-input gates (23 a             either lane's decision, but each lane has two     netlist to the patched RTL's
+    lane), against 22 logic gates and 2 buffers in the               nets that are low on an unmuted high saturation   synthesis, sign-off ``equiv``
+    FIR output clusters spare_c06 and spare_c07. Rule 3              and two that are high on a guard or a low
+    of the functional ECO stage draws all 16                         saturation, so the decision takes a nand2, an
+    ``cfg_rdata`` cones (441 cells) into the change for              inverter, a nor2 and an a21oi on ``acc_guard``.
+    the one bit whose function changes, and the stage                The metal-only stage finds nets by their
+    stops in any case, since resynthesis resized four                function over the cone's leaves, ignores drive
+    ``u_fir.pre_coef`` registers.                                    strength and does not apply rule 3.
+2   The registered decision keeps the set path out of the  medium    The decision register stays in spare_c07. The     flat timing of 2.1 at both
+    rounding cone, which loses only the load of the taps,            sticky and its clear go beside the ``STATUS``     corners, rounding cone before
+    0.10 ns (flat, slow corner, 1.00 to 0.90 ns). The                decode in spare_c03, so one wire of 653 um,       and after
+    three gates after the taps take 0.40 ns, which an                driven by spare_c07_buf_0, crosses the
+    unregistered set path would have added. The FIR                  partition. The sticky keeps 3.62 ns of flat
+    output clusters stand 657 to 710 um from the                     slack.
+    ``STATUS`` decode and ``cfg_rdata[1]``, not 600 um,
+    and a sticky beside the decision needs two wires
+    across the partition (758 and 674 um routed).
+3   Bit 1 can join the read multiplexer only at the        low       Accepted. The term is an o21ai whose third input  flat timing of 2.1
+    ``cfg_rdata[1]`` D pin, since no ``STATUS`` term                 is the old D inverted by a spare xnor2.
+    exists for it. That pin is driven late by a nand4,
+    which now also runs to spare_c03, so the register
+    loses 0.50 ns (flat, slow corner, 1.89 to 1.39 ns).
+4   A receive reset alone does not exist. ``rx_rst_n`` is  low       Bit 9 reports losses of lock between core         directed test: loss of lock in
+    made from ``rst_n`` by ``u_rx_reset``, and                       resets. Only spare registers on ``clk`` and the   mid-traffic, core reset while
+    ``u_phy_rx.locked`` is a core register on the core               core reset are used, never the receive-clock      locked, APB reset alone
+    reset, as are ``PORT_STATUS`` and both registers of              spares, whose reset comes from ``u_rx_reset``.
+    spare_c01. A core reset clears ``locked``,
+    ``lock_seen`` and ``lock_lost`` together, so it
+    cannot produce a fall.
+5   A rerouted-net goal of the touched nets alone fails.   medium    The goal is the touched nets, tie nets included,  sign-off ``frozen`` figure
+    The partition trials routed 35 nets for 33 touched               plus the neighbours that the stage's own route    ``nets_rerouted``, the stage
+    and 38 for 37, with a reset buffer net among the                 reports and a margin of a few nets. The stage     record
+    neighbours. A first top cut, with new wires of 367 to            record lists each neighbour with its change of
+    1,014 um, routed 153 nets for 30 touched, 7 of them              length, and a cut whose route moves a clock net
+    clock nets and one neighbour 673 um longer. The final            is changed.
+    top cut routed 30 for 30.
+6   At the top, a read term at the ``finish_rdata[9]`` D   high      The term is cut where bit 9 of ``HOP_STATUS``     flat timing of 2.1, directed
+    pin, with the access strobe taken from the nand3                 enters the multiplexer, at the a22oi              read of ``PORT_STATUS``
+    ``_05815_`` at (342, 488 um) and the gates in                    ``_10138_``. Its data pin takes a mux2 of
+    spare_c01, failed by 2.20 ns at the slow corner (top             ``ignored_count[9]`` and ``lock_lost``, selected
+    alone). The nand3 then drove 114 fF and took 1.28 ns,            by the ``HOP_STATUS`` match, and its select pin
+    and ``cfg_sel[3]``, ``finish_rdata[10]`` and                     an a21oi that adds the ``PORT_STATUS`` read.
+    ``finish_rdata[14]`` failed too, by up to 0.51 ns.               ``finish_rdata[9]`` keeps 1.07 ns (1.10 ns in
+                                                                     2.0, flat).
+7   The top's clusters stand far from the logic they       medium    Both registers come from spare_c01 (776, 751      flat timing of 2.1, spare
+    serve. The core side of ``u_regs`` spans 438 to 1,260            um), 27 um from the lock net and 65 um from the   check on a later base
+    um in x, while the group clusters spare_c08 and                  ``PORT_STATUS`` write decode, and the read term
+    spare_c09 sit at the APB end (186, 430 um) with one              from spare_c00. The slack left is recorded. In a
+    ``clk`` register each. The read-data rule was met by             later base, a group's cluster counts only where
+    spare_c00 and spare_c01 within the 822 x 359 um box              it stands within reach of each register of the
+    of the read-data registers grown by 100 um, yet the              group.
+    bit 9 gate is 304 to 384 um from every cluster, and
+    the taps that reach it cost ``finish_rdata[8]`` 0.42
+    ns and ``PORT_STATUS`` 0.62 ns of flat slack.
+8   The ID change has its cut. Net ``_04399_`` and its     low       One tap goes on ``_04399_``, which drives two     sign-off ``electrical``,
+    buffered copy ``net7027`` are high on an aligned ID              loads.                                            directed ID read
+    read taken up in the setup phase, so ``prdata[1]``
+    takes the old D or that net and ``prdata[0]`` the old
+    D and not that net, four gates of spare_c08 44 to 79
+    um away. Taken twice from ``net7027``, that net
+    reaches the fanout limit of 8.
+9   Each cluster holds one a21oi and one o21ai, the kinds  low       An xnor2 with one input left on its cluster's     spare check with ``--used``
+    that a sticky and a read term need, and spare_c03 ran            tie-low serves as an inverter, a mux2 with A1
+    out of nand2 and inverters in the partition trial.               tied low as an AND with one inverted input, and
+                                                                     one nand2 comes from spare_c05 (72 um). The
+                                                                     spare check accepts a used cell that keeps a
+                                                                     tied input.
+==  =====================================================  ========  ================================================  ==============================
+
+The review found these to hold: every net that the partition change taps
+passes within 78 um of spare_c07 or spare_c03, the ID nets lie within 79 um of
+spare_c08, every tapped net stays within the fanout limit of 8, no slew,
+capacitance or fanout violator appears at either level, and the 653 um wire
+reaches its a21oi with a slew of 0.125 ns. Hold is met at the fast corner
+without spare buffers, with at least 0.29 ns at every new register input in
+flat timing, and the worst flat hold of both levels is unchanged. The used
+spare registers keep their clock, reset, scan enable and place in the chains,
+and the worst shift-mode hold moves by 1 ps at most. The sticky bit is set at
+the edge after the one that loads the saturated word into ``out_data``, so a
+``STATUS`` read taken up one cycle after the word is at ``out_data`` returns
+it. This holds wherever the sticky is placed, since every new path is a
+full-cycle path. The bit 9 clear reads the held write data under the existing
+crossing bound of 7.14 ns with 1.57 ns to spare. The routes stayed on Metal2
+to Metal5 in the partition and Metal2 to TopMetal1 at the top, no cell moved,
+and the router's own antenna check found nothing. The trial netlists matched
+the patched RTL in simulation of every changed register input (numbers in
+6.2).
+
+6.1 Cut points
+--------------
+
+The gate count of case 1 comes from the decision of the patched RTL with the
+accumulator bits, ``acc_low_zero`` and ``acc_guard`` as its only inputs,
+mapped by synthesis onto two-input gates with several optimization scripts,
+and once onto the clusters' own kinds. The counts are given below.
+
+===========================================  ===============  ========================================
+Logic                                        Two-input gates  Mapped onto the spare kinds
+===========================================  ===============  ========================================
+Saturation of one lane                       23               23
+Both lanes, guard and OR                     46 to 49         46 (20 nand2, 14 nor2, 6 a21oi,
+                                                              5 inverters, 1 o21ai)
+Held by spare_c06 and spare_c07              22, 2 buffers    4 nand2, 4 nor2, 4 inverters, 2 each
+                                                              of mux2, xor2, xnor2, a21oi, o21ai
+===========================================  ===============  ========================================
+
+The rounding cone is the only logic that reads the accumulator. It was
+simulated over all 2^20 values of each lane's leaves (``acc[26:9]``,
+``acc_low_zero`` and ``acc_guard``), and every net was compared with the
+decision of the lane, its high and low parts, and those parts with and without
+the guard. The configuration and read-back cones were simulated on 32,768
+random patterns with the ``STATUS``, ``PORT_STATUS``, ``HOP_STATUS`` and ID
+addresses weighted, and pairs of nets were searched where no single net
+matched. The nets used are listed below with the nearest cluster to their
+driver. Distances are Manhattan, from the driver's origin to the mean origin
+of the cluster's cells.
+
+=======  ==========================  ==============================================  ==================
+Level    Nets                        Function                                        Nearest cluster
+=======  ==========================  ==============================================  ==================
+port     ``_00904_``, ``_00910_``    low on a high saturation of I, guard low        spare_c07, 73 um
+port     ``_00976_``, ``_00992_``    low on a high saturation of Q, guard low        spare_c07, 40 um
+port     ``_00901_``, ``_00908_``    guard, or a low saturation of I                 spare_c07, 76 um
+port     ``_00973_``, ``net243``     guard, or a low saturation of Q                 spare_c07, 36 um
+port     ``_06398_``                 ``cfg_addr`` is ``STATUS`` (0x21)               spare_c03, 8 um
+port     ``_00219_``                 ``cfg_sel`` and ``cfg_write``                   spare_c03, 66 um
+port     ``_06399_``                 inverse of ``cfg_sel`` and not ``cfg_write``    spare_c03, 68 um
+top      ``net6171``                 ``u_phy_rx.locked``, load at (802, 760 um)      spare_c01, 27 um
+top      ``net6499``                 ``PORT_STATUS`` write                           spare_c01, 65 um
+top      ``net3061``                 buffered ``exec_wdata[9]``                      passes spare_c01
+top      ``_04550_``, ``_04557_``    inverse of the ``HOP_STATUS`` and               spare_c01, 213 um
+                                     ``PORT_STATUS`` matches
+top      ``_04590_``                 inverse of the core read select                 spare_c01, 263 um
+top      ``_04399_``, ``net7027``    aligned ID read taken up in the setup phase     spare_c08, 44 um
+=======  ==========================  ==============================================  ==================
+
+No net equals either lane's decision, a ``STATUS`` write without its data
+bit, a ``STATUS`` or ``PORT_STATUS`` read, or the ID address alone. The
+closest existing net to the new clear is the nand3 output ``_07243_``, which
+is the bit 0 clear, so the bit 1 clear takes three gates.
+
+The functional ECO stage's cone step was run on the patched RTL against the
+2.0 synthesis. Resynthesis resized ``u_fir.pre_coef[2]``, ``[14]``, ``[26]``
+and ``[31]`` from ``dfrbpq_1`` to ``dfrbpq_2``, and the step stopped there.
+With that check set aside, only ``cfg_rdata[1]`` changed in function, and
+rule 3 took all 16 ``cfg_rdata`` cones, 441 cells in the new synthesis
+against 448 in the base, or 522 cells with the cones of the two new
+registers. In the new synthesis, the decision register shares 75 of its 77
+cone cells with the rounding cone, which agrees with the two gates a lane
+needs from the nets above. The top was not compared, since the stage reads
+no function for the partition's outputs.
+
+6.2 Trial change and timing
+---------------------------
+
+In the partition the decision is an a21oi of the guard, a nor2 of the two low
+nets and an inverted nand2 of the two high nets, in spare_c07. The sticky
+(spare_c03_sdfrbpq_0) is set by the decision register through
+spare_c07_buf_0 and cleared by a nand2 of the inverted ``STATUS`` write and
+``cap_cfg_wdata[1]``. Its read term is an o21ai at the ``cfg_rdata[1]`` D pin.
+A second trial kept the sticky in spare_c07 as planned, with the clear and the
+read crossing through spare_c03_buf_0 and spare_c06_buf_0. At the top,
+``lock_seen`` and ``lock_lost`` are the two registers of spare_c01, the fall
+is a mux2 of ``lock_seen`` with A1 tied low and the lock net as select, and
+the clear is a nand2 of ``net6499`` and ``net3061``. The read term rewires two
+pins of ``_10138_`` to a mux2 and an a21oi of spare_c00, and the ID takes two
+nor2 and two inverters of spare_c08.
+
+The partition's flat slacks before and after are given below, with the top
+of 2.0 on the flow's parasitics around it. Setup is at the slow corner and
+hold at the fast corner.
+
+=================================  ============  ============  ============  ============
+Endpoint                           Setup 2.0     Setup 2.1     Hold 2.0      Hold 2.1
+=================================  ============  ============  ============  ============
+Whole design                       0.062 ns      0.062 ns      0.048 ns      0.048 ns
+Rounding cone (``out_data``)       1.002 ns      0.897 ns      0.171 ns      0.171 ns
+``cfg_rdata[1]``                   1.892 ns      1.392 ns
+Decision register                                1.209 ns                    0.290 ns
+Sticky register                                  3.619 ns                    0.290 ns
+=================================  ============  ============  ============  ============
+
+On the flow's own parasitics the rounding cone reads 0.996 ns at the slow
+corner and 4.425 ns at the fast corner in 2.0, with 0.173 ns of hold on the
+output registers, in each of the four partitions. In the partition alone
+the decision path reaches the tapped net ``_00992_`` at 5.436 ns and the
+register at 5.840 ns, so the three gates take 0.40 ns, and the rounding cone
+goes from 1.294 to 1.192 ns with the sticky beside the ``STATUS`` decode and
+to 1.198 ns with it beside the decision. The second layout also takes 11 ps
+from the ``out_data[23]`` port path of the partition (0.200 to 0.189 ns),
+which the first leaves as it was. The crossing wire of the first layout is
+653 um (508 um on Metal4, 142 um on Metal5) and 79 fF, and its buf_4 takes
+0.225 ns. The two wires of the second are 758 and 674 um.
+
+The top's flat slacks are given below, worst of the clock and crossing
+groups, with the partitions of 2.0.
+
+=================================  ============  ============  ============  ============
+Endpoint                           Setup 2.0     Setup 2.1     Hold 2.0      Hold 2.1
+=================================  ============  ============  ============  ============
+Whole design                       0.062 ns      0.062 ns      0.014 ns      0.014 ns
+``finish_rdata[8]``                1.579 ns      1.159 ns      0.549 ns      0.549 ns
+``finish_rdata[9]``                1.104 ns      1.069 ns      0.287 ns      0.333 ns
+``port_status[0]``                 3.339 ns      2.715 ns      0.258 ns      0.260 ns
+``prdata[0]``                      5.732 ns      5.358 ns      0.264 ns      0.355 ns
+``prdata[1]``                      6.051 ns      5.736 ns      0.266 ns      0.354 ns
+``lock_seen`` (spare_c01)                        4.862 ns                    0.480 ns
+``lock_lost`` (spare_c01)                        1.570 ns                    0.302 ns
+=================================  ============  ============  ============  ============
+
+The first top cut took the inverted access strobe from ``_00426_``, the
+read-write decode from ``_00430_`` and the old D of ``finish_rdata[9]``, and
+routed them to spare_c01. Timed on the top alone at the slow corner, it read
+-2.204 ns at ``finish_rdata[9]`` and a total of -3.504 ns, where the base
+reads +0.703 ns worst. A second cut took the ``PORT_STATUS`` match from
+``net5797``, an inv_1 that then drove 330 um more, and left
+``finish_rdata[8]`` 0.708 ns (top alone) against 2.184 ns in the base. The
+final cut selects by the ``HOP_STATUS`` match instead.
+
+The trial netlists were simulated against the patched RTL's functions. In the
+partition, 65,536 patterns weighted toward the saturation limits gave 25,251
+saturating decisions, 2,101 clears and 4,157 ``STATUS`` reads. At the top,
+32,768 patterns gave 8,184 falls of the lock bit, 470 clears of bit 9, 975
+``PORT_STATUS`` reads and 207 ID reads. No value differed. This is not a
+proof.
+
+6.3 Routing
+-----------
+
+The nets routed again by each trial are listed below, against the release
+1.1 functional ECO. A net counts as rerouted when any of its wires differs
+from the base.
+
+==============================================  ===============  =========  ==========
+Change                                          Touched (tie,    Rerouted   Neighbours
+                                                new)
+==============================================  ===============  =========  ==========
+Partition, sticky beside the ``STATUS`` decode  33 (8, 13)       35         2
+Partition, sticky beside the decision           37 (11, 14)      38         1
+Top, first cut                                  30 (5, 13)       153        123
+Top, final cut                                  30 (7, 10)       30         0
+Release 1.1, functional ECO                     571              595        24
+==============================================  ===============  =========  ==========
+
+The partition's neighbours were ``_00220_`` and the reset net ``net1594``.
+The first top cut took the held write data straight from ``hold_wdata[9]``,
+which grew from 92 to 1,014 um. The router then moved seven clock nets, the
+longest by 78 um, and lengthened one neighbour by 673 um. Its detailed route
+took 19 iterations to clear up to 319 violations, where the final cut took
+two.
+
+6.4 Spare cells used
+--------------------
+
+The cells that the final trials take are listed below.
+
+=========  ================================================================  =====
+Level      Cells                                                             Count
+=========  ================================================================  =====
+port       spare_c07: sdfrbpq_0, nand2_0, nor2_0, inv_0, a21oi_0, buf_0      15
+           spare_c03: sdfrbpq_0, nand2_0, nand2_1, inv_0, inv_1, a21oi_0,
+           xnor2_0, o21ai_0
+           spare_c05: nand2_0
+top        spare_c01: sdfrbpq_0, sdfrbpq_1, mux2_0, nand2_0, a21oi_0, inv_0  12
+           spare_c00: mux2_0, a21oi_0
+           spare_c08: nor2_0, nor2_1, inv_0, inv_1
+=========  ================================================================  =====
+
+6.5 Not checked
+---------------
+
+The sign-off command was not run on the trial databases, so DRC, LVS, the
+kit's antenna deck, IR drop and the equivalence proof are open. Timing used
+one extraction of base and trial made for this review, not the flow's or the
+sign-off's. With the top extracted this way, the worst flat hold of 2.0 reads
+0.014 ns where the flow's parasitics give 0.048 ns, so only the differences in
+6.2 carry over. The top alone was timed on the partition's 2.0 views, and the
+flat runs changed one level at a time.
+
+6.6 Outcome in the stage
+------------------------
+
+The metal-only stage (``flow/eco/metal_map.py`` and
+``flow/eco/metal_route.tcl``) was written after this review and answers its
+cases as listed below. Where the stage's choice differs from the trial
+above, the stage's is the one built.
+
+====  =========================================================================
+Case  Answer in the stage
+====  =========================================================================
+1     The cut is found by the function of each changed pin over base nets, and
+      no whole-vector rule applies. The decision takes 5 spare gates of
+      spare_c07 on the four part nets and ``acc_guard``.
+2     The sticky and its clear go beside the ``STATUS`` decode in spare_c03.
+      The decision register's output crosses the partition through
+      spare_c06_buf_0, placed beside the source, as a full-cycle path.
+3     The read term enters at input D of the last gate of ``cfg_rdata[1]``
+      (``_13586_``), chosen by the stage for the earliest support. Its five
+      gates come from spare_c05, spare_c03 and spare_c09, the last an
+      inverter 251 um away.
+4     Both lock registers are the clocked spares of spare_c01 on the core
+      reset, picked by their clock and reset function.
+5     The rerouted-net goals are the touched nets plus a margin: 36 + 6 in
+      the partition and 32 + 48 at the top, where the router moved 40
+      neighbours.
+6     A first stage run cut the read term at the ``finish_rdata[9]`` D pin and
+      missed setup by 0.58 ns. The stage now lets a change enter the
+      register's cone at a gate input and scores the cut by the logic levels
+      of its support, and the term enters at input B of ``_10139_``. Setup at
+      the top stays at 0.527 ns on the flow's parasitics.
+7     The read term's gates lie in spare_c01, 284 to 303 um from its gate.
+8     The ID takes spare_c08 and spare_c09, 62 to 101 um from ``prdata``.
+9     An inverter may be a nand2 or a nor2 with both inputs joined where no
+      inverter is left within reach.
+====  =========================================================================

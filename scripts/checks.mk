@@ -74,10 +74,24 @@ need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CH
 .PHONY: check-scan-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad
 .PHONY: check-vdda-bad check-targets-bad integration-reports integration-reports-bad
 .PHONY: mutant-proofs mutant-proofs-bad
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-bad checks-metal-eco
 
 checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
         check-clocks check-vdda check-targets check-spares mutant-proofs
+
+# Release 2.1: the same checks on the metal-only layouts of both levels.
+# Spares are still held to their 2.0 placement, and the four-state check
+# runs on the patched sources.
+METAL_PORT := build/bhs_port_metal_eco/orfs/results/ihp-sg13g2/bhs_port/metal_eco
+METAL_TOP  := build/bhs_top_metal_eco/orfs/results/ihp-sg13g2/bhs_top/metal_eco
+
+checks-metal-eco:
+	$(MAKE) -k -f scripts/checks.mk check-scan-port check-scan-top check-shift-cut check-four-state \
+	    check-flat-timing check-clocks check-vdda check-targets check-spares \
+	    PORT_NETLIST=$(METAL_PORT)/6_final.v PORT_SPEF=$(METAL_PORT)/6_final.spef PORT_DEF=$(METAL_PORT)/6_final.def \
+	    TOP_NETLIST=$(METAL_TOP)/6_final.v TOP_SPEF=$(METAL_TOP)/6_final.spef TOP_DEF=$(METAL_TOP)/6_final.def \
+	    PORT_LEF=build/bhs_port_metal_eco/views/bhs_port.lef FOUR_STATE_ROOT=build/eco/src \
+	    CHECKS_OUT=build/checks_metal_eco
 
 checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
             check-vdda-bad check-targets-bad check-spares-bad mutant-proofs-bad
