@@ -130,12 +130,17 @@ signoff: metal-eco
 	$(MAKE) -k -f scripts/checks.mk checks checks-metal-eco
 
 # The release bars of the sign-off command on all four configurations,
-# after a whole make signoff of the same checkout
+# after a whole make signoff of the same checkout. Each top reads its
+# partition's report from make signoff, so the four runs are independent
+# and go side by side.
+RELEASE_CONFIGS := bhs_port bhs_top bhs_port_metal_eco bhs_top_metal_eco
+
 release:
-	signoff run signoff/bhs_port.toml -j 8 --release --out build/release/bhs_port
-	signoff run signoff/bhs_top.toml -j 8 --release --out build/release/bhs_top
-	signoff run signoff/bhs_port_metal_eco.toml -j 8 --release --out build/release/bhs_port_metal_eco
-	signoff run signoff/bhs_top_metal_eco.toml -j 8 --release --out build/release/bhs_top_metal_eco
+	$(MAKE) -j 4 $(addprefix release-,$(RELEASE_CONFIGS))
+
+release-%:
+	signoff run signoff/$*.toml -j 4 --release --out build/release/$* > build/release_$*.log 2>&1; \
+	    status=$$?; tail -n 1 build/release_$*.log; exit $$status
 
 # The kit's extra DRC rules on the top, in a run of their own
 .PHONY: extra-drc
