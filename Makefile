@@ -103,6 +103,22 @@ views-check-bad:
 	$(MAKE) -f tools/views.mk check-bad
 	$(MAKE) -f scripts/checks.mk integration-reports-bad
 
+# Pictures of each level's spare clusters, with the spares that release
+# 2.1 takes and the base cells whose pins it rewires (doc/images)
+PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+                views/bhs_phy.lef build/bhs_port/views/bhs_port.lef
+
+.PHONY: spare-pictures
+spare-pictures:
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(METAL_PORT)/6_final.def --lef $(PICTURE_LEFS) \
+	    --used flow/bhs_port/spares_used.txt --changed $$(grep -v '^connect spare_c\|^spare\|^#' \
+	    build/bhs_port_metal_eco/map/edits.txt | cut -d' ' -f2) --title bhs_port -o doc/images/bhs_port_spares_2.1.png
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(METAL_TOP)/6_final.def --lef $(PICTURE_LEFS) --width 2400 \
+	    --used flow/bhs_top/spares_used.txt --changed $$(grep -v '^connect spare_c\|^spare\|^#' \
+	    build/bhs_top_metal_eco/map/edits.txt | cut -d' ' -f2) --title bhs_top -o doc/images/bhs_top_spares_2.1.png
+
 # Refreshes the generated tables and the drop map of the integration notes
 # from the last views run.
 integration-doc:
