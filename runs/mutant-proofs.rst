@@ -17,11 +17,13 @@ No.   Place                       Change
 107   ``bhs_hop_ctrl.sv:269``     ``u_hop_ctrl.map_load`` loses its reset
 ====  ==========================  =====================================================
 
-Mutant 107 changes the pins and is now caught by a new bench run. Mutant
-19 is proved equivalent at the pins of ``bhs_top``. Mutant 31 is proved
-equivalent at the outputs of ``bhs_fir`` under an input assumption that is
-argued from the RTL and not proved, so it stays a survivor of the draw with
-that proof.
+Mutant 107 changes the pins and is now caught by a new bench run. Mutants
+19 and 31 are proved equivalent at the outputs of their units under one
+input assumption each. Section 6 proves the assumption of mutant 31 at the
+logic that drives it. The assumption of mutant 19 is false for a core reset
+pulse shorter than a ``pclk`` period, and holds only where every core
+reset holds a ``pclk`` rise, so mutant 19 stays a survivor with that
+condition stated.
 
 1 Mutant 107
 ============
@@ -188,3 +190,174 @@ run through sign-off's bench check:
 ``mutant-proofs`` takes about 90 s and is one of the ``checks`` that
 ``make signoff`` runs. The mutant draw of the release run counts the new
 bench run (``runs/release-2.0.rst``).
+
+6 Input assumptions
+===================
+
+Each proof above rests on one assumption about an input of its unit. Both
+are now checked as properties of the logic that drives that input, in the
+RTL of its level with every other pin free. The models are built with
+``clk2fflogic`` as in the FIR proof, so clocks and resets are free signals
+and any order of their edges is covered. The outputs of the slot SRAMs, the
+PHY macro and the receive clock mux are cut to values that are free in
+every step (``scripts/formal/kit_ports.sv``), and the dwell SRAMs keep
+their pins with a free array (``sram_256x64_oracle.sv``). Synchronizers are
+ideal registers, and metastability is not modelled.
+
+6.1 Write flag of a dwell access
+--------------------------------
+
+The property ``held_write`` of ``scripts/formal/access_hold.sv`` is stated
+on ``bhs_top``. While ``u_dwell_mem.reg_busy`` is high, ``dwell_write``
+must equal its value at the last rising edge of ``clk`` at which
+``u_dwell_mem.reg_grant`` was high. This is the assumption of the dwell
+miter, with ``dwell_write`` as its ``reg_write``. The wrapper instantiates
+the whole top, and the proof keeps the cone of the property, which holds
+the register file with its access handshake, the dwell memory, the
+sequencer and the reset synchronizers.
+
+The property is false. A core reset shorter than one ``pclk`` period can
+make the handshake acknowledge one request twice. The task ``short_reset``
+runs both clocks at their specified periods (in the ratio 5 to 14), with
+``test_mode`` and ``scan_en`` low and no APB reset after power-on, and
+fails in step 75:
+
+.. code-block:: text
+
+   summary:   failed assertion access_hold.held_write at access_hold.sv:153.7-153.63 step 75
+
+The trace runs as follows, counting rising edges of ``pclk``:
+
+1. A dwell read A starts at edge 5, just after a core reset that the APB
+   side sees, so A is answered with ``apb_pslverr`` at edge 7 and its
+   request stays set. The core's flush then acknowledges A with an error.
+2. At edge 7 ``rst_n`` falls again for less than one ``pclk`` period.
+   The acknowledge synchronizer has already sampled the acknowledge, which
+   the reset clears. ``CORE_STATE`` never shows this reset.
+3. A's request is still set when the core leaves the reset, so the new
+   flush acknowledges A a second time.
+4. The APB side clears A's request at edge 9 on the first acknowledge,
+   finds the handshake idle and starts the next dwell read B. The second
+   acknowledge reaches it at edge 10 and completes B at once, with the
+   error flag of the flush.
+5. The core sees B's request after its flush and executes it. A register
+   write C starts at edge 13, while B's dwell access is granted, and
+   ``exec_write`` changes under it at edge 14.
+
+B is thus answered with an error and still executed, which section 8 of
+the interface document does not provide for. Whether mutant 19 can then be
+told apart at the pins was not checked.
+
+The task ``long_reset`` adds one assumption on the ``rst_n`` pin that the
+specification does not give: every low pulse contains a rising edge of
+``pclk``, so that the APB side sees every core reset. The property is then
+proved by ``pdr`` in 157 s, with ``presetn``, ``test_mode``, ``scan_en``
+and all data pins free:
+
+.. code-block:: text
+
+   summary: engine_0 (abc pdr) returned PASS
+
+Mutant 19's input assumption therefore holds for core resets that the APB
+side can see and remains an assumption for shorter pulses.
+
+6.2 FIR input after a reset
+---------------------------
+
+The FIR miter's assumption is split at the partition's ``map_load`` pin,
+and each half is proved on its own level. The two properties are listed
+below.
+
+===============  ==========  ====================================================================
+Property         Level       Statement
+===============  ==========  ====================================================================
+``quiet_input``  bhs_port    ``u_fir.in_iq`` is zero during a reset and for the first 13 edges
+                             after each release, if the ``map_load`` pin is low for the first 6
+``quiet_load``   bhs_top     ``map_load`` is low during a core reset and for the first 14 edges
+                             after each release of ``core_rst_n``
+===============  ==========  ====================================================================
+
+Every partition takes ``map_load`` from the net that ``quiet_load`` is
+stated on, with the same reset, so the second property gives the first its
+assumption with 8 edges to spare. Both count edges as the FIR miter does,
+with a counter reset asynchronously, and together they give the FIR
+miter's assumption. In ``port_quiet.sv`` every other pin of ``bhs_port``
+is free, and in ``load_quiet.sv`` every pin of ``bhs_top`` but ``rst_n``
+at the first edge.
+
+A map load captured at edge M writes the pending map at M + 1, so the
+earliest swap word is captured then and records its valid entries at
+M + 2. The next slot start passes them to the read side at M + 5, and the
+first unmuted word reaches the FIR input after edge M + 6. With
+``map_load`` low for the first 6 edges M is at least 7, and the input is
+zero through edge 13. In the sequencer a strobe at the first edge passes
+the five alignment stages, is accepted at edge 6 and starts the dwell read
+at edge 7. Its fourth word arrives after edge 13, so ``map_load`` first
+rises at edge 14. Both bounds are exact. The task ``early`` of
+``port_quiet.sby`` allows ``map_load`` after 5 edges and fails in step 25,
+and the task ``late`` of ``load_quiet.sby`` asks for 15 quiet edges and
+fails in step 29.
+
+Both properties are proved by ``pdr``, ``quiet_input`` in 8 s and
+``quiet_load`` in 3 s. Mutant 31's input assumption is therefore proved
+for every input of ``bhs_top`` from a power-on reset, and the FIR miter
+then shows the mutant equivalent at ``out_data`` of ``u_port0``.
+
+6.3 Further assumptions
+-----------------------
+
+The assumptions that the new proofs make beyond the RTL are listed below.
+
+================================================  ==============  ===============================================
+Assumption                                        Proofs          Reason
+================================================  ==============  ===============================================
+``rst_n`` low until the first ``clk`` edge        all             power-on reset
+``presetn`` low until the first ``clk`` edge      ``held_write``  power-on reset
+2 or more ``clk`` rises between ``pclk`` rises    ``held_write``  ``clk`` at 7.14 ns and ``pclk`` at 20 ns
+                                                                  (specification 11)
+Every ``rst_n`` pulse contains a ``pclk`` rise    ``held_write``  not given by the specification, and false in
+                                                                  the counterexample of section 6.1
+Ideal synchronizers                               ``held_write``  metastability is not modelled
+================================================  ==============  ===============================================
+
+6.4 Bad inputs and results
+--------------------------
+
+Each proof is run once on a copy of its driving unit with one line
+changed, ``held_write`` with the settings of ``long_reset``. The changes and
+the failures are listed below.
+
+===============  =====================================================  ============  ======
+Proof            Line changed                                           Failure       Time
+===============  =====================================================  ============  ======
+``held_write``   ``bhs_cdc_handshake.sv``, ``idle`` no longer waits     step 32       3 s
+                 for the request to clear
+``quiet_input``  ``bhs_slot_buffer.sv``, ``read_valid`` loads           step 25       3 s
+                 ``slot_valid``, one slot early
+``quiet_load``   ``bhs_hop_ctrl.sv``, ``ALIGN`` is 1 instead of 5       step 21       3 s
+===============  =====================================================  ============  ======
+
+The results of ``mutant-assumptions`` are listed below. Depths are in
+steps of the ``clk2fflogic`` model, at least two to a clock cycle.
+
+=================================  ===========  ==========  ========  ==================
+Task                               Engine       Depth       Time      Result
+=================================  ===========  ==========  ========  ==================
+``access_hold`` ``short_reset``    ABC bmc3     75          146 s     fails, property
+                                                                      false
+``access_hold`` ``long_reset``     ABC pdr      unbounded   157 s     proved
+``port_quiet`` ``prove``           ABC pdr      unbounded   8 s       proved
+``port_quiet`` ``early``           ABC bmc3     25          3 s       fails, as it must
+``load_quiet`` ``prove``           ABC pdr      unbounded   3 s       proved
+``load_quiet`` ``late``            ABC bmc3     29          4 s       fails, as it must
+=================================  ===========  ==========  ========  ==================
+
+The run time of ``long_reset`` varies between versions of the model, and
+one earlier version took 403 s. The proofs run from the repository's root:
+
+.. code-block:: text
+
+   make -f scripts/checks.mk mutant-assumptions
+   make -f scripts/checks.mk mutant-assumptions-bad
+
+``mutant-assumptions`` takes about 6 minutes on one thread per proof.

@@ -77,7 +77,7 @@ need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CH
 .PHONY: check-spares check-spares-bad checks-metal-eco check-mask-layers check-mask-layers-bad
 
 checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
-        check-clocks check-vdda check-targets check-spares mutant-proofs
+        check-clocks check-vdda check-targets check-spares mutant-proofs mutant-assumptions
 
 # Release 2.1: the same checks on the metal-only layouts of both levels.
 # Spares are still held to their 2.0 placement, and the four-state check
@@ -121,7 +121,8 @@ check-mask-layers-bad:
 	grep -q "GDS LAYER DIFF FAIL: changed beyond the allowed layers: Activ" $(CHECKS_OUT)/mask_bad/report.txt
 
 checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
-            check-vdda-bad check-targets-bad check-spares-bad mutant-proofs-bad check-mask-layers-bad
+            check-vdda-bad check-targets-bad check-spares-bad mutant-proofs-bad check-mask-layers-bad \
+            mutant-assumptions-bad
 
 # ------------------------------------------------------------------------
 # Scan shift
@@ -270,6 +271,31 @@ check-four-state-bad:
 
 FLAT_COMMON = --libs-slow $(SLOW_LIBS) --libs-fast $(FAST_LIBS) --sdc constraints/bhs_top_func.sdc \
               --instances "$(INSTANCES)" --timer "$(TIMER)"
+
+# Worst flat setup and hold of the paths that release 2.1 touches, on the
+# sign-off parasitics of each level, for the before-and-after table
+# (make -f scripts/checks.mk flat-paths PATH_LIST=... and the level files).
+PATH_LIST ?= scripts/flat_timing/paths_2.0.txt
+PATH_OUT  ?= $(CHECKS_OUT)/flat_paths
+
+.PHONY: flat-paths
+flat-paths:
+	$(call need,$(TOP_NETLIST) $(PORT_NETLIST) $(PATH_LIST))
+	mkdir -p $(PATH_OUT)
+	for corner in slow fast; do \
+	    name=$$([ $$corner = slow ] && echo slow_1p08V_125C || echo fast_1p32V_m40C); \
+	    libs="$$([ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)')"; \
+	    env FLAT_LIBS="$$libs" FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_PORT_NETLIST=$(PORT_NETLIST) \
+	        FLAT_TOP_SPEF=$(dir $(TOP_SIGNOFF_REPORT))parasitics/$$name.spef \
+	        FLAT_PORT_SPEF=$(dir $(PORT_SIGNOFF_REPORT))parasitics/$$name.spef \
+	        FLAT_INSTANCES="$(INSTANCES)" FLAT_SDC=$(abspath constraints/bhs_top_func.sdc) FLAT_PARASITICS=extracted \
+	        FLAT_CORNER=$$corner FLAT_PATHS=$(PATH_LIST) FLAT_PATH_RESULTS=$(PATH_OUT)/paths_$$corner.txt \
+	        $(TIMER) scripts/flat_timing/path_report.tcl > $(PATH_OUT)/paths_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(PATH_OUT)/paths_slow.txt $(PATH_OUT)/paths_fast.txt
+
+TOP_SIGNOFF_REPORT  ?= $(TOP_BUILD)/signoff/report.json
+PORT_SIGNOFF_REPORT ?= $(PORT_BUILD)/signoff/report.json
 
 # The script itself names a missing SPEF, so only the netlists are needed here.
 check-flat-timing:
@@ -423,6 +449,70 @@ mutant-proofs-bad:
 	! (cd $(FORMAL_OUT)/m7 && sby -f dwell_ren.sby bad)
 	grep -q "failed assertion dwell_miter.out_" $(FORMAL_OUT)/m7/dwell_ren_bad/logfile.txt
 	@echo "dwell miter failed on mutant 7 at an output, as it must"
+
+# ------------------------------------------------------------------------
+# Input assumptions of the mutant proofs
+# ------------------------------------------------------------------------
+
+# Each proof reads the whole RTL of its level, copied under the build
+# folder with the files it needs.
+ASSUME_SV := scripts/formal/access_hold.sv scripts/formal/access_hold.sby scripts/formal/port_quiet.sv \
+             scripts/formal/port_quiet.sby scripts/formal/load_quiet.sv scripts/formal/load_quiet.sby \
+             scripts/formal/kit_ports.sv scripts/formal/sram_256x64_oracle.sv scripts/scan_shift/sg13g2_slgcp_1.v
+
+# Lays out the RTL and the proof files in $(1), then runs command $(2).
+define assume_copy
+	rm -rf $(1)
+	mkdir -p $(1)/rtl
+	cp rtl/*.sv $(1)/rtl/
+	cp $(ASSUME_SV) $(1)/
+	$(2)
+endef
+
+# The bad inputs: the handshake goes idle with its request still set, the
+# slot buffer passes the records to the read side one slot early, and the
+# sequencer aligns the strobe by one stage instead of five.
+BREAK_19   := sed -i "s/assign idle       = ~req \& ~ack_synced;/assign idle       = ~ack_synced;/" \
+              $(FORMAL_OUT)/a19_bad/rtl/bhs_cdc_handshake.sv
+BREAK_31   := sed -i "s/read_valid    <= held_valid;/read_valid    <= slot_valid;/" \
+              $(FORMAL_OUT)/a31_bad/rtl/bhs_slot_buffer.sv
+BREAK_LOAD := sed -i "s/ALIGN      = 5;/ALIGN      = 1;/" $(FORMAL_OUT)/a31_load_bad/rtl/bhs_hop_ctrl.sv
+
+.PHONY: mutant-assumptions mutant-assumptions-bad
+
+# The access hold of mutant 19 holds only where every core reset pulse
+# holds a pclk rise (long_reset), and fails for a shorter one (short_reset).
+mutant-assumptions:
+	$(call assume_copy,$(FORMAL_OUT)/a19,)
+	cd $(FORMAL_OUT)/a19 && sby -f access_hold.sby long_reset
+	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/a19/access_hold_long_reset/logfile.txt
+	! (cd $(FORMAL_OUT)/a19 && sby -f access_hold.sby short_reset)
+	grep -q "failed assertion access_hold.held_write" $(FORMAL_OUT)/a19/access_hold_short_reset/logfile.txt
+	$(call assume_copy,$(FORMAL_OUT)/a31,)
+	cd $(FORMAL_OUT)/a31 && sby -f port_quiet.sby prove
+	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/a31/port_quiet_prove/logfile.txt
+	! (cd $(FORMAL_OUT)/a31 && sby -f port_quiet.sby early)
+	grep -q "failed assertion port_quiet.quiet_input" $(FORMAL_OUT)/a31/port_quiet_early/logfile.txt
+	cd $(FORMAL_OUT)/a31 && sby -f load_quiet.sby prove
+	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/a31/load_quiet_prove/logfile.txt
+	! (cd $(FORMAL_OUT)/a31 && sby -f load_quiet.sby late)
+	grep -q "failed assertion load_quiet.quiet_load" $(FORMAL_OUT)/a31/load_quiet_late/logfile.txt
+	@echo "MUTANT ASSUMPTIONS PASS"
+
+mutant-assumptions-bad:
+	$(call assume_copy,$(FORMAL_OUT)/a19_bad,$(BREAK_19))
+	grep -q "assign idle       = ~ack_synced;" $(FORMAL_OUT)/a19_bad/rtl/bhs_cdc_handshake.sv
+	! (cd $(FORMAL_OUT)/a19_bad && sby -f access_hold.sby bad)
+	grep -q "failed assertion access_hold.held_write" $(FORMAL_OUT)/a19_bad/access_hold_bad/logfile.txt
+	$(call assume_copy,$(FORMAL_OUT)/a31_bad,$(BREAK_31))
+	grep -q "read_valid    <= slot_valid;" $(FORMAL_OUT)/a31_bad/rtl/bhs_slot_buffer.sv
+	! (cd $(FORMAL_OUT)/a31_bad && sby -f port_quiet.sby bad)
+	grep -q "failed assertion port_quiet.quiet_input" $(FORMAL_OUT)/a31_bad/port_quiet_bad/logfile.txt
+	$(call assume_copy,$(FORMAL_OUT)/a31_load_bad,$(BREAK_LOAD))
+	grep -q "ALIGN      = 1;" $(FORMAL_OUT)/a31_load_bad/rtl/bhs_hop_ctrl.sv
+	! (cd $(FORMAL_OUT)/a31_load_bad && sby -f load_quiet.sby bad)
+	grep -q "failed assertion load_quiet.quiet_load" $(FORMAL_OUT)/a31_load_bad/load_quiet_bad/logfile.txt
+	@echo "assumption proofs failed on the broken handshake, slot buffer and sequencer, as they must"
 
 # ------------------------------------------------------------------------
 # Integration reports
