@@ -3,7 +3,11 @@ Functional ECO stage
 ====================
 
 A functional change to a released partition is made as an ECO, so that the
-released databases stay as they are. The change is written as one or more
+released databases stay as they are. Two stages take the same patches: the
+functional stage below, which places new cells, and the metal-only stage
+of section 5, which builds the change from the spare cells of release 2.0.
+The patch of release 2.1 is ``release-2.1.patch``, and ``faults`` holds the
+tie-rule faults of the 2.0 configuration written against the patched copy. The change is written as one or more
 patches in this folder, against ``rtl/``, ``tb/``, ``model/`` and
 ``tests/`` (``patch -p1`` from the repository root). ``make eco`` applies
 them to a copy of the sources, synthesizes the patched partition with the
@@ -129,3 +133,53 @@ tests of the change, come with each release.
 
 The stage was checked by building release 1.1 again from release 1.0
 (``runs/eco-stage-regression.rst``).
+
+5 Metal-only stage
+------------------
+
+``make metal-eco`` (``tools/metal_eco.mk``) applies the patches to a copy of
+the sources, synthesizes both levels of the patched RTL and maps the change
+onto the spare cells of the routed 2.0 base, partition first. Its steps are
+listed below, with their results under ``build/bhs_port_metal_eco`` and
+``build/bhs_top_metal_eco``.
+
+====================================  ================================================================
+Step                                  Result
+====================================  ================================================================
+Synthesis of the patched RTL          ``synth_taps5/bhs_port.v``, ``synth/bhs_top.v``
+Cut and mapping onto the spares       ``map/map.txt``, ``edits.txt``, ``mapped.v``, ``spares_used.txt``
+Proof of the mapped netlist           ``proof``, the mapped netlist against the patched synthesis
+Route of the touched nets             variant ``metal_eco``: ``6_1_fill.odb`` to ``6_final.*``, and the
+                                      record ``6_metal_route.txt`` beside its logs
+Partition views, one corner a run     ``bhs_port_metal_eco/views``, whose LEF must equal the base's
+Proof of the routed netlist           ``proof_routed``
+Used lists                            ``flow/*/spares_used.txt`` must equal the stage's choice
+====================================  ================================================================
+
+The mapper (``flow/eco/metal_map.py``) pairs registers of the patched
+synthesis with the base's by name. A register that the base lacks is added
+and a register pin whose function differs is changed. For each, it looks
+for at most seven nets of the base of which the new function is a
+function, by a greedy search on 32,768 random patterns, and proves the
+result equal by ABC's ``cec``. A failed proof adds patterns around its
+counterexample and the search is made again. A changed register may take
+the change at its D pin or at a gate input of its own cone, whichever
+support arrives earlier by logic levels, so that a late read multiplexer
+does not go out to a far cluster and back. The new logic is minimized with
+the unseen patterns as don't-cares and mapped by ABC onto the spare kinds,
+one cluster for a whole pin where one serves. Spares are the nearest free
+cells within the spare reach of every pin they join, spare registers on the
+clock and reset of the register they stand for. A register output farther
+than the reach goes through a spare ``buf_4`` beside it as a full-cycle
+path. The mapper stops with a message where no spare of a kind lies within
+reach (``make -f tools/metal_eco.mk map-bad`` shows it) or where no small
+cut exists.
+
+The route (``flow/eco/metal_route.tcl``) applies the edits to the base's
+``6_final.odb``, clears the don't-touch mark only on the listed spares and
+the tie nets they leave, destroys the wires of the touched nets and routes
+them again by incremental global and detailed routing. It stops on any
+added, removed, moved or resized cell, a changed shape on a grid-only
+layer, overflow, a router violation, an antenna that layer changes do not
+clear, or a new setup, hold, capacitance or fanout failure and a slew more
+than 0.05 ns over the flow's 0.8 ns margin.

@@ -60,9 +60,8 @@ reason = "release 2.1 is a metal-only change of the routed release 2.0 partition
 # ECO targets
 # ------------------------------------------------------------------------
 
-# The stage touches 36 nets, the 17 spares' tie nets and pins included,
-# and the router moved 2 neighbours in the recorded run. The margin is 6
-# nets, three times that.
+# The stage touches 37 nets, the tie nets of its 18 spares included, and
+# the router moved 2 neighbours in the recorded run. The margin is 5 nets.
 [[goal]]
 figure = "cells_added"
 max    = 0

@@ -65,8 +65,8 @@ reason = "release 2.1 is a metal-only change of the routed release 2.0 top, buil
 # ------------------------------------------------------------------------
 
 # The stage touches 32 nets, tie nets included, and the router moved 40
-# neighbours in the recorded run, among them nets beside the read-data
-# registers that a new wire crosses. The margin is 48 nets.
+# neighbours in the recorded run, four clock trunk and tree nets among
+# them. The margin is 48 nets.
 [[goal]]
 figure = "cells_added"
 max    = 0
