@@ -46,7 +46,7 @@ reach     = $(shell sed -n 's/^export SPARE_REACH_UM *= *//p' $(ROOT)/flow/$(1)/
 include $(ROOT)/tools/metal_route.mk
 
 .PHONY: all src port top port-synth port-map port-proof port-route port-views port-equivalence
-.PHONY: top-synth top-map top-proof top-route top-equivalence used-lists map-bad
+.PHONY: top-synth top-map top-proof top-route top-equivalence used-lists map-bad proof-bad
 
 all: port top used-lists
 
@@ -192,3 +192,14 @@ map-bad: port-synth
 	    --reach 20 --out $(PORT_BUILD)/map_bad 2>&1 | tee $(PORT_BUILD)/map_bad/stop.txt
 	grep -q "^metal_map: no free spare .* within 20 um" $(PORT_BUILD)/map_bad/stop.txt
 	@echo "the stage stopped on a change that it cannot map, as it must"
+
+# The mapped partition with its last changed pin left on the old net must
+# fail the proof.
+proof-bad: port-map
+	! $(MAKE) -f $(ROOT)/tools/metal_eco.mk proof-candidate CANDIDATE=$(PORT_MAP)/mapped_bad.v FOLDER=$(PORT_BUILD)/proof_bad
+	grep -q "Verdict: NOT-EQUIVALENT" $(PORT_BUILD)/proof_bad/eqcheck.log
+	@echo "the proof refused the mapped netlist with one pin left unchanged, as it must"
+
+.PHONY: proof-candidate
+proof-candidate:
+	$(call metal_proof,bhs_port,$(PORT_NETLIST),$(CANDIDATE),$(PORT_LIBS),$(FOLDER),'clk',rst_n: 0)
