@@ -14,6 +14,21 @@ bhs_port,setup_slack_ns,0.186074
 bhs_port,synth_cells,9327
 bhs_port,timed_endpoints,13414
 bhs_port,wire_length_um,490465
+bhs_port_metal_eco,bench_latency_cycles,287
+bhs_port_metal_eco,bench_latency_spread_cycles,0
+bhs_port_metal_eco,bench_throughput_permille,1000
+bhs_port_metal_eco,cell_area_um2,230304
+bhs_port_metal_eco,core_area_um2,604202
+bhs_port_metal_eco,die_area_um2,617553
+bhs_port_metal_eco,excepted_endpoints,0
+bhs_port_metal_eco,exceptions,4
+bhs_port_metal_eco,hold_slack_ns,0.030699
+bhs_port_metal_eco,period_ns,7.14
+bhs_port_metal_eco,power_mw,26.4525
+bhs_port_metal_eco,setup_slack_ns,0.186185
+bhs_port_metal_eco,synth_cells,9260
+bhs_port_metal_eco,timed_endpoints,13418
+bhs_port_metal_eco,wire_length_um,492532
 bhs_top,bench_latency_cycles,287
 bhs_top,bench_latency_spread_cycles,0
 bhs_top,bench_throughput_permille,1000
