@@ -25,10 +25,14 @@ lock lost) and partition ``STATUS[1]`` (FIR output saturated) and a new
 ``ID`` value, all built from the spare cells of 2.0. Its GDS, netlists and
 SPEF are new, but every cell, the base layers, the pins, the outline and the
 clock tree of both levels stay as in 2.0, so no change of pins, abstract or
-timing views is expected at the chip. The 2.1 build uses XX spare cells in
-the partition and XX at the top, changes the drawing of XX mask layers, and
-gives a LEF with XX differences from that of 2.0 and Liberty arcs within XX
-ns of those of 2.0.
+timing views is expected at the chip. The 2.1 build takes 18 spare cells
+in each partition and 15 at the top. It redraws Metal2 to Metal5 and Via1
+to Via4 in the partition, and TopVia1 and TopMetal1 at the top as well,
+while Metal1 and every layer below it, and TopVia2 and TopMetal2, are
+unchanged (``make -f scripts/checks.mk checks-metal-eco``, mask layer
+comparison). The partition's LEF abstract equals that of 2.0 byte for byte,
+and its timing views have the same pins and arcs, with table values that
+follow the new wires.
 
 Software tells the releases apart by ``ID``, whose value in each release is
 listed below. Releases 1.0, 1.1 and 2.0 cannot be told apart this way.

@@ -361,3 +361,19 @@ one earlier version took 403 s. The proofs run from the repository's root:
    make -f scripts/checks.mk mutant-assumptions-bad
 
 ``mutant-assumptions`` takes about 6 minutes on one thread per proof.
+
+7 Mutant 26 of release 2.1
+==========================
+
+The draw of ``bhs_top_metal_eco`` leaves mutant 26, which holds bit 2 of
+``u_fir.scaled_q`` at 0 in the low saturation decision ``scaled_q <
+-2048``. The rounded value has 17 bits, and a value below -2048 is decided
+by bits 11 and up alone, so the mutant changes nothing.
+``scripts/formal/sat_compare_miter.sv`` compares the decision with its
+mutant over every 17-bit value, and the task ``bad`` holds bit 11 at 0,
+which must fail. Both run in ``make -f scripts/checks.mk mutant-proofs``.
+
+.. code-block:: text
+
+   SBY [sat_compare_prove] summary: successful proof by k-induction.
+   SBY The following tasks failed: ['bad']

@@ -440,6 +440,11 @@ mutant-proofs:
 	cd $(FORMAL_OUT)/m31 && sby -f fir_guard.sby prove
 	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/m31/fir_guard_prove/logfile.txt
 	! (cd $(FORMAL_OUT)/m31 && sby -f fir_guard.sby short)
+	rm -rf $(FORMAL_OUT)/m26 && mkdir -p $(FORMAL_OUT)/m26
+	cp scripts/formal/sat_compare_miter.sv scripts/formal/sat_compare.sby $(FORMAL_OUT)/m26/
+	cd $(FORMAL_OUT)/m26 && sby -f sat_compare.sby prove
+	grep -q "successful proof" $(FORMAL_OUT)/m26/sat_compare_prove/logfile.txt
+	! (cd $(FORMAL_OUT)/m26 && sby -f sat_compare.sby bad)
 	grep -q "failed assertion fir_miter.out_data" $(FORMAL_OUT)/m31/fir_guard_short/logfile.txt
 	@echo "MUTANT PROOFS PASS"
 
