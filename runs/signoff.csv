@@ -45,3 +45,19 @@ bhs_top,setup_slack_ns,0.411614
 bhs_top,synth_cells,8460
 bhs_top,timed_endpoints,17682
 bhs_top,wire_length_um,1.92956e+06
+bhs_top_metal_eco,bench_latency_cycles,287
+bhs_top_metal_eco,bench_latency_spread_cycles,0
+bhs_top_metal_eco,bench_throughput_permille,1000
+bhs_top_metal_eco,cell_area_um2,318313
+bhs_top_metal_eco,core_area_um2,4.39105e+06
+bhs_top_metal_eco,die_area_um2,4.51771e+06
+bhs_top_metal_eco,excepted_endpoints,1302
+bhs_top_metal_eco,exceptions,37
+bhs_top_metal_eco,hold_slack_ns,0.066545
+bhs_top_metal_eco,max_delays_ns,7.14
+bhs_top_metal_eco,period_ns,7.14
+bhs_top_metal_eco,power_mw,160.582
+bhs_top_metal_eco,setup_slack_ns,0.411583
+bhs_top_metal_eco,synth_cells,8469
+bhs_top_metal_eco,timed_endpoints,17686
+bhs_top_metal_eco,wire_length_um,1.93266e+06
