@@ -19,6 +19,107 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
+Release 2.1 is in work on the routed release 2.0 base. It adds two sticky
+status bits, partition `STATUS[1]` (FIR output saturated) and top
+`PORT_STATUS[9]` (PHY receive lock lost), and the `ID` value 0x4B480002, as
+a metal-only change of both levels built from the spare cells of 2.0
+(`eco/release-2.1.patch`, `make metal-eco`, `eco/README.rst` section 5).
+`rtl/` stays the 2.0 RTL. Every cell keeps its master and place, and only
+Metal2 to Metal5 with their vias, and TopVia1 and TopMetal1 at the top, are
+redrawn. Release 2.0 stays the current release until 2.1 is signed off.
+
+Closed for 2.1, in the build of commit `0400800` (`runs/metal-eco-2.1.rst`):
+
+- The mapper cuts each changed register at base nets found by their
+  function, proves the cut, maps the new logic onto 18 spares in the
+  partition and 15 at the top, and the equivalence tool proves the mapped
+  and the routed netlists of both levels equal to the patched RTL's
+  synthesis. The saturation bit is made from four existing part nets and
+  five spare gates, so it stays in 2.1.
+- The route stage touched 37 nets in the partition and 32 at the top and
+  rerouted 39 and 72, with no cell added, removed, moved or resized, no
+  overflow, no router violation, no antenna and no grid-only shape changed.
+- `bhs_port_metal_eco` gives SIGNOFF PASS (31 passed), with the frozen
+  check of base layers, ports, pins, pin order, outline and clock tree
+  against the 2.0 DEF and the new goals. `bhs_top_metal_eco` passes 30 of
+  its 31 checks, frozen and goals among them.
+- Every project check passes on 2.1 (`checks-metal-eco`): scan shift
+  through every chain with the used spare registers in them, four-state
+  simulation of the patched sources, flat timing at both corners with
+  every partition budget met (setup +0.072 ns slow, hold +0.027 ns fast),
+  clocks, floorplan targets, the spare check with the used lists, and the
+  mask layer comparison.
+- The new directed runs `test=saturation` and `test=lock_lost` fail on the
+  2.0 RTL and pass on the patched RTL in both simulators and in the
+  sign-off bench, coverage and mutant checks of the patched copy.
+- The flat reading of the FIR accumulator path (+0.064 ns in 2.0) against
+  the partition's sign-off (+0.377 ns) was analysed: the 0.31 ns is the
+  pin capacitance ranges of the kit's Liberty, which the sign-off's older
+  copy lacks, so the flat reading models the chip. Flat timing now reads
+  the sign-off extraction of each level at each corner
+  (`runs/flat-timing-2.0.rst`).
+- The assumption of the FIR mutant proof (31) is proved at the logic that
+  drives it, and the new mutant 26 of 2.1 is proved equivalent
+  (`runs/mutant-proofs.rst`).
+
+Open for 2.1:
+
+- The gate-level simulation in the top's sign-off fails the new run
+  `test=saturation` on two of its random start states: the testbench finds
+  the saturation bit undecided after the first core reset, because words at
+  the output limit were seen before it. So `bhs_top_metal_eco` is SIGNOFF
+  FAIL on that one check until the testbench is made robust to the start
+  state.
+- The release run of 2.1 (`make signoff`, `make release` and `make views`
+  from a clean checkout), its record and the tag `v2.1` are not done, and
+  the hand-off views of 2.1 are not built.
+- The assumption of the dwell mutant proof (19) is false for a core reset
+  pulse shorter than one `pclk` period: such a pulse can make the access
+  handshake acknowledge one request twice, and the next access then ends at
+  once with an error. It holds where every core reset pulse holds a `pclk`
+  rise, which the specification does not state. The RTL is unchanged.
+- The router moved 40 neighbour nets at the top, four clock trunk and tree
+  nets among them, and the goal allows 48. The route stage counts a slew
+  only 0.05 ns beyond the flow's 0.8 ns margin, and the top's tapped decode
+  net ends 0.01 ns over that margin (the cells' own limit holds).
+- The sign-off command times with the flow platform's older cell Liberty,
+  which is 0.30 ns optimistic on the FIR accumulator path. Flat timing, with
+  the kit's Liberty, closes at +0.072 ns. The clock report on the sign-off
+  extraction reads 2.562 ns of insertion against 2.5 ns, while the check
+  reads the flow's extraction (2.414 ns).
+- Mutant 17 of the partition is caught only by the partition's own
+  testbench. The spare reach is measured straight, across the SRAMs.
+- Metal density is left to chip integration.
+
+The table below gives the figures of release 2.1 so far, from the build of
+commit `0400800` (`runs/metal-eco-2.1.rst` and `runs/signoff.csv`), and
+the metal-only change's own figures. Its targets are those of the 2.0
+table below.
+
+| Figure | Limit or goal | Partition `bhs_port` | Top `bhs_top` |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 passed | FAIL, 30 passed, gate-level simulation of `test=saturation` open |
+| Setup, hold | >= 0 ns | +0.186 ns, +0.031 ns | +0.412 ns, +0.067 ns |
+| Flat timing, both levels | >= 0 ns | setup +0.072 ns slow | hold +0.027 ns fast |
+| Rounding cone, flat, slow and fast setup | >= 0 ns | +0.876 ns (2.0: +0.989), +4.439 ns (2.0: +4.476) | |
+| Power, workload | | 26.45 mW | 160.58 mW |
+| Static IR drop, worst rail | 1.0% / 2.0% | 0.102% | 0.469% |
+| Cells added, removed, moved, resized | 0 | 0 | 0 |
+| Nets rerouted | touched nets plus margin | 39 (37 touched + 5) | 72 (32 touched + 48) |
+| Spares used | | 18 of 216, in 5 clusters | 15 of 270, in 3 clusters |
+| Mask layers redrawn | metal and via only | Metal2 to Metal5, Via1 to Via4 | the same and TopVia1, TopMetal1 |
+| Mutants caught, all and control | 85%, 70% | 100%, 100% | 93.3% (19 and 26 survive), 100% |
+
+![Spare clusters and used spares of the partition](doc/images/bhs_port_spares_2.1.png)
+
+The pictures show the spare clusters (blue), the spares that 2.1 takes
+(orange) and the base cells whose pins it rewires (green), in the
+partition above and at the top below (`make spare-pictures`).
+
+![Spare clusters and used spares of the top](doc/images/bhs_top_spares_2.1.png)
+
+Release 2.0 as signed off:
+
 Release 2.0 is the current release. It is a new base of both levels with
 the function of release 1.1 (the FIR output rounds ties to even), built
 again from the RTL on the outline, floorplan, pins, power grid and clock
@@ -37,41 +138,9 @@ on the top's GDS in a run of their own of 139 minutes (`make extra-drc`,
 `runs/extra-drc.rst`), and a stricter copy of the kit's antenna deck found
 no marker there (`runs/antenna-strict.rst`).
 
-The rounding cone is now synthesized and repaired with the rest of the
-partition. The worst flat setup path is now the FIR's accumulator
-(`u_fir.low_i[21]` to `u_fir.acc_i[25]`), at +0.064 ns against +0.138 ns
-in release 1.1 (the rounding cone) and +0.363 ns in release 1.0. The
-partition's own sign-off reads +0.377 ns on the same path (+0.186 ns on
-its worst, a port path). Flat timing reads the partition with the top's
-clock trunk ahead of its tree and with the flow's own extraction of each
-level, not the sign-off's, and the 0.31 ns between the two readings was
-not analysed further.
-
-Open, or weaker than a check shows:
-
-- Mutants 19 and 31 of the top survive the sign-off draw. Each is proved
-  equivalent at the outputs of its unit as the rest of the top reads them,
-  the dwell memory by k-induction and the FIR by signal correspondence
-  with PDR, and each proof rests on one input assumption that is argued
-  from the RTL, not proved (`runs/mutant-proofs.rst`,
-  `make -f scripts/checks.mk mutant-proofs`). Mutant 107 is now caught by
-  the run `test=load_reset`. Mutant 17 of the partition is caught only by
-  the partition's own testbench, which the sign-off command does not count
-  at a release.
-- No stage maps a functional change onto the spare cells yet. The
-  functional ECO stage (`eco/README.rst`) places new cells, and
-  specification 13.2 gives the steps of a metal-only change (design review
-  section 5, case 6).
-- The spare reach is measured straight, across the SRAMs, and the slack
-  after a change drawn from a cluster was estimated in the review, not
-  routed.
-- The sign-off command's RTL comparison of the partition rests on random
-  simulation for 115 of its 6,871 compare points, all middle bits of the
-  FIR's products. The equivalence tool proves the placed partition equal to the
-  RTL in CI.
-- The `VDDA` drop is scaled from the sign-off run, which loads the PHY with
-  12 mA, to its 40 mA. Figures that rest on the PHY's views are estimates.
-- Metal density is left to chip integration.
+At 2.0 the worst flat setup path was the FIR accumulator (+0.064 ns on the
+flow's extraction, +0.072 ns on the sign-off's). The open items of 2.0
+that still stand are listed under release 2.1 above.
 
 The block is smaller than the requirements' estimate of about 81,000
 cells: about 11,190 standard cells a partition and 14,880 at the top, fill,
@@ -129,6 +198,7 @@ with `make signoff`, `make release` and `make views`, in that order.
 
 | Release | Commit | Runs |
 |---|---|---|
+| 2.1 (in work) | `0400800` and later | metal-only change on the 2.0 base; `bhs_port_metal_eco` SIGNOFF PASS, `bhs_top_metal_eco` open on one check; no release run yet (`runs/metal-eco-2.1.rst`) |
 | 2.0 (tag `v2.0`) | `4636e0b` | `make signoff`, `make release` and `make views` from a clean checkout, both levels SIGNOFF PASS (`runs/release-2.0.rst`) |
 | 1.1 (tag `v1.1`) | `7566b2b` | as above, with release 1.0 rebuilt and its ECO applied, four levels SIGNOFF PASS (`runs/release-1.1.rst`) |
 | 1.0 (tag `v1.0`) | `57ef7b5` | `make signoff` and `make release`, both levels SIGNOFF PASS (`runs/release-1.0.rst`) |
@@ -141,10 +211,11 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model checks, a parse of the documents, a comparison
 of the committed vectors with a fresh run of their generator, the sign-off
-command's lock, design, bench, coverage and mutant checks on both levels,
-the partition flow through global placement with its floorplan and spare
+command's lock, design, bench, coverage and mutant checks on both levels
+and on the 2.1 patched copy with its model tests, the partition flow
+through global placement with its floorplan and spare
 cell checks and an equivalence proof of its netlist, and the early
-sign-off of both levels. It ends with a line such as `10 passed, 0 failed`.
+sign-off of both levels. It ends with a line such as `13 passed, 0 failed`.
 Other entry points:
 
 | Command | What it does |
@@ -152,8 +223,10 @@ Other entry points:
 | `make bench` | every testbench run in the simulator, four-state and two-state |
 | `make port` | the partition from RTL to GDS and its views |
 | `make top` | the top level from RTL to GDS |
-| `make signoff` | both levels rebuilt and signed off, then the project's own checks |
-| `make release` | the sign-off command's release bars on both levels, after `make signoff` |
+| `make metal-eco` | the 2.1 metal-only change on the 2.0 base of both levels, with its proofs and used lists (`eco/README.rst` section 5) |
+| `make signoff` | both 2.0 levels rebuilt, the metal-only change applied, all four configurations signed off, then the project's own checks on 2.0 and 2.1 |
+| `make release` | the sign-off command's release bars on the four configurations side by side, after `make signoff` |
+| `make spare-pictures` | pictures of both levels' spare clusters and used spares |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, spare cell lists) of the signed-off levels, with their checks and the integration reports |
 | `make integration-doc` | copies the generated tables and drop map of the last views run into `doc/` |
 | `make extra-drc` | the kit's extra DRC rules on the top, in a sign-off run of their own |
@@ -175,9 +248,9 @@ Python 3 with pytest and docutils.
 | `model/` | Python reference model and the vector generator |
 | `tests/` | model checks; `tests/cases/` holds generated vectors |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow settings, floorplan generation, layout and spare cell scripts, and the functional ECO stage |
+| `flow/` | flow settings, floorplan generation, layout and spare cell scripts, and the functional and metal-only ECO stages |
 | `views/` | PHY abstract and timing views, with their generator |
-| `eco/` | patches of a functional change, none at this release, and how the ECO stage applies them |
+| `eco/` | the patch of release 2.1, its tie-rule faults, and how the functional and metal-only stages apply it |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `scripts/` | the project's own checks, mutant proofs and the CI script |
 | `runs/` | table of runs and records of the runs that decided something |
