@@ -168,3 +168,30 @@ synthesized netlist, seed 3 on the routed one). The testbench finds the
 saturation bit undecided after the first core reset because words at the
 output limit were seen before it. The run passes on the RTL and in the
 partition's own sign-off.
+
+6 Clean checkout
+----------------
+
+``make signoff`` was run from a clean checkout of commit ``28931a6`` with
+an empty build folder and the lock folder beside the checkout, at 8
+threads. The checkout was fast-forwarded to ``0400800`` during the run,
+before the metal-only sign-offs, to take their rows of
+``runs/signoff.csv``; the commits in between change no input of the flow,
+the stage or the RTL. The rebuilt 2.0 base equals release 2.0, and the
+metal-only layouts equal those of the working build, as the first 16
+digits of the SHA-256 of each file show.
+
+==============================================  ==================  ==================
+File                                            bhs_port            bhs_top
+==============================================  ==================  ==================
+2.0 base, ``6_final.def``                       38fe4f8d3d390c36    155d391327209fca
+2.0 base, ``6_final.v``                         94b15a6303c35dad    8a4a586734d71ee9
+2.1, ``6_final.def``                            4c7ec52bbeb1c22b    52d7f405368b4a0f
+2.1, ``6_final.v``                              e4221371f8669297    a99a04073e52acb1
+==============================================  ==================  ==================
+
+The sign-off command's lock check ran and passed in each of the four
+runs. ``bhs_port``, ``bhs_top`` and ``bhs_port_metal_eco`` gave SIGNOFF
+PASS (31, 31 and 32 checks), and ``bhs_top_metal_eco`` failed its
+gate-level simulation as in section 5 (31 checks passed), which stopped
+``make signoff`` before the project's checks. The run took 43 minutes.
