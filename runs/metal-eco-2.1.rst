@@ -6,7 +6,8 @@ the partition and ``PORT_STATUS[9]`` (PHY receive lock lost) at the top,
 and reads ``ID`` as 0x4B480002. The change is ``eco/release-2.1.patch``,
 built by ``make metal-eco`` (``tools/metal_eco.mk``) on the routed 2.0 base
 of both levels from the spare cells of 2.0. The figures below come from
-the build of commit ``0400800`` at 8 threads, whose base DEFs equal those of
+the build of commit ``0400800`` at 8 threads. Its layouts are those of
+``6d41e7f``, which changed only the testbench. The base DEFs equal those of
 release 2.0 (partition ``38fe4f8d3d390c36``, top ``155d391327209fca``, the
 first 16 digits of their SHA-256).
 
@@ -159,15 +160,30 @@ IR drop, worst rail         0.1025%       0.1023%       0.4692%       0.4692%
 Wire length                 490,465 um    492,532 um    1,929,561 um  1,932,659 um
 ==========================  ============  ============  ============  ============
 
-5 Checks not passed or not run
-------------------------------
+5 Sign-off
+----------
 
-The gate-level simulation of the top's sign-off failed the new run
-``test=saturation`` on two of its random start states (seed 2 on the
-synthesized netlist, seed 3 on the routed one). The testbench finds the
-saturation bit undecided after the first core reset because words at the
-output limit were seen before it. The run passes on the RTL and in the
-partition's own sign-off.
+The first whole sign-off of the top's metal-only configuration failed its
+gate-level simulation of the new run ``test=saturation`` on two random
+start states (seed 2 on the synthesized netlist, seed 3 on the routed
+one). The testbench found the saturation bit undecided after the first
+core reset, because the random power-up contents of the output registers
+showed words at the limit in cycles 0 to 8, and it counted a word at the
+reset's own edge as a set that survives the reset. The reset clears the
+decision register and the sticky bit at once, so the bench now counts a
+set at that edge as wiped. The read still has to return 0 there. With
+that fix both configurations were signed off again in whole runs on the
+sources of commit ``6d41e7f``.
+
+========================  ==============  ======================================
+Configuration             Verdict         Checks
+========================  ==============  ======================================
+``bhs_port``              SIGNOFF PASS    31 passed, 2.0 base, run of section 6
+``bhs_top``               SIGNOFF PASS    31 passed, 2.0 base, run of section 6
+``bhs_port_metal_eco``    SIGNOFF PASS    32 passed
+``bhs_top_metal_eco``     SIGNOFF PASS    32 passed, gate-level simulation 24
+                                          of 24
+========================  ==============  ======================================
 
 6 Clean checkout
 ----------------

@@ -28,7 +28,7 @@ a metal-only change of both levels built from the spare cells of 2.0
 Metal2 to Metal5 with their vias, and TopVia1 and TopMetal1 at the top, are
 redrawn. Release 2.0 stays the current release until 2.1 is signed off.
 
-Closed for 2.1, in the build of commit `0400800` (`runs/metal-eco-2.1.rst`):
+Closed for 2.1, in the build of commit `6d41e7f` (`runs/metal-eco-2.1.rst`):
 
 - The mapper cuts each changed register at base nets found by their
   function, proves the cut, maps the new logic onto 18 spares in the
@@ -39,10 +39,11 @@ Closed for 2.1, in the build of commit `0400800` (`runs/metal-eco-2.1.rst`):
 - The route stage touched 37 nets in the partition and 32 at the top and
   rerouted 39 and 72, with no cell added, removed, moved or resized, no
   overflow, no router violation, no antenna and no grid-only shape changed.
-- `bhs_port_metal_eco` gives SIGNOFF PASS (31 passed), with the frozen
-  check of base layers, ports, pins, pin order, outline and clock tree
-  against the 2.0 DEF and the new goals. `bhs_top_metal_eco` passes 30 of
-  its 31 checks, frozen and goals among them.
+- All four sign-off configurations give SIGNOFF PASS in whole runs:
+  `bhs_port` and `bhs_top` (the 2.0 base), and `bhs_port_metal_eco` and
+  `bhs_top_metal_eco` (32 passed each), the latter with the frozen check of
+  base layers, ports, pins, pin order, outline and clock tree against the
+  2.0 DEF and the change's own goals.
 - Every project check passes on 2.1 (`checks-metal-eco`): scan shift
   through every chain with the used spare registers in them, four-state
   simulation of the patched sources, flat timing at both corners with
@@ -64,15 +65,11 @@ Closed for 2.1, in the build of commit `0400800` (`runs/metal-eco-2.1.rst`):
 
 Open for 2.1:
 
-- The gate-level simulation in the top's sign-off fails the new run
-  `test=saturation` on two of its random start states: the testbench finds
-  the saturation bit undecided after the first core reset, because words at
-  the output limit were seen before it. So `bhs_top_metal_eco` is SIGNOFF
-  FAIL on that one check until the testbench is made robust to the start
-  state.
 - The release run of 2.1 (`make signoff`, `make release` and `make views`
-  from a clean checkout), its record and the tag `v2.1` are not done, and
-  the hand-off views of 2.1 are not built.
+  from a clean checkout of one commit), its record and the tag `v2.1` are
+  not done. A clean checkout of an earlier commit ran `make signoff` to the
+  top's metal-only sign-off, which then failed on the testbench fault since
+  fixed (`runs/metal-eco-2.1.rst` section 6).
 - The assumption of the dwell mutant proof (19) is false for a core reset
   pulse shorter than one `pclk` period: such a pulse can make the access
   handshake acknowledge one request twice, and the next access then ends at
@@ -92,13 +89,13 @@ Open for 2.1:
 - Metal density is left to chip integration.
 
 The table below gives the figures of release 2.1 so far, from the build of
-commit `0400800` (`runs/metal-eco-2.1.rst` and `runs/signoff.csv`), and
+commit `6d41e7f` (`runs/metal-eco-2.1.rst` and `runs/signoff.csv`), and
 the metal-only change's own figures. Its targets are those of the 2.0
 table below.
 
 | Figure | Limit or goal | Partition `bhs_port` | Top `bhs_top` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 31 passed | FAIL, 30 passed, gate-level simulation of `test=saturation` open |
+| Sign-off verdict | SIGNOFF PASS | PASS, 32 passed | PASS, 32 passed |
 | Setup, hold | >= 0 ns | +0.186 ns, +0.031 ns | +0.412 ns, +0.067 ns |
 | Flat timing, both levels | >= 0 ns | setup +0.072 ns slow | hold +0.027 ns fast |
 | Rounding cone, flat, slow and fast setup | >= 0 ns | +0.876 ns (2.0: +0.989), +4.439 ns (2.0: +4.476) | |
@@ -198,7 +195,7 @@ with `make signoff`, `make release` and `make views`, in that order.
 
 | Release | Commit | Runs |
 |---|---|---|
-| 2.1 (in work) | `0400800` and later | metal-only change on the 2.0 base; `bhs_port_metal_eco` SIGNOFF PASS, `bhs_top_metal_eco` open on one check; no release run yet (`runs/metal-eco-2.1.rst`) |
+| 2.1 (in work) | `6d41e7f` and later | metal-only change on the 2.0 base, built by `make signoff` with the 2.0 base; all four configurations SIGNOFF PASS in the working build; no clean-checkout release run yet (`runs/metal-eco-2.1.rst`) |
 | 2.0 (tag `v2.0`) | `4636e0b` | `make signoff`, `make release` and `make views` from a clean checkout, both levels SIGNOFF PASS (`runs/release-2.0.rst`) |
 | 1.1 (tag `v1.1`) | `7566b2b` | as above, with release 1.0 rebuilt and its ECO applied, four levels SIGNOFF PASS (`runs/release-1.1.rst`) |
 | 1.0 (tag `v1.0`) | `57ef7b5` | `make signoff` and `make release`, both levels SIGNOFF PASS (`runs/release-1.0.rst`) |
