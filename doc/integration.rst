@@ -50,7 +50,9 @@ The tables marked as generated in these notes (outline, pins, supplies,
 PHY placement, all report figures and the drop map) are written by
 ``scripts/integration_reports.py`` from the final run and refreshed with
 ``make views integration-doc``. These tables, and not any figure typed
-elsewhere, give the block as built.
+elsewhere, give the block as built. They now come from the working build of
+release 2.1, the metal-only layouts of both levels, and the release 2.0
+figures stand in ``runs/release-2.0.rst``.
 
 .. include:: generated/outline.inc
 
