@@ -211,3 +211,18 @@ runs. ``bhs_port``, ``bhs_top`` and ``bhs_port_metal_eco`` gave SIGNOFF
 PASS (31, 31 and 32 checks), and ``bhs_top_metal_eco`` failed its
 gate-level simulation as in section 5 (31 checks passed), which stopped
 ``make signoff`` before the project's checks. The run took 43 minutes.
+
+7 Release bars in the working build
+-----------------------------------
+
+``make release`` in the working build gave SIGNOFF PASS at the release bars
+for ``bhs_port`` (31 checks), ``bhs_port_metal_eco`` (32) and
+``bhs_top_metal_eco`` (32). ``bhs_top`` failed there on DRC
+(``metal1_pin_Offgrid``, 4,096 markers, the first at (3798.24, 706.44) um
+inside a partition), LVS and levels (its partition's sign-off report judged
+an earlier stream of the partition GDS) and record (power 54.8 mW against
+160.6 mW, with the partitions unjudged). The working build's partition
+report is older than this session's rebuild of the 2.0 GDS, and the clean
+checkout of section 6 signed the 2.0 top off in whole runs. The failure was
+not analysed further, and the release bars of a clean checkout remain to
+be run.

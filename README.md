@@ -70,6 +70,13 @@ Open for 2.1:
   not done. A clean checkout of an earlier commit ran `make signoff` to the
   top's metal-only sign-off, which then failed on the testbench fault since
   fixed (`runs/metal-eco-2.1.rst` section 6).
+- `make release` in the working build passed the release bars of
+  `bhs_port`, `bhs_port_metal_eco` and `bhs_top_metal_eco`. The 2.0 top's
+  release run there failed (DRC `metal1_pin_Offgrid` with 4,096 markers in a
+  partition, LVS, levels and record), because that build's partition
+  sign-off report predates this session's stream of the partition GDS. The
+  clean checkout signed the 2.0 top off (31 passed, not in release mode).
+  This was not analysed further.
 - The assumption of the dwell mutant proof (19) is false for a core reset
   pulse shorter than one `pclk` period: such a pulse can make the access
   handshake acknowledge one request twice, and the next access then ends at
