@@ -7,6 +7,8 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
+include scripts/metal_layouts.mk
+
 .PHONY: help ci test model vectors vectors-check bench docs-check
 .PHONY: port top views views-check-bad integration-doc signoff release clean
 
@@ -96,8 +98,7 @@ VIEW_BUILDS := TOP_BUILD=$(CURDIR)/build/bhs_top_metal_eco PORT_BUILD=$(CURDIR)/
 views:
 	$(MAKE) -f tools/views.mk all $(VIEW_BUILDS)
 	$(MAKE) -f scripts/checks.mk integration-reports TOP_BUILD=build/bhs_top_metal_eco PORT_BUILD=build/bhs_port_metal_eco \
-	    PORT_NETLIST=$(METAL_PORT)/6_final.v PORT_SPEF=$(METAL_PORT)/6_final.spef PORT_DEF=$(METAL_PORT)/6_final.def \
-	    TOP_NETLIST=$(METAL_TOP)/6_final.v TOP_SPEF=$(METAL_TOP)/6_final.spef TOP_DEF=$(METAL_TOP)/6_final.def
+	    $(METAL_LAYOUTS)
 
 views-check-bad:
 	$(MAKE) -f tools/views.mk check-bad
@@ -126,9 +127,6 @@ integration-doc:
 	mkdir -p doc/generated
 	cp build/views/reports/*.inc doc/generated/
 	cp build/views/reports/bhs_top_ir_vdd.png doc/images/
-
-METAL_PORT := build/bhs_port_metal_eco/orfs/results/ihp-sg13g2/bhs_port/metal_eco
-METAL_TOP  := build/bhs_top_metal_eco/orfs/results/ihp-sg13g2/bhs_top/metal_eco
 
 # Release 2.1 is a metal-only change of the 2.0 base of both levels, made
 # by tools/metal_eco.mk from the patch in eco/.

@@ -9,6 +9,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/four_state.mk
+include scripts/metal_layouts.mk
 
 CHECKS_PYTHON ?= python3
 TIMER         ?= sta -no_init -exit
@@ -82,14 +83,11 @@ checks: check-scan-port check-scan-top check-shift-cut check-four-state check-fl
 # Release 2.1: the same checks on the metal-only layouts of both levels.
 # Spares are still held to their 2.0 placement, and the four-state check
 # runs on the patched sources.
-METAL_PORT := build/bhs_port_metal_eco/orfs/results/ihp-sg13g2/bhs_port/metal_eco
-METAL_TOP  := build/bhs_top_metal_eco/orfs/results/ihp-sg13g2/bhs_top/metal_eco
 
 checks-metal-eco:
 	$(MAKE) -k -f scripts/checks.mk check-scan-port check-scan-top check-shift-cut check-four-state \
 	    check-flat-timing check-clocks check-vdda check-targets check-spares \
-	    PORT_NETLIST=$(METAL_PORT)/6_final.v PORT_SPEF=$(METAL_PORT)/6_final.spef PORT_DEF=$(METAL_PORT)/6_final.def \
-	    TOP_NETLIST=$(METAL_TOP)/6_final.v TOP_SPEF=$(METAL_TOP)/6_final.spef TOP_DEF=$(METAL_TOP)/6_final.def \
+	    $(METAL_LAYOUTS) \
 	    PORT_LEF=build/bhs_port_metal_eco/views/bhs_port.lef FOUR_STATE_ROOT=build/eco/src \
 	    CHECKS_OUT=build/checks_metal_eco
 	$(MAKE) -f scripts/checks.mk check-mask-layers CHECKS_OUT=build/checks_metal_eco
