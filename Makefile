@@ -10,7 +10,7 @@ PYTHON_EXE ?= python3
 include scripts/metal_layouts.mk
 
 .PHONY: help ci test model vectors vectors-check bench docs-check
-.PHONY: port top views views-check-bad integration-doc signoff release clean
+.PHONY: port top views views-check-bad views-compare views-compare-bad integration-doc signoff release clean
 
 help:
 	@echo "make ci          CI steps (the test command)"
@@ -103,6 +103,36 @@ views:
 views-check-bad:
 	$(MAKE) -f tools/views.mk check-bad
 	$(MAKE) -f scripts/checks.mk integration-reports-bad
+
+# The 2.1 timing views against those of the 2.0 base, arc by arc: the 2.0
+# views are written into a folder of their own from the base layouts,
+# after make signoff and make views.
+VIEWS_BASE     := build/views_2.0
+VIEW_LIBRARIES := bhs_port_slow_1p08V_125C bhs_port_typ_1p20V_25C bhs_port_fast_1p32V_m40C \
+                  bhs_top_slow_1p08V_125C bhs_top_typ_1p20V_25C bhs_top_fast_1p32V_m40C
+
+views-compare:
+	test -s build/views/SHA256SUMS
+	$(MAKE) -f tools/views.mk all VIEWS=$(CURDIR)/$(VIEWS_BASE)
+	for level in bhs_port bhs_top; do \
+	    cmp $(VIEWS_BASE)/lef/$$level.lef build/views/lef/$$level.lef || exit 1; \
+	    echo "$$level.lef equal to the 2.0 base's"; \
+	done
+	set -o pipefail; for library in $(VIEW_LIBRARIES); do \
+	    echo "== $$library"; \
+	    $(PYTHON) scripts/views/compare_liberty.py $(VIEWS_BASE)/lib/$$library.lib build/views/lib/$$library.lib \
+	        || exit 1; \
+	done | tee build/views/compare_2.0.txt
+
+# An arc whose related pin is renamed must fail the comparison.
+views-compare-bad:
+	mkdir -p build/views_bad
+	sed '0,/related_pin : "clk";/s//related_pin : "clk_bad";/' build/views/lib/bhs_port_slow_1p08V_125C.lib \
+	    > build/views_bad/bhs_port_slow_1p08V_125C.lib
+	set -o pipefail; ! $(PYTHON) scripts/views/compare_liberty.py $(VIEWS_BASE)/lib/bhs_port_slow_1p08V_125C.lib \
+	    build/views_bad/bhs_port_slow_1p08V_125C.lib | tee build/views_bad/compare.txt
+	grep -q "^arc in the new view only: .* from clk_bad" build/views_bad/compare.txt
+	@echo "the comparison failed on a renamed arc, as it must"
 
 # Pictures of each level's spare clusters, with the spares that release
 # 2.1 takes and the base cells whose pins it rewires (doc/images)
