@@ -24,15 +24,32 @@ databases. It adds the sticky status bits ``PORT_STATUS[9]`` (PHY receive
 lock lost) and partition ``STATUS[1]`` (FIR output saturated) and a new
 ``ID`` value, all built from the spare cells of 2.0. Its GDS, netlists and
 SPEF are new, but every cell, the base layers, the pins, the outline and the
-clock tree of both levels stay as in 2.0, so no change of pins, abstract or
-timing views is expected at the chip. The 2.1 build takes 18 spare cells
-in each partition and 15 at the top. It redraws Metal2 to Metal5 and Via1
+clock tree of both levels stay as in 2.0. No change of pins or abstract
+was therefore expected at the chip, and timing views whose values follow
+the new wires. The 2.1 build takes 18 spare cells in each partition and 15
+at the top. It redraws Metal2 to Metal5 and Via1
 to Via4 in the partition, and TopVia1 and TopMetal1 at the top as well,
 while Metal1 and every layer below it, and TopVia2 and TopMetal2, are
 unchanged (``make -f scripts/checks.mk checks-metal-eco``, mask layer
-comparison). The partition's LEF abstract equals that of 2.0 byte for byte,
-and its timing views have the same pins and arcs, with table values that
-follow the new wires.
+comparison). The release run of 2.1 shows the following
+(``runs/release-2.1.rst``, ``make views-compare``):
+
+- Pins and abstracts: both LEF abstracts equal those of 2.0 byte for byte.
+- Timing views: every view of both levels has the same pins and arcs as in
+  2.0. In the partition only ``cfg_rdata[1]``, which now carries
+  ``STATUS[1]``, moved by more than 5 ps, by at most 0.079 ns.
+- APB setup: at the top the setup requirement of every ``apb_paddr``,
+  ``apb_pstrb`` and ``apb_pwrite`` pin to ``pclk`` grew by up to 0.34 ns
+  at the slow corner (0.19 ns typical, 0.13 ns fast), since these pins now
+  also reach the ``PORT_STATUS`` clear. The largest is 2.51 ns, against
+  the 10 ns that the APB input delay of section 2 leaves.
+- Hold and outputs: hold requirements moved by at most 0.031 ns, all of
+  them less. The clock-to-output of ``scan_out[1]`` fell by 0.074 ns at
+  the typical corner, and the other outputs moved by at most 0.020 ns in
+  delay.
+
+A chip that timed the 2.0 views with the budgets of section 2 therefore
+needs no change, but its timing should be run again on the 2.1 views.
 
 Software tells the releases apart by ``ID``, whose value in each release is
 listed below. Releases 1.0, 1.1 and 2.0 cannot be told apart this way.
@@ -50,9 +67,10 @@ The tables marked as generated in these notes (outline, pins, supplies,
 PHY placement, all report figures and the drop map) are written by
 ``scripts/integration_reports.py`` from the final run and refreshed with
 ``make views integration-doc``. These tables, and not any figure typed
-elsewhere, give the block as built. They now come from the working build of
-release 2.1, the metal-only layouts of both levels, and the release 2.0
-figures stand in ``runs/release-2.0.rst``.
+elsewhere, give the block as built. They now come from the release run of
+2.1 (commit ``a08022e``, ``runs/release-2.1.rst``), the metal-only layouts
+of both levels, and the release 2.0 figures stand in
+``runs/release-2.0.rst``.
 
 .. include:: generated/outline.inc
 
@@ -140,7 +158,12 @@ holds for ``pclk``.
 
 ``rst_n`` resets the core and receive domains, and ``presetn`` the APB domain
 alone. Both may be asserted at any time and in any order, asynchronously, and
-are released through synchronizers inside the block. After ``rst_n`` is
+are released through synchronizers inside the block. Each low pulse of
+``rst_n`` must last longer than one ``pclk`` period (20 ns), so that the APB
+side sees every core reset. A shorter pulse during a dwell access can make
+the access handshake acknowledge one request twice, and the next dwell
+access then ends at once with ``apb_pslverr`` while the core still executes
+it (``runs/mutant-proofs.rst`` section 6.1). After ``rst_n`` is
 released, software must poll ``CORE_STATE`` until bit 0 reads 0 before it
 reaches a core register. It then writes the dwell schedule and routes by a
 first hop, because every output is muted until then. The PHY receive path

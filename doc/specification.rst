@@ -460,9 +460,13 @@ short after a reset reads, at the positions it did not write, the words
 written before it.
 The register access handshake keeps its held fields without reset, clears its
 request only while both resets are asserted, and flushes after every core
-reset, so an access cut off by a core reset is never executed afterwards. The
-outcome of every access during or just after a reset is given in the
-interface document.
+reset, so an access cut off by a core reset is never executed afterwards. This
+holds where each low pulse of ``rst_n`` lasts longer than one ``pclk``
+period. A shorter pulse can make the handshake acknowledge one request twice,
+and the next dwell access then ends with an error but is still executed
+(``runs/mutant-proofs.rst`` section 6.1), so the integration notes ask for
+the longer pulse. The outcome of every access during or just after a reset
+is given in the interface document.
 
 11.1 Core clock trunk
 ---------------------
