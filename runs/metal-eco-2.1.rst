@@ -224,5 +224,7 @@ an earlier stream of the partition GDS) and record (power 54.8 mW against
 160.6 mW, with the partitions unjudged). The working build's partition
 report is older than this session's rebuild of the 2.0 GDS, and the clean
 checkout of section 6 signed the 2.0 top off in whole runs. The failure was
-not analysed further, and the release bars of a clean checkout remain to
-be run.
+not analysed further in the working build. The release run of 2.1 from a
+clean checkout (``runs/release-2.1.rst``) passed the release bars of all
+four configurations, the 2.0 top's included, so the working build's
+failure came from its stale partition report.

@@ -19,86 +19,94 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Release 2.1 is in work on the routed release 2.0 base. It adds two sticky
-status bits, partition `STATUS[1]` (FIR output saturated) and top
-`PORT_STATUS[9]` (PHY receive lock lost), and the `ID` value 0x4B480002, as
-a metal-only change of both levels built from the spare cells of 2.0
-(`eco/release-2.1.patch`, `make metal-eco`, `eco/README.rst` section 5).
-`rtl/` stays the 2.0 RTL. Every cell keeps its master and place, and only
-Metal2 to Metal5 with their vias, and TopVia1 and TopMetal1 at the top, are
-redrawn. Release 2.0 stays the current release until 2.1 is signed off.
+Release 2.1 is the current release, tagged `v2.1` at commit `a08022e`. It
+adds two sticky status bits, partition `STATUS[1]` (FIR output saturated)
+and top `PORT_STATUS[9]` (PHY receive lock lost), and the `ID` value
+0x4B480002. They are made as a metal-only change of both levels, built
+from the spare cells of 2.0 (`eco/release-2.1.patch`, `make metal-eco`,
+`eco/README.rst` section 5). `rtl/` stays the 2.0 RTL. Every cell keeps its
+master and place. Only Metal2 to Metal5 with their vias are redrawn, and
+TopVia1 and TopMetal1 as well at the top.
 
-Closed for 2.1, in the build of commit `6d41e7f` (`runs/metal-eco-2.1.rst`):
+Closed at 2.1, in the release run of `a08022e` (`runs/release-2.1.rst`):
 
-- The mapper cuts each changed register at base nets found by their
-  function, proves the cut, maps the new logic onto 18 spares in the
-  partition and 15 at the top, and the equivalence tool proves the mapped
-  and the routed netlists of both levels equal to the patched RTL's
+- Release run: `make signoff`, `make release` and `make views` ran from a
+  clean checkout with the lock beside it (65, 14 and 2.5 minutes). The lock
+  check ran in every sign-off run.
+- Rebuilt base: the 2.0 base rebuilt from `rtl/` equals a clean build of
+  tag `v2.0`. The DEFs and netlists are equal byte for byte, and no GDS
+  layer differs.
+- Sign-off: all four configurations give SIGNOFF PASS in whole runs and at
+  the release bars: `bhs_port` and `bhs_top` (the 2.0 base, 31 passed
+  each), and `bhs_port_metal_eco` and `bhs_top_metal_eco` (32 each). The
+  metal-only configurations include the frozen check of base layers,
+  ports, pins, pin order, outline and clock tree against the 2.0 DEF, and
+  the change's own goals.
+- Mapping: the mapper cuts each changed register at base nets found by
+  their function and proves the cut. It maps the new logic onto 18 spares
+  in the partition and 15 at the top. The equivalence tool proves the
+  mapped and the routed netlists of both levels equal to the patched RTL's
   synthesis. The saturation bit is made from four existing part nets and
   five spare gates, so it stays in 2.1.
-- The route stage touched 37 nets in the partition and 32 at the top and
-  rerouted 39 and 72, with no cell added, removed, moved or resized, no
-  overflow, no router violation, no antenna and no grid-only shape changed.
-- All four sign-off configurations give SIGNOFF PASS in whole runs:
-  `bhs_port` and `bhs_top` (the 2.0 base), and `bhs_port_metal_eco` and
-  `bhs_top_metal_eco` (32 passed each), the latter with the frozen check of
-  base layers, ports, pins, pin order, outline and clock tree against the
-  2.0 DEF and the change's own goals.
-- Every project check passes on 2.1 (`checks-metal-eco`): scan shift
-  through every chain with the used spare registers in them, four-state
-  simulation of the patched sources, flat timing at both corners with
-  every partition budget met (setup +0.072 ns slow, hold +0.027 ns fast),
-  clocks, floorplan targets, the spare check with the used lists, and the
-  mask layer comparison.
-- The new directed runs `test=saturation` and `test=lock_lost` fail on the
-  2.0 RTL and pass on the patched RTL in both simulators and in the
+- Route: the stage touched 37 nets in the partition and 32 at the top, and
+  rerouted 39 and 72. No cell was added, removed, moved or resized. There
+  was no overflow, no router violation and no antenna, and no grid-only
+  shape changed.
+- Own checks: every project check passes on 2.1 (`checks-metal-eco`):
+  - scan shift through every chain, with the used spare registers in them;
+  - four-state simulation of the patched sources;
+  - flat timing at both corners, with every partition budget met (setup
+    +0.072 ns slow, hold +0.027 ns fast);
+  - clocks, floorplan targets, and the spare check with the used lists;
+  - the mask layer comparison.
+- Directed tests: the new runs `test=saturation` and `test=lock_lost` fail
+  on the 2.0 RTL and pass on the patched RTL, in both simulators and in the
   sign-off bench, coverage and mutant checks of the patched copy.
-- The flat reading of the FIR accumulator path (+0.064 ns in 2.0) against
-  the partition's sign-off (+0.377 ns) was analysed: the 0.31 ns is the
-  pin capacitance ranges of the kit's Liberty, which the sign-off's older
-  copy lacks, so the flat reading models the chip. Flat timing now reads
-  the sign-off extraction of each level at each corner
-  (`runs/flat-timing-2.0.rst`).
-- The assumption of the FIR mutant proof (31) is proved at the logic that
-  drives it, and the new mutant 26 of 2.1 is proved equivalent
-  (`runs/mutant-proofs.rst`).
+- Views: the hand-off views come from the 2.1 layouts. Both LEF abstracts
+  equal those of 2.0, and every timing view has the same pins and arcs. At
+  the top the APB address, strobe and write setup requirements grew by up
+  to 0.34 ns (slow corner), and the largest is 2.51 ns of the 10 ns budget
+  (`make views-compare`, integration notes section 1).
+- Flat timing analysis: the flat reading of the FIR accumulator path
+  (+0.064 ns in 2.0) was analysed against the partition's sign-off
+  (+0.377 ns). The 0.31 ns between them is the pin capacitance ranges of
+  the kit's Liberty, which the sign-off's older copy lacks, so the flat
+  reading models the chip. Flat timing now reads the sign-off extraction
+  of each level at each corner (`runs/flat-timing-2.0.rst`).
+- Mutant proofs: the assumption of the FIR mutant proof (31) is proved at
+  the logic that drives it, and the new mutant 26 of 2.1 is proved
+  equivalent (`runs/mutant-proofs.rst`).
 
-Open for 2.1:
+Open or weaker at 2.1:
 
-- The release run of 2.1 (`make signoff`, `make release` and `make views`
-  from a clean checkout of one commit), its record and the tag `v2.1` are
-  not done. A clean checkout of an earlier commit ran `make signoff` to the
-  top's metal-only sign-off, which then failed on the testbench fault since
-  fixed (`runs/metal-eco-2.1.rst` section 6).
-- `make release` in the working build passed the release bars of
-  `bhs_port`, `bhs_port_metal_eco` and `bhs_top_metal_eco`. The 2.0 top's
-  release run there failed (DRC `metal1_pin_Offgrid` with 4,096 markers in a
-  partition, LVS, levels and record), because that build's partition
-  sign-off report predates this session's stream of the partition GDS. The
-  clean checkout signed the 2.0 top off (31 passed, not in release mode).
-  This was not analysed further.
-- The assumption of the dwell mutant proof (19) is false for a core reset
-  pulse shorter than one `pclk` period: such a pulse can make the access
-  handshake acknowledge one request twice, and the next access then ends at
-  once with an error. It holds where every core reset pulse holds a `pclk`
-  rise, which the specification does not state. The RTL is unchanged.
-- The router moved 40 neighbour nets at the top, four clock trunk and tree
-  nets among them, and the goal allows 48. The route stage counts a slew
-  only 0.05 ns beyond the flow's 0.8 ns margin, and the top's tapped decode
-  net ends 0.01 ns over that margin (the cells' own limit holds).
-- The sign-off command times with the flow platform's older cell Liberty,
-  which is 0.30 ns optimistic on the FIR accumulator path. Flat timing, with
-  the kit's Liberty, closes at +0.072 ns. The clock report on the sign-off
-  extraction reads 2.562 ns of insertion against 2.5 ns, while the check
-  reads the flow's extraction (2.414 ns).
+- Dwell mutant 19: the assumption of its proof is false for a core reset
+  pulse shorter than one `pclk` period. Such a pulse can make the access
+  handshake acknowledge one request twice, and the next dwell access then
+  ends at once with an error, but is still executed. The assumption holds
+  where every core reset pulse contains a `pclk` rise. The specification
+  and the integration notes now ask for that pulse width. The RTL is
+  unchanged, so the limitation stands.
+- Router neighbours: the router moved 40 neighbour nets at the top, four
+  clock trunk and tree nets among them, and the goal allows 48.
+- Slew: the route stage counts a slew only 0.05 ns beyond the flow's
+  0.8 ns margin. The top's tapped decode net ends 0.005 ns over that
+  margin; the cells' own limit holds.
+- Sign-off Liberty: the sign-off command times with the flow platform's
+  older cell Liberty, which is 0.30 ns optimistic on the FIR accumulator
+  path. Flat timing, with the kit's Liberty, closes at +0.072 ns. The
+  clock report on the sign-off extraction reads 2.562 ns of insertion
+  against 2.5 ns, while the check reads the flow's extraction (2.414 ns).
+- Not run on 2.1: the kit's extra DRC rules and the strict antenna deck
+  (both clean on the 2.0 top).
 - Mutant 17 of the partition is caught only by the partition's own
-  testbench. The spare reach is measured straight, across the SRAMs.
+  testbench.
+- The spare reach is measured straight, across the SRAMs.
 - Metal density is left to chip integration.
 
-The table below gives the figures of release 2.1 so far, from the build of
-commit `6d41e7f` (`runs/metal-eco-2.1.rst` and `runs/signoff.csv`), and
-the metal-only change's own figures. Its targets are those of the 2.0
-table below.
+The table below gives the figures of release 2.1 from the release run of
+commit `a08022e` (`runs/release-2.1.rst` and `runs/signoff.csv`), and the
+metal-only change's own figures. Its targets are those of the 2.0 table
+below, whose other figures 2.1 keeps.
 
 | Figure | Limit or goal | Partition `bhs_port` | Top `bhs_top` |
 |---|---|---|---|
@@ -106,12 +114,14 @@ table below.
 | Setup, hold | >= 0 ns | +0.186 ns, +0.031 ns | +0.412 ns, +0.067 ns |
 | Flat timing, both levels | >= 0 ns | setup +0.072 ns slow | hold +0.027 ns fast |
 | Rounding cone, flat, slow and fast setup | >= 0 ns | +0.876 ns (2.0: +0.989), +4.439 ns (2.0: +4.476) | |
+| Clock insertion, port-register skew | 2.5 ns, 300 ps | | 2.414 ns, 238 ps |
 | Power, workload | | 26.45 mW | 160.58 mW |
 | Static IR drop, worst rail | 1.0% / 2.0% | 0.102% | 0.469% |
 | Cells added, removed, moved, resized | 0 | 0 | 0 |
-| Nets rerouted | touched nets plus margin | 39 (37 touched + 5) | 72 (32 touched + 48) |
+| Nets rerouted | at most 42 and 80 | 39 (37 touched, 2 neighbours) | 72 (32 touched, 40 neighbours) |
 | Spares used | | 18 of 216, in 5 clusters | 15 of 270, in 3 clusters |
 | Mask layers redrawn | metal and via only | Metal2 to Metal5, Via1 to Via4 | the same and TopVia1, TopMetal1 |
+| LEF abstract, timing view arcs | as in 2.0 | equal, equal | equal, equal |
 | Mutants caught, all and control | 85%, 70% | 100%, 100% | 93.3% (19 and 26 survive), 100% |
 
 ![Spare clusters and used spares of the partition](doc/images/bhs_port_spares_2.1.png)
@@ -124,7 +134,7 @@ partition above and at the top below (`make spare-pictures`).
 
 Release 2.0 as signed off:
 
-Release 2.0 is the current release. It is a new base of both levels with
+Release 2.0 is a new base of both levels with
 the function of release 1.1 (the FIR output rounds ties to even), built
 again from the RTL on the outline, floorplan, pins, power grid and clock
 structure of release 1.0, under the same locked limits. Both levels now
@@ -202,7 +212,7 @@ with `make signoff`, `make release` and `make views`, in that order.
 
 | Release | Commit | Runs |
 |---|---|---|
-| 2.1 (in work) | `6d41e7f` and later | metal-only change on the 2.0 base, built by `make signoff` with the 2.0 base; all four configurations SIGNOFF PASS in the working build; no clean-checkout release run yet (`runs/metal-eco-2.1.rst`) |
+| 2.1 (tag `v2.1`) | `a08022e` | `make signoff`, `make release` and `make views` from a clean checkout; `make signoff` rebuilds the 2.0 base from `rtl/` and applies the metal-only change of `eco/`; four configurations SIGNOFF PASS (`runs/release-2.1.rst`, `runs/metal-eco-2.1.rst`) |
 | 2.0 (tag `v2.0`) | `4636e0b` | `make signoff`, `make release` and `make views` from a clean checkout, both levels SIGNOFF PASS (`runs/release-2.0.rst`) |
 | 1.1 (tag `v1.1`) | `7566b2b` | as above, with release 1.0 rebuilt and its ECO applied, four levels SIGNOFF PASS (`runs/release-1.1.rst`) |
 | 1.0 (tag `v1.0`) | `57ef7b5` | `make signoff` and `make release`, both levels SIGNOFF PASS (`runs/release-1.0.rst`) |
@@ -232,6 +242,7 @@ Other entry points:
 | `make release` | the sign-off command's release bars on the four configurations side by side, after `make signoff` |
 | `make spare-pictures` | pictures of both levels' spare clusters and used spares |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, spare cell lists) of the signed-off levels, with their checks and the integration reports |
+| `make views-compare` | the 2.1 views against views of the 2.0 base, abstract and timing arcs, after `make views` |
 | `make integration-doc` | copies the generated tables and drop map of the last views run into `doc/` |
 | `make extra-drc` | the kit's extra DRC rules on the top, in a sign-off run of their own |
 | `make antenna-strict` | the kit's antenna deck with diffusion counted layer by layer, on the top's GDS |
