@@ -12,6 +12,7 @@ other points is compared by its smallest and largest entries. Exits with 1
 where a pin, an arc or a table is in one view only."""
 
 import argparse
+import collections
 import re
 import sys
 
@@ -31,6 +32,7 @@ def arcs_of(path):
     text = open(path).read()
     starts = [(match.start(), match.group(1)) for match in PIN.finditer(text)]
     arcs = {}
+    seen = collections.Counter()
     for number, (start, pin) in enumerate(starts):
         end = starts[number + 1][0] if number + 1 < len(starts) else len(text)
         body = text[start:end]
@@ -42,7 +44,10 @@ def arcs_of(path):
             group = body[group_start:group_end]
             key = (pin, attribute(group, "related_pin"), attribute(group, "timing_type"),
                    attribute(group, "timing_sense"))
-            count = sum(1 for other in arcs if other[:4] == key)
+            # Arcs of one pin from one pin and of one type are told apart
+            # by their order.
+            count = seen[key]
+            seen[key] += 1
             tables = {}
             for name, values in TABLE.findall(group):
                 tables.setdefault(name, []).extend(float(value) for value in NUMBER.findall(values))
