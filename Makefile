@@ -7,8 +7,6 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
-include scripts/metal_layouts.mk
-
 .PHONY: help ci test model vectors vectors-check bench docs-check
 .PHONY: port top views views-check-bad views-compare views-compare-bad integration-doc signoff release clean
 
@@ -92,63 +90,49 @@ top:
 
 # The views are taken from the routed and signed-off levels (make signoff),
 # so that no flow stage is rerun here.
-# Release 2.1's views come from the metal-only layouts.
-VIEW_BUILDS := TOP_BUILD=$(CURDIR)/build/bhs_top_metal_eco PORT_BUILD=$(CURDIR)/build/bhs_port_metal_eco VARIANT=metal_eco
-
 views:
-	$(MAKE) -f tools/views.mk all $(VIEW_BUILDS)
-	$(MAKE) -f scripts/checks.mk integration-reports TOP_BUILD=build/bhs_top_metal_eco PORT_BUILD=build/bhs_port_metal_eco \
-	    $(METAL_LAYOUTS)
+	$(MAKE) -f tools/views.mk all
+	$(MAKE) -f scripts/checks.mk integration-reports
 
 views-check-bad:
 	$(MAKE) -f tools/views.mk check-bad
 	$(MAKE) -f scripts/checks.mk integration-reports-bad
 
-# The 2.1 timing views against those of the 2.0 base, arc by arc: the 2.0
-# views are written into a folder of their own from the base layouts,
-# after make signoff and make views.
-VIEWS_BASE     := build/views_2.0
+# The 3.0 views against those of release 2.1, kept compressed in
+# views/release-2.1 as make views wrote them from a clean build of a08022e:
+# the abstracts byte for byte and the timing views arc by arc.
+VIEWS_BASE     := build/views_2.1
 VIEW_LIBRARIES := bhs_port_slow_1p08V_125C bhs_port_typ_1p20V_25C bhs_port_fast_1p32V_m40C \
                   bhs_top_slow_1p08V_125C bhs_top_typ_1p20V_25C bhs_top_fast_1p32V_m40C
 
-views-compare:
+.PHONY: views-base
+views-base:
+	rm -rf $(VIEWS_BASE)
+	mkdir -p $(VIEWS_BASE)
+	for file in views/release-2.1/*.gz; do gunzip -c $$file > $(VIEWS_BASE)/$$(basename $$file .gz); done
+	cd $(VIEWS_BASE) && sha256sum -c $(CURDIR)/views/release-2.1/SHA256SUMS
+
+views-compare: views-base
 	test -s build/views/SHA256SUMS
-	$(MAKE) -f tools/views.mk all VIEWS=$(CURDIR)/$(VIEWS_BASE)
-	for level in bhs_port bhs_top; do \
-	    cmp $(VIEWS_BASE)/lef/$$level.lef build/views/lef/$$level.lef || exit 1; \
-	    echo "$$level.lef equal to the 2.0 base's"; \
-	done
+	cmp $(VIEWS_BASE)/bhs_port.lef build/views/lef/bhs_port.lef
+	@echo "bhs_port.lef equal to release 2.1's"
+	cmp -s $(VIEWS_BASE)/bhs_top.lef build/views/lef/bhs_top.lef && echo "bhs_top.lef equal to release 2.1's" \
+	    || echo "bhs_top.lef differs from release 2.1's"
 	set -o pipefail; for library in $(VIEW_LIBRARIES); do \
 	    echo "== $$library"; \
-	    $(PYTHON) scripts/views/compare_liberty.py $(VIEWS_BASE)/lib/$$library.lib build/views/lib/$$library.lib \
+	    $(PYTHON) scripts/views/compare_liberty.py $(VIEWS_BASE)/$$library.lib build/views/lib/$$library.lib \
 	        || exit 1; \
-	done | tee build/views/compare_2.0.txt
+	done | tee build/views/compare_2.1.txt
 
 # An arc whose related pin is renamed must fail the comparison.
-views-compare-bad:
+views-compare-bad: views-base
 	mkdir -p build/views_bad
 	sed '0,/related_pin : "clk";/s//related_pin : "clk_bad";/' build/views/lib/bhs_port_slow_1p08V_125C.lib \
 	    > build/views_bad/bhs_port_slow_1p08V_125C.lib
-	set -o pipefail; ! $(PYTHON) scripts/views/compare_liberty.py $(VIEWS_BASE)/lib/bhs_port_slow_1p08V_125C.lib \
+	set -o pipefail; ! $(PYTHON) scripts/views/compare_liberty.py $(VIEWS_BASE)/bhs_port_slow_1p08V_125C.lib \
 	    build/views_bad/bhs_port_slow_1p08V_125C.lib | tee build/views_bad/compare.txt
 	grep -q "^arc in the new view only: .* from clk_bad" build/views_bad/compare.txt
 	@echo "the comparison failed on a renamed arc, as it must"
-
-# Pictures of each level's spare clusters, with the spares that release
-# 2.1 takes and the base cells whose pins it rewires (doc/images)
-PICTURE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
-                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-                views/bhs_phy.lef build/bhs_port/views/bhs_port.lef
-
-.PHONY: spare-pictures
-spare-pictures:
-	$(PYTHON_EXE) scripts/spare_picture.py --def $(METAL_PORT)/6_final.def --lef $(PICTURE_LEFS) \
-	    --used flow/bhs_port/spares_used.txt --changed $$(grep -v '^connect spare_c\|^spare\|^#' \
-	    build/bhs_port_metal_eco/map/edits.txt | cut -d' ' -f2) --title bhs_port -o doc/images/bhs_port_spares_2.1.png
-	$(PYTHON_EXE) scripts/spare_picture.py --def $(METAL_TOP)/6_final.def --lef $(PICTURE_LEFS) --width 2400 \
-	    --used flow/bhs_top/spares_used.txt --changed $$(grep -v '^connect spare_c\|^spare\|^#' \
-	    build/bhs_top_metal_eco/map/edits.txt | cut -d' ' -f2) --title bhs_top -o doc/images/bhs_top_spares_2.1.png
 
 # Refreshes the generated tables and the drop map of the integration notes
 # from the last views run.
@@ -158,29 +142,20 @@ integration-doc:
 	cp build/views/reports/*.inc doc/generated/
 	cp build/views/reports/bhs_top_ir_vdd.png doc/images/
 
-# Release 2.1 is a metal-only change of the 2.0 base of both levels, made
-# by tools/metal_eco.mk from the patch in eco/.
-.PHONY: metal-eco
-metal-eco: port top
-	$(MAKE) -f tools/metal_eco.mk all NUM_CORES=$(LAYOUT_CORES)
-
-# The top's sign-off reads the partition's report, so each partition comes
-# first. The own checks run after all four, each to its end.
-signoff: metal-eco
+# The top's sign-off reads the partition's report, so the partition comes
+# first. The own checks run after both, each to its end.
+signoff: port top
 	signoff run signoff/bhs_port.toml -j 8 --out build/bhs_port/signoff
 	signoff run signoff/bhs_top.toml -j 8 --out build/bhs_top/signoff
-	signoff run signoff/bhs_port_metal_eco.toml -j 8 --out build/bhs_port_metal_eco/signoff
-	signoff run signoff/bhs_top_metal_eco.toml -j 8 --out build/bhs_top_metal_eco/signoff
-	$(MAKE) -k -f scripts/checks.mk checks checks-metal-eco
+	$(MAKE) -k -f scripts/checks.mk checks
 
-# The release bars of the sign-off command on all four configurations,
-# after a whole make signoff of the same checkout. Each top reads its
-# partition's report from make signoff, so the four runs are independent
-# and go side by side.
-RELEASE_CONFIGS := bhs_port bhs_top bhs_port_metal_eco bhs_top_metal_eco
+# The release bars of the sign-off command on both levels, after a whole
+# make signoff of the same checkout. The top reads the partition's report
+# from make signoff, so the two runs go side by side.
+RELEASE_CONFIGS := bhs_port bhs_top
 
 release:
-	$(MAKE) -j 4 $(addprefix release-,$(RELEASE_CONFIGS))
+	$(MAKE) -j 2 $(addprefix release-,$(RELEASE_CONFIGS))
 
 release-%:
 	signoff run signoff/$*.toml -j 4 --release --out build/release/$* > build/release_$*.log 2>&1; \

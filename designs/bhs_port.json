@@ -60,7 +60,9 @@
       "+test=phy_rx",
       "+test=fir",
       "+test=vectors",
-      "+test=ties"
+      "+test=ties",
+      "+test=saturation",
+      "+test=lock_lost"
     ]
   },
   "spec": "doc/specification.rst",

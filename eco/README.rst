@@ -6,8 +6,8 @@ A functional change to a released partition is made as an ECO, so that the
 released databases stay as they are. Two stages take the same patches: the
 functional stage below, which places new cells, and the metal-only stage
 of section 5, which builds the change from the spare cells of release 2.0.
-The patch of release 2.1 is ``release-2.1.patch``, and ``faults`` holds the
-tie-rule faults of the 2.0 configuration written against the patched copy. The change is written as one or more
+The change of release 2.1 was such a patch. Release 3.0 carries it in
+``rtl/``, so the folder holds no patch. A change is written as one or more
 patches in this folder, against ``rtl/``, ``tb/``, ``model/`` and
 ``tests/`` (``patch -p1`` from the repository root). ``make eco`` applies
 them to a copy of the sources, synthesizes the patched partition with the

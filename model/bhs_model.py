@@ -10,7 +10,7 @@ SUBBANDS = 8
 PORTS = 5
 PHY_PORT = 4
 UNROUTED = 7
-CHIP_ID = 0x4B480001
+CHIP_ID = 0x4B480002
 
 # ------------------------------------------------------------------------
 # Register addresses
@@ -118,10 +118,20 @@ def fir_output(taps, coefficients, line):
     line[m] is the tap word x[m] as (i, q, subband, sos, epoch, guard).
     Returns (i, q) of the output word.
     """
+    i, q, _ = fir_output_saturated(taps, coefficients, line)
+    return i, q
+
+
+def fir_output_saturated(taps, coefficients, line):
+    """As fir_output, with a flag for a saturated part of an unmuted word.
+
+    Returns (i, q, saturated).
+    """
     ncoef = (taps + 1) // 2
     centre = line[8 * (taps - 1) // 2]
     epoch = centre[4]
     result = []
+    saturated = False
     for part in (0, 1):
         acc = coefficients[ncoef - 1] * centre[part]
         for j in range(ncoef - 1):
@@ -133,10 +143,12 @@ def fir_output(taps, coefficients, line):
             if far[4] == epoch:
                 pre_add += far[part]
             acc += coefficients[j] * pre_add
-        result.append(saturate12(round_half_even(acc)))
+        rounded = round_half_even(acc)
+        result.append(saturate12(rounded))
+        saturated = saturated or rounded != saturate12(rounded)
     if centre[5]:
-        return 0, 0
-    return result[0], result[1]
+        return 0, 0, False
+    return result[0], result[1], saturated
 
 
 # ------------------------------------------------------------------------
@@ -166,6 +178,7 @@ class Destination:
         self.pending = list(RESET_MAP)
         self.epoch = [0] * SUBBANDS
         self.collision = False
+        self.saturated = False
         self.valid = self.valid_map()
         self.colliding = self.has_collision()
 
@@ -181,8 +194,9 @@ class Destination:
         self.read_out = (0, 0, NO_RECORDS)
         self.read_data = (0, 0, NO_RECORDS)
         self.line = deque([TAP_IDLE] * self.line_length)
-        self.fir_stages = deque([0, 0, 0])
+        self.fir_stages = deque([(0, False)] * 3)
         self.out = 0
+        self.out_saturated = False
         self.tx_stages = deque([0] * self.tx_length)
 
     # map state
@@ -242,12 +256,14 @@ class Destination:
     def clock(self, bus):
         current = self.slot_output()
 
-        # FIR or transmit delay
+        # FIR or transmit delay. The saturation flag leaves with its word and
+        # sets the sticky bit one edge later.
         if self.filtered:
-            self.out = self.fir_stages.pop()
+            self.saturated = self.saturated or self.out_saturated
+            self.out, self.out_saturated = self.fir_stages.pop()
             centre = self.line[8 * (self.taps - 1) // 2]
-            i, q = fir_output(self.taps, self.coefficients[centre[2]], self.line)
-            self.fir_stages.appendleft(sample_word(i, q, centre[2], centre[3]))
+            i, q, saturated = fir_output_saturated(self.taps, self.coefficients[centre[2]], self.line)
+            self.fir_stages.appendleft((sample_word(i, q, centre[2], centre[3]), saturated))
             self.line.pop()
             self.line.appendleft(current)
         else:
@@ -337,6 +353,8 @@ class BhsModel:
         self.ignored_count = 0
         self.port_status = 0
         self.locked = False
+        self.lock_seen = False
+        self.lock_lost = False
         self.aligned = False
 
         # input stage, receive path and strobe alignment
@@ -483,6 +501,11 @@ class BhsModel:
         for d, index, entry in self.map_writes.pop(self.edge, []):
             self.destinations[d].pending[index] = entry
 
+        # lock lost, one edge after the lock bit falls
+        if self.lock_seen and not self.locked:
+            self.lock_lost = True
+        self.lock_seen = self.locked
+
         self.bus = self.launch()
         self.north_stages.pop()
         self.north_stages.appendleft(tuple(word & 0xFFFFFFF for word in north))
@@ -531,6 +554,8 @@ class BhsModel:
             self.ignored_count = 0
         elif address == ADDR_PORT_STATUS:
             self.port_status &= ~(data & 0x7F)
+            if data & 0x200:
+                self.lock_lost = False
         elif address == ADDR_PHY_GUARD:
             self.phy.guard = data & 0x3F
         elif address == ADDR_PHY_STATUS:
@@ -562,7 +587,7 @@ class BhsModel:
             ADDR_DWELL_INDEX: self.dwell_pointer,
             ADDR_HOP_STATUS:  self.ignored_count | (int(self.pending_hop is not None) << 16)
                               | (int(self.held_hop is not None) << 17),
-            ADDR_PORT_STATUS: self.port_status | (int(self.locked) << 8),
+            ADDR_PORT_STATUS: self.port_status | (int(self.locked) << 8) | (int(self.lock_lost) << 9),
             ADDR_PHY_GUARD:   self.phy.guard,
             ADDR_PHY_STATUS:  int(self.phy.collision),
         }
@@ -582,8 +607,11 @@ class BhsModel:
             destination.coefficients[o][j] = signed12(data)
         elif register == CFG_GUARD:
             destination.guard = data & 0x3F
-        elif register == CFG_STATUS and data & 1:
-            destination.collision = False
+        elif register == CFG_STATUS:
+            if data & 1:
+                destination.collision = False
+            if data & 2:
+                destination.saturated = False
         elif CFG_MAP <= register < CFG_MAP + SUBBANDS:
             return True
         return False
@@ -596,7 +624,7 @@ class BhsModel:
         if register == CFG_GUARD:
             return destination.guard
         if register == CFG_STATUS:
-            return int(destination.collision)
+            return int(destination.collision) | (int(destination.saturated) << 1)
         if CFG_MAP <= register < CFG_MAP + SUBBANDS:
             return destination.active[register - CFG_MAP]
         return 0

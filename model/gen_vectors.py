@@ -191,9 +191,8 @@ def main():
     # the scenario holds what it is meant to hold
     assert collision_reroutes() == COLLISION_REROUTES
     assert [edge - 5 for edge in model.hop_edges] == [512, 1280]
-    assert model.apb_read(bhs.partition_address(1, bhs.CFG_STATUS))[0] == 1
-    assert model.apb_read(bhs.partition_address(0, bhs.CFG_STATUS))[0] == 0
-    assert model.apb_read(bhs.partition_address(2, bhs.CFG_STATUS))[0] == 1
+    # every partition saturates in subbands 3 and 6, and 1 and 2 collide
+    assert [model.apb_read(bhs.partition_address(d, bhs.CFG_STATUS))[0] for d in range(4)] == [2, 3, 3, 2]
     assert model.apb_read(bhs.ADDR_PHY_STATUS)[0] == 1
     south = [bhs.sample_fields(pin[d]) for pin in pins[1280 + 287:] for d in range(4)]
     saturated = sum(1 for i, q, _, _ in south for value in (i, q) if value in (2047, -2048))

@@ -9,7 +9,6 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/four_state.mk
-include scripts/metal_layouts.mk
 
 CHECKS_PYTHON ?= python3
 TIMER         ?= sta -no_init -exit
@@ -75,51 +74,13 @@ need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CH
 .PHONY: check-scan-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad
 .PHONY: check-vdda-bad check-targets-bad integration-reports integration-reports-bad
 .PHONY: mutant-proofs mutant-proofs-bad
-.PHONY: check-spares check-spares-bad checks-metal-eco check-mask-layers check-mask-layers-bad
+.PHONY: check-spares check-spares-bad
 
 checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
         check-clocks check-vdda check-targets check-spares mutant-proofs mutant-assumptions
 
-# Release 2.1: the same checks on the metal-only layouts of both levels.
-# Spares are still held to their 2.0 placement, and the four-state check
-# runs on the patched sources.
-
-checks-metal-eco:
-	$(MAKE) -k -f scripts/checks.mk check-scan-port check-scan-top check-shift-cut check-four-state \
-	    check-flat-timing check-clocks check-vdda check-targets check-spares \
-	    $(METAL_LAYOUTS) \
-	    PORT_LEF=build/bhs_port_metal_eco/views/bhs_port.lef FOUR_STATE_ROOT=build/eco/src \
-	    CHECKS_OUT=build/checks_metal_eco
-	$(MAKE) -f scripts/checks.mk check-mask-layers CHECKS_OUT=build/checks_metal_eco
-
-# Mask layers that the metal-only change redrew, from a comparison of each
-# level's 2.0 and 2.1 GDS. The base layers and the grid-only layers must
-# be unchanged.
-GDS_PYTHON  ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
-PORT_METALS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
-TOP_METALS  := $(PORT_METALS) TopVia1 TopMetal1
-
-check-mask-layers:
-	$(call need,$(PORT_RESULTS)/6_final.gds $(METAL_PORT)/6_final.gds $(TOP_RESULTS)/6_final.gds $(METAL_TOP)/6_final.gds)
-	mkdir -p $(CHECKS_OUT)
-	$(GDS_PYTHON) scripts/gds_layer_diff.py --before $(PORT_RESULTS)/6_final.gds --after $(METAL_PORT)/6_final.gds \
-	    --top bhs_port --threads 4 --expect $(PORT_METALS) | tee $(CHECKS_OUT)/mask_layers_port.txt
-	$(GDS_PYTHON) scripts/gds_layer_diff.py --before $(TOP_RESULTS)/6_final.gds --after $(METAL_TOP)/6_final.gds \
-	    --top bhs_top --threads 4 --expect $(TOP_METALS) | tee $(CHECKS_OUT)/mask_layers_top.txt
-
-# One Activ box added to the 2.1 partition must fail the comparison.
-check-mask-layers-bad:
-	$(call need,$(PORT_RESULTS)/6_final.gds $(METAL_PORT)/6_final.gds)
-	mkdir -p $(CHECKS_OUT)/mask_bad
-	$(GDS_PYTHON) -c "import klayout.db as db, sys; l = db.Layout(); l.read(sys.argv[1]); \
-	    l.cell('bhs_port').shapes(l.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000)); l.write(sys.argv[2])" \
-	    $(METAL_PORT)/6_final.gds $(CHECKS_OUT)/mask_bad/bad.gds
-	! $(GDS_PYTHON) scripts/gds_layer_diff.py --before $(PORT_RESULTS)/6_final.gds --after $(CHECKS_OUT)/mask_bad/bad.gds \
-	    --top bhs_port --threads 4 --expect $(PORT_METALS) | tee $(CHECKS_OUT)/mask_bad/report.txt
-	grep -q "GDS LAYER DIFF FAIL: changed beyond the allowed layers: Activ" $(CHECKS_OUT)/mask_bad/report.txt
-
 checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
-            check-vdda-bad check-targets-bad check-spares-bad mutant-proofs-bad check-mask-layers-bad \
+            check-vdda-bad check-targets-bad check-spares-bad mutant-proofs-bad \
             mutant-assumptions-bad
 
 # ------------------------------------------------------------------------

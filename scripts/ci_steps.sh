@@ -46,9 +46,6 @@ step docs               make docs-check
 step vectors            make vectors-check
 step port-function      signoff_step signoff/bhs_port.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/port_function
 step top-function       signoff_step signoff/bhs_top.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/top_function
-step eco-sources        make -f tools/metal_eco.mk src
-step eco-model-tests    python3 -m pytest -q build/eco/src/tests
-step eco-function       signoff_step signoff/bhs_port_metal_eco.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/eco_function
 step port-place         make port-ci-place
 step port-equivalence   make port-ci-equivalence
 step port-floorplan     make port-ci-floorplan

@@ -44,3 +44,13 @@ fails = "bench"
 [[fault]]
 patch = "tb/faults/tie_flag_short.patch"
 fails = "bench"
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# Release 3.0 recovers workload power: release 2.1 gave 26.45 mW on the
+# same workload, corner and power settings.
+[[goal]]
+figure = "power_mw"
+max    = 22.5

@@ -43,3 +43,13 @@ model = ["tb/bhs_link_pkg.sv", "tb/bhs_phy_model.sv"]
 # release does, without the single-threaded extra rules.
 [decks]
 extra_rules = false
+
+# ------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------
+
+# Release 3.0 recovers workload power: release 2.1 gave 160.58 mW on the
+# same workload, corner and power settings.
+[[goal]]
+figure = "power_mw"
+max    = 140.0

@@ -24,3 +24,4 @@ tb/bhs_phy_model.sv
 tb/bhs_tb_pkg.sv
 tb/bhs_apb_master.sv
 tb/bhs_tb.sv
+tb/bhs_tb_probe.sv

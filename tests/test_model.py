@@ -263,6 +263,169 @@ def test_fir_saturates_at_the_pins():
 
 
 # ------------------------------------------------------------------------
+# Saturation status, STATUS[1]
+# ------------------------------------------------------------------------
+
+GAIN = [0, 0, 0x7FF]
+
+
+@pytest.mark.parametrize("coefficients, taps, saturated", [
+    (GAIN, [0, 0, 1024, 0, 0], False),                    # 2047 exactly
+    (GAIN, [0, 0, 1025, 0, 0], True),                     # 2049
+    (GAIN, [0, 0, -1024, 0, 0], False),                   # -2047
+    (GAIN, [0, 0, -1025, 0, 0], True),                    # -2049
+    (HALF, [0, 2047, -1, 2047, 0], False),                # 2046.5 to 2046
+    (HALF, [0, 2047, 1, 2047, 0], True),                  # 2047.5 to 2048
+    (HALF, [0, -2048, -1, -2048, 0], False),              # -2048.5 to -2048
+    (HALF, [0, -2048, -3, -2048, 0], True),               # -2049.5 to -2050
+    ([0x7FF, 0x7FF, 0x7FF], [2047] * 5, True),
+])
+def test_fir_saturation_flag(coefficients, taps, saturated):
+    # the I part alone, then the Q part alone
+    for part in (0, 1):
+        line = [bhs.TAP_IDLE] * 33
+        for index, value in enumerate(taps):
+            line[8 * index] = (value, 0, 0, 0, 0, False) if part == 0 else (0, value, 0, 0, 0, False)
+        assert bhs.fir_output_saturated(5, coefficients, line)[2] == saturated
+
+
+def test_fir_saturation_flag_under_the_guard():
+    line = line_of([0, 0, 2047, 0, 0])
+    assert bhs.fir_output_saturated(5, GAIN, line) == (2047, -2048, True)
+    line[16] = tap(2047, -2047, guard=True)
+    assert bhs.fir_output_saturated(5, GAIN, line) == (0, 0, False)
+
+
+def spike_values(spikes, level=(10, -10)):
+    """Constant small samples, with the (i, q) of spikes at their (port, cycle)."""
+    def values(port, cycle):
+        return spikes.get((port, cycle), level)
+    return values
+
+
+def saturating_model(partition, source, subbands=range(8)):
+    model = bhs.BhsModel()
+    load_schedule(model, [{partition: identity_map(source)}])
+    for o in subbands:
+        for j, value in enumerate(GAIN):
+            assert not model.apb_write(bhs.partition_address(partition, 4 * o + j), value)
+    return model
+
+
+def status_reader(partition, log, writes=None):
+    """Log STATUS before every cycle, and apply writes {cycle: data} there."""
+    address = bhs.partition_address(partition, bhs.CFG_STATUS)
+
+    def at_cycle(cycle, model):
+        log[cycle] = model.apb_read(address)[0]
+        if writes and cycle in writes:
+            assert not model.apb_write(address, writes[cycle])
+    return at_cycle
+
+
+def test_saturation_sets_status_one_edge_after_its_word():
+    # the word of input cycle 600 leaves at 887 on subband 600 mod 8
+    model = saturating_model(2, 0)
+    log = {}
+    inputs, outputs = run(model, 1000, spike_values({(0, 600): (1500, 0)}),
+                          strobes=[(100, 100)], at_cycle=status_reader(2, log))
+    assert fields(outputs[887][2])[:2] == (2047, 0)
+    assert all(log[n] == 0 for n in range(888))
+    assert all(log[n] == 2 for n in range(888, 1000))
+    for d in (0, 1, 3):
+        assert model.apb_read(bhs.partition_address(d, bhs.CFG_STATUS))[0] == 0
+
+
+def test_saturation_at_the_limit_never_sets_status():
+    model = saturating_model(2, 0)
+    log = {}
+    spikes = {(0, 600): (1024, -1024), (0, 640): (-1024, 1024)}
+    inputs, outputs = run(model, 1000, spike_values(spikes), strobes=[(100, 100)],
+                          at_cycle=status_reader(2, log))
+    assert fields(outputs[887][2])[:2] == (2047, -2047)
+    assert fields(outputs[927][2])[:2] == (-2047, 2047)
+    assert all(value == 0 for value in log.values())
+
+
+def test_saturation_on_q_alone():
+    model = saturating_model(1, 3)
+    inputs, outputs = run(model, 1000, spike_values({(3, 605): (0, -1500)}), strobes=[(100, 100)])
+    assert fields(outputs[892][1])[:2] == (0, -2048)
+    assert model.apb_read(bhs.partition_address(1, bhs.CFG_STATUS))[0] == 2
+
+
+def test_saturation_muted_by_the_guard_never_sets_status():
+    model = bhs.BhsModel()
+    map_a = list(IDENTITY_UNROUTED)
+    map_a[2] = bhs.map_entry(0, 2)
+    map_b = list(map_a)
+    map_b[2] = bhs.map_entry(1, 2)
+    load_schedule(model, [{0: map_a}, {0: map_b}])
+    for j, value in enumerate(GAIN):
+        model.apb_write(bhs.partition_address(0, 4 * 2 + j), value)
+    model.apb_write(bhs.partition_address(0, bhs.CFG_GUARD), 4)
+
+    # map B from the slot at 768: samples 0 to 3 of port 1 are muted, and
+    # sample 4 is the first to saturate the output
+    log = {}
+    levels = {0: (100, -100), 1: (1500, 0)}
+    inputs, outputs = run(model, 768 + 287 + 300, constant_values(levels),
+                          strobes=[(100, 100), (600, 600)], at_cycle=status_reader(0, log))
+    first = 768 + 287 + 8 * 4 + 2
+    for k in range(4):
+        assert fields(outputs[768 + 287 + 8 * k + 2][0])[:2] == (0, 0)
+    assert fields(outputs[first][0])[:2] == (2047, 0)
+    assert all(log[n] == 0 for n in range(first + 1))
+    assert log[first + 1] == 2
+
+
+@pytest.mark.parametrize("offset, expected", [(-2, 2), (-1, 2), (0, 2), (1, 0), (2, 0)])
+def test_saturation_clear_against_a_set(offset, expected):
+    # The word at 887 sets STATUS[1] at the edge that ends cycle 887. A
+    # clear written before cycle 887 + offset meets that edge at offset 0,
+    # where the set wins. The word at 857 has set the bit already.
+    model = saturating_model(2, 0)
+    log = {}
+    spikes = {(0, 570): (1500, 0), (0, 600): (1500, 0)}
+    inputs, outputs = run(model, 1000, spike_values(spikes), strobes=[(100, 100)],
+                          at_cycle=status_reader(2, log, {887 + offset: 2}))
+    assert log[884] == 2
+    assert log[890] == expected
+    assert log[999] == expected
+
+
+def test_saturation_clear_is_bit_one_alone():
+    model = saturating_model(2, 0)
+    run(model, 1000, spike_values({(0, 600): (1500, 0)}), strobes=[(100, 100)])
+    address = bhs.partition_address(2, bhs.CFG_STATUS)
+    assert model.apb_read(address)[0] == 2
+    model.apb_write(address, 1)
+    assert model.apb_read(address)[0] == 2
+    model.apb_write(address, 2)
+    assert model.apb_read(address)[0] == 0
+
+
+def test_core_reset_clears_saturation_until_the_next():
+    model = saturating_model(2, 0)
+    run(model, 1000, spike_values({(0, 600): (1500, 0)}), strobes=[(100, 100)])
+    address = bhs.partition_address(2, bhs.CFG_STATUS)
+    assert model.apb_read(address)[0] == 2
+
+    # full scale at the reset coefficients passes unsaturated
+    model.reset()
+    assert model.apb_read(address)[0] == 0
+    load_schedule(model, [{2: identity_map(0)}])
+    inputs, outputs = run(model, 1000, spike_values({(0, 600): (2047, -2048)}), strobes=[(100, 100)])
+    assert fields(outputs[887][2])[:2] == (2047, -2048)
+    assert model.apb_read(address)[0] == 0
+
+    for j, value in enumerate(GAIN):
+        model.apb_write(bhs.partition_address(2, 4 * (600 % 8) + j), value)
+    run(model, 1000, spike_values({(0, 600): (1500, 0)}))
+    assert model.apb_read(address)[0] == 2
+
+
+# ------------------------------------------------------------------------
 # Hop with guard 0 and guard 4 (old samples 30, 31 and new samples)
 # ------------------------------------------------------------------------
 
@@ -557,7 +720,7 @@ def test_phy_locks_in_step_and_mutes_on_errors():
         for d in (0, 4):
             assert iq(outputs[m][d]) == (0 if muted else iq(inputs[n][4]))
     status = model.apb_read(bhs.ADDR_PORT_STATUS)[0]
-    assert status == (1 << 8) | (1 << 6)
+    assert status == (1 << 9) | (1 << 8) | (1 << 6)
 
 
 @pytest.mark.parametrize("offset", [-3, -2, -1, 1, 2, 3])
@@ -611,12 +774,98 @@ def test_port_flags_from_the_first_slot_start():
 
 
 # ------------------------------------------------------------------------
+# Lock lost, PORT_STATUS[9]
+# ------------------------------------------------------------------------
+
+def bad_word(*cycles, step=False):
+    """Link words with bad check bits, or good ones out of step, at cycles."""
+    def rx_word(cycle, sample):
+        if cycle not in cycles:
+            return bhs.link_word(sample)
+        if step:
+            return bhs.link_word(sample ^ (1 << 27))
+        return bhs.link_word(sample) ^ (1 << 28)
+    return rx_word
+
+
+def port_status_reader(log, writes=None):
+    def at_cycle(cycle, model):
+        log[cycle] = model.apb_read(bhs.ADDR_PORT_STATUS)[0]
+        if writes and cycle in writes:
+            assert not model.apb_write(bhs.ADDR_PORT_STATUS, writes[cycle])
+    return at_cycle
+
+
+def lock_fall(log):
+    """First cycle whose PORT_STATUS reads the lock bit low after it was high."""
+    locked = False
+    for cycle in sorted(log):
+        if log[cycle] & (1 << 8):
+            locked = True
+        elif locked:
+            return cycle
+    return None
+
+
+@pytest.mark.parametrize("step", [False, True])
+def test_lock_lost_one_edge_after_the_lock_bit_falls(step):
+    model = bhs.BhsModel()
+    log = {}
+    run(model, 1000, random_values(9), rx_word=bad_word(300, step=step),
+        at_cycle=port_status_reader(log))
+    fall = lock_fall(log)
+    assert fall is not None
+    assert all(log[n] & (1 << 9) == 0 for n in range(fall + 1))
+    assert all(log[n] & (1 << 9) for n in range(fall + 1, 1000))
+    assert log[999] & (1 << 8)
+
+
+@pytest.mark.parametrize("offset, expected", [(-2, 1), (-1, 1), (0, 1), (1, 0), (2, 0)])
+def test_lock_lost_clear_against_a_loss(offset, expected):
+    # find the cycle of the set, then clear around it after an earlier loss
+    log = {}
+    run(bhs.BhsModel(), 1000, random_values(9), rx_word=bad_word(300),
+        at_cycle=port_status_reader(log))
+    fall = lock_fall(log)
+    log = {}
+    run(bhs.BhsModel(), 1000, random_values(9), rx_word=bad_word(20, 300),
+        at_cycle=port_status_reader(log, {fall + offset: 1 << 9}))
+    assert log[fall - 3] & (1 << 9)
+    assert (log[fall + 3] >> 9) & 1 == expected
+    assert (log[999] >> 9) & 1 == expected
+
+
+def test_lock_lost_is_sticky_and_clears_on_bit_nine_alone():
+    model = bhs.BhsModel()
+    run(model, 1200, random_values(9), rx_word=bad_word(300, 700))
+    assert model.apb_read(bhs.ADDR_PORT_STATUS)[0] == (1 << 9) | (1 << 8) | (1 << 6)
+    model.apb_write(bhs.ADDR_PORT_STATUS, 0x7F)
+    assert model.apb_read(bhs.ADDR_PORT_STATUS)[0] == (1 << 9) | (1 << 8)
+    model.apb_write(bhs.ADDR_PORT_STATUS, 1 << 9)
+    assert model.apb_read(bhs.ADDR_PORT_STATUS)[0] == 1 << 8
+
+
+def test_core_reset_clears_lock_lost_and_never_sets_it():
+    model = bhs.BhsModel()
+    run(model, 1000, random_values(9), rx_word=bad_word(300))
+    assert model.apb_read(bhs.ADDR_PORT_STATUS)[0] == (1 << 9) | (1 << 8) | (1 << 6)
+
+    # the reset drops the lock, which then comes back at the first slot start
+    model.reset()
+    assert model.apb_read(bhs.ADDR_PORT_STATUS)[0] == 0
+    log = {}
+    run(model, 1000, random_values(9), at_cycle=port_status_reader(log))
+    assert any(value & (1 << 8) for value in log.values())
+    assert all(value & (1 << 9) == 0 for value in log.values())
+
+
+# ------------------------------------------------------------------------
 # Register file
 # ------------------------------------------------------------------------
 
 def test_register_errors_and_reset_values():
     model = bhs.BhsModel()
-    assert model.apb_read(bhs.ADDR_ID) == (0x4B480001, False)
+    assert model.apb_read(bhs.ADDR_ID) == (0x4B480002, False)
     assert model.apb_read(bhs.ADDR_DWELL_COUNT) == (64, False)
     assert model.apb_read(bhs.partition_address(0, 4 * 3 + 2)) == (0x400, False)
     assert model.apb_read(0x0030) == (0, True)
@@ -656,7 +905,7 @@ def test_read_only_and_unaligned_accesses_are_refused():
             (bhs.ADDR_DWELL_INDEX, bhs.ADDR_PHY_MAP + 12, bhs.ADDR_SLOT_REF,
              bhs.dwell_address(0, 5, 0), bhs.partition_address(2, bhs.CFG_MAP + 5),
              bhs.partition_address(2, bhs.CFG_GUARD))] == state
-    assert model.apb_read(bhs.ADDR_ID) == (0x4B480001, False)
+    assert model.apb_read(bhs.ADDR_ID) == (0x4B480002, False)
 
     # undefined partition registers still take writes without an error
     assert not model.apb_write(bhs.partition_address(2, 0x22), 0x15)
