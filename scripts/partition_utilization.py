@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------
 # partition_utilization.py
-# Placed partition utilization against the planned 52%
+# Placed partition utilization on the fixed outline
 # ------------------------------------------------------------------------
 
 import argparse
@@ -9,8 +9,9 @@ import sys
 
 from layout_files import LayoutError, core_box, lef_macros, read_def
 
-TARGET_PCT = 52.0
-TOLERANCE_PCT = 1.0
+# The outline was fixed from 52% at the 1.0 freeze. From release 3.0 the
+# utilization is a result on that outline, held to at most 55%.
+MAX_PCT = 55.0
 
 
 def main():
@@ -65,8 +66,8 @@ def main():
     print("spare cells              INFO  %.0f um2 in %d cells" % (spare_area, spares))
     print("SRAMs                    INFO  %.0f um2" % sram_area)
     print("with spares              INFO  %.1f%%" % with_spares)
-    state = "PASS" if abs(percent - TARGET_PCT) <= TOLERANCE_PCT else "FAIL"
-    print("utilization              %s  %.1f%% against %.0f%% +/- %.0f" % (state, percent, TARGET_PCT, TOLERANCE_PCT))
+    state = "PASS" if percent <= MAX_PCT else "FAIL"
+    print("utilization              %s  %.1f%% against at most %.0f%%" % (state, percent, MAX_PCT))
     print("PARTITION UTILIZATION %s" % state)
     return 0 if state == "PASS" else 1
 

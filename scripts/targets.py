@@ -27,7 +27,7 @@ ELSEWHERE = (
     ("throughput", "sign-off goals on the testbench FIGURE lines"),
     ("setup and hold per level", "sign-off timing"),
     ("static IR drop", "sign-off ir"),
-    ("partition utilization 52%", "partition_utilization.py"),
+    ("partition utilization at most 55%", "partition_utilization.py"),
     ("port register skew, insertion delay", "clock_report.tcl"),
     ("VDDA current density", "vdda_current.py"),
     ("flat timing and port budgets", "flat_timing/flat_timing.py"),
