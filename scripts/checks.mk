@@ -297,11 +297,16 @@ check-utilization-bad:
 	grep -q "not a DEF" $(CHECKS_OUT)/utilization_bad.txt
 	@echo "utilization failed on the empty DEF, as it must"
 
+# Insertion and skew are read at the slow corner on the sign-off command's
+# own extraction of each level, which flat timing reads too.
+TOP_CLOCK_SPEF  ?= $(dir $(TOP_SIGNOFF_REPORT))parasitics/slow_1p08V_125C.spef
+PORT_CLOCK_SPEF ?= $(dir $(PORT_SIGNOFF_REPORT))parasitics/slow_1p08V_125C.spef
+
 check-clocks:
-	$(call need,$(TOP_NETLIST) $(PORT_NETLIST) $(TOP_SPEF) $(PORT_SPEF))
+	$(call need,$(TOP_NETLIST) $(PORT_NETLIST) $(TOP_CLOCK_SPEF) $(PORT_CLOCK_SPEF))
 	mkdir -p $(CHECKS_OUT)
-	env FLAT_LIBS="$(SLOW_LIBS)" FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_SPEF) \
-	    FLAT_PORT_NETLIST=$(PORT_NETLIST) FLAT_PORT_SPEF=$(PORT_SPEF) FLAT_INSTANCES="$(INSTANCES)" \
+	env FLAT_LIBS="$(SLOW_LIBS)" FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_CLOCK_SPEF) \
+	    FLAT_PORT_NETLIST=$(PORT_NETLIST) FLAT_PORT_SPEF=$(PORT_CLOCK_SPEF) FLAT_INSTANCES="$(INSTANCES)" \
 	    FLAT_SDC=constraints/bhs_top_func.sdc FLAT_PARASITICS=extracted \
 	    $(TIMER) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_OUT)/clock_report.log | grep -v "^Warning"; \
 	    test $${PIPESTATUS[0]} -eq 0 && grep -q "^CLOCK REPORT PASS" $(CHECKS_OUT)/clock_report.log
