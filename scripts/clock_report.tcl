@@ -65,6 +65,24 @@ incr failures [expr {$state eq "FAIL"}]
 puts [format "insertion delay          %s  %.3f ns of %.1f ns at %s, over %d registers" \
           $state $latest $insertion_limit $latest_pin [dict size $clock_pins]]
 
+# Latest register groups, named by instance path with indices dropped. The
+# hop table words are listed too, since they sit behind a clock gate.
+set group_latest {}
+dict for {pin arrival} $clock_pins {
+    set group [regsub -all {\[[0-9]+\]} [lindex [split $pin $] 0] ""]
+    set group [regsub {^spare_c[0-9]+_.*} $group spares]
+    set group [join [lrange [split $group .] 0 1] .]
+    if {![dict exists $group_latest $group] || $arrival > [lindex [dict get $group_latest $group] 0]} {
+        dict set group_latest $group [list $arrival $pin]
+    }
+}
+set shown 0
+foreach {group entry} [lsort -real -stride 2 -index {1 0} -decreasing $group_latest] {
+    if {[incr shown] <= 10 || [string match u_hop_ctrl.entries* $group]} {
+        puts [format "latest %-26s INFO  %.3f ns at %s" $group {*}$entry]
+    }
+}
+
 # ------------------------------------------------------------------------
 # Port registers of both levels
 # ------------------------------------------------------------------------

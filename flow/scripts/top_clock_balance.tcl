@@ -5,7 +5,7 @@
 
 set block    [ord::get_db_block]
 set pad_cell      sg13g2_buf_4
-set pad_most      12
+set pad_most      24
 set pad_tolerance 0.07
 
 proc arrival {iterm} {
@@ -118,9 +118,11 @@ set ::trunk_clock [get_full_name [get_property [get_pins [[lindex $partition_tap
 # ------------------------------------------------------------------------
 
 # An early group gets buffers ahead of its tap, one at a time, while the
-# next one brings its mean arrival closer to the target. A late group,
-# such as one behind clock gates, is left as it is, and so is a group of
-# another clock's registers behind a clock mux.
+# next one brings its mean arrival closer to the target. Arrival is taken
+# at the registers, so a gated group counts its gate's delay. Gated groups
+# are fed ahead of the branches and so start early. A late group is left
+# as it is, and so is a group of another clock's registers behind a clock
+# mux.
 set pad_master [[ord::get_db] findMaster $pad_cell]
 foreach tap $group_taps {
     set registers [tap_registers $tap]
@@ -152,8 +154,9 @@ foreach tap $group_taps {
         set step [expr {$now - $last}]
         incr pads
     }
-    puts [format "Clock tap %-22s %4d registers, mean %.3f ns, %d pad buffers, now %.3f ns (target %.3f)" \
-              [$tap getName] [llength $registers] $before $pads $now $target]
+    set latest [tcl::mathfunc::max {*}[lmap iterm $registers {arrival $iterm}]]
+    puts [format "Clock tap %-22s %4d registers, mean %.3f ns, %d pad buffers, now %.3f ns, latest %.3f ns (target %.3f)" \
+              [$tap getName] [llength $registers] $before $pads $now $latest $target]
 }
 
 set pins [lmap tap $partition_taps {

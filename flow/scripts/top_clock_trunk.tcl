@@ -180,12 +180,12 @@ proc clock_cell {iterm} {
     return 0
 }
 
-# Clock gates, wherever they stand, get a tap on their own side of the
-# root, so that their branches do not start at the leaves of another
-# group's tree. Every other load of clk goes to the end region it lies
-# in, or to the strip group of the nearest partition pin.
-set group_names [concat west east [lmap partition $partitions {string map {u_ ""} [$partition getName]}] \
-                     west_gates east_gates]
+# Clock gates get taps of their own, one for each unit's group of words,
+# so that their branches do not start at the leaves of another group's
+# tree. Every other load of clk goes to the end region it lies in, or to
+# the strip group of the nearest partition pin.
+set partition_names [lmap partition $partitions {string map {u_ ""} [$partition getName]}]
+set group_names [concat west east $partition_names]
 foreach name $group_names {
     dict set groups $name {}
 }
@@ -193,7 +193,13 @@ foreach iterm [$clock_net getITerms] {
     if {[lsearch -exact $partition_pins $iterm] >= 0} continue
     lassign [location_of $iterm] x y
     if {[clock_cell $iterm]} {
-        dict lappend groups [expr {$x < $root_x ? "west_gates" : "east_gates"}] $iterm
+        set unit [string map {u_ ""} [lindex [split [[$iterm getInst] getName] .] 0]]
+        set name gates_$unit
+        if {![dict exists $groups $name]} {
+            lappend group_names $name
+            dict set groups $name {}
+        }
+        dict lappend groups $name $iterm
     } elseif {$x < $west_edge} {
         dict lappend groups west $iterm
     } elseif {$x > $east_edge} {
@@ -205,7 +211,7 @@ foreach iterm [$clock_net getITerms] {
                 set nearest $index
             }
         }
-        dict lappend groups [lindex $group_names [expr {$nearest + 2}]] $iterm
+        dict lappend groups [lindex $partition_names $nearest] $iterm
     }
 }
 
@@ -259,7 +265,7 @@ lay_path $root $west_branch [list $root_x $trunk_y $west_branch_x $trunk_y] $rep
 lay_path $root $east_branch [list $root_x $trunk_y $east_branch_x $trunk_y] $repeater_step clk_trunk_east_feed
 
 set tap_nets {}
-foreach partition $partitions pin $partition_pins x $pin_x name [lrange $group_names 2 end-2] {
+foreach partition $partitions pin $partition_pins x $pin_x name $partition_names {
     set branch [expr {$x < $root_x ? $west_branch : $east_branch}]
     set branch_x [expr {$x < $root_x ? $west_branch_x : $east_branch_x}]
 
@@ -273,26 +279,21 @@ foreach partition $partitions pin $partition_pins x $pin_x name [lrange $group_n
 # Group taps
 # ------------------------------------------------------------------------
 
-# A tap in an end region is reached down the column on its side, any
-# other along the trunk and then straight across the strip.
-proc tap_route {branch_x tx ty} {
-    global trunk_y west_edge east_edge west_column east_column
-    if {$tx < $west_edge} {
-        return [list $branch_x $trunk_y $west_column $trunk_y $west_column $ty $tx $ty]
-    }
-    if {$tx > $east_edge} {
-        return [list $branch_x $trunk_y $east_column $trunk_y $east_column $ty $tx $ty]
-    }
-    return [list $branch_x $trunk_y $tx $trunk_y $tx $ty]
-}
-
+# A gated group arrives late by its gate's delay, so its tap is fed ahead
+# of the branches: from the entry buffer on the west side of the root and
+# from the root on the east side. The balance step then pads it to the
+# partitions' arrival like any early group.
 foreach name $group_names {
     set loads [dict get $groups $name]
     if {![llength $loads]} continue
     lassign [tap_point $loads] tx ty
-    set west_side [expr {[string match west* $name] || ($name ni {east east_gates} && $tx < $root_x)}]
+    set west_side [expr {$name eq "west" || ($name ne "east" && $tx < $root_x)}]
     set branch   [expr {$west_side ? $west_branch : $east_branch}]
     set branch_x [expr {$west_side ? $west_branch_x : $east_branch_x}]
+    if {[string match gates_* $name] && !$west_side} {
+        set branch   $root
+        set branch_x $root_x
+    }
 
     # A tap in an end region is reached down the column on its side, any
     # other along the trunk and then straight across the strip.
@@ -302,6 +303,18 @@ foreach name $group_names {
         set route [list $branch_x $trunk_y $east_column $trunk_y $east_column $ty $tx $ty]
     } else {
         set route [list $branch_x $trunk_y $tx $trunk_y $tx $ty]
+    }
+
+    # West of the root a gated tap starts at the entry buffer and follows
+    # the feed's column.
+    if {[string match gates_* $name] && $west_side} {
+        set branch $entry
+        set feed_x [expr {$pin_x0 + 10.0}]
+        if {$tx < $west_edge} {
+            set route [list $feed_x $pin_y0 $west_column $pin_y0 $west_column $ty $tx $ty]
+        } else {
+            set route [list $feed_x $pin_y0 $west_column $pin_y0 $west_column $trunk_y $tx $trunk_y $tx $ty]
+        }
     }
 
     set tap [add_buffer clk_tap_$name $trunk_cell $tx $ty]
