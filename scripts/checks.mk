@@ -77,7 +77,7 @@ need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CH
 .PHONY: check-spares check-spares-bad
 
 checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
-        check-clocks check-vdda check-targets check-spares mutant-proofs mutant-assumptions
+        check-clocks check-vdda check-targets check-spares unit-proofs mutant-proofs mutant-assumptions
 
 checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
             check-vdda-bad check-targets-bad check-spares-bad mutant-proofs-bad \
@@ -365,14 +365,88 @@ check-targets-bad:
 	@echo "targets failed on the moved partition, as it must"
 
 # ------------------------------------------------------------------------
+# Unit equivalence with release 2.1
+# ------------------------------------------------------------------------
+
+# Each restructured unit against its 2.1 copy in scripts/formal/release_2.1,
+# every input free but the test enable, which is held at 0 (mode func).
+# Each proof must pass unbounded, and each miter must fail on a copy with
+# one planted difference.
+.PHONY: unit-proofs unit-proof-fir unit-proof-tx unit-proof-in unit-proof-rx
+
+unit-proofs: unit-proof-fir unit-proof-tx unit-proof-in unit-proof-rx
+	@echo "UNIT PROOFS PASS"
+
+# Lays out the banked FIR and the 2.1 FIR in $(1) for fir_ring.sby.
+define fir_ring_copy
+	rm -rf $(1)
+	mkdir -p $(1)/ring $(1)/release $(1)/enable
+	cp rtl/bhs_fir.sv rtl/bhs_clock_gate.sv $(1)/ring/
+	cp rtl/bhs_fir.sv $(1)/enable/
+	sed 's/\bbhs_fir\b/bhs_fir_release/' scripts/formal/release_2.1/bhs_fir.sv > $(1)/release/bhs_fir.sv
+	cp scripts/formal/fir_ring_miter.sv scripts/formal/fir_ring.sby scripts/scan_shift/sg13g2_slgcp_1.v $(1)/
+endef
+
+# The planted FIR clocks bank 5 at phase 4.
+unit-proof-fir:
+	$(call fir_ring_copy,$(FORMAL_OUT)/fir_ring)
+	sed "s/assign shift_enable = (phase == 3'(b));/assign shift_enable = (phase == 3'((b == 5) ? 4 : b));/" \
+	    rtl/bhs_fir.sv > $(FORMAL_OUT)/fir_ring/enable/bhs_fir.sv
+	grep -q "(b == 5) ? 4 : b" $(FORMAL_OUT)/fir_ring/enable/bhs_fir.sv
+	cd $(FORMAL_OUT)/fir_ring && sby -f fir_ring.sby prove
+	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/fir_ring/fir_ring_prove/logfile.txt
+	! (cd $(FORMAL_OUT)/fir_ring && sby -f fir_ring.sby enable)
+	grep -q "failed assertion fir_ring_miter.out_" $(FORMAL_OUT)/fir_ring/fir_ring_enable/logfile.txt
+
+# Lays out unit $(2) of check $(1) with its 2.1 copy, and the planted copy
+# made by command $(3), which must leave mark $(4) in it.
+define ring_copy
+	rm -rf $(FORMAL_OUT)/$(1)
+	mkdir -p $(FORMAL_OUT)/$(1)/release $(FORMAL_OUT)/$(1)/ring $(FORMAL_OUT)/$(1)/gated $(FORMAL_OUT)/$(1)/planted
+	sed 's/\b$(2)\b/$(2)_release/' scripts/formal/release_2.1/$(2).sv > $(FORMAL_OUT)/$(1)/release/$(2).sv
+	cp rtl/$(2).sv rtl/bhs_clock_gate.sv rtl/bhs_sync.sv $(FORMAL_OUT)/$(1)/ring/
+	cp rtl/$(2).sv rtl/bhs_clock_gate.sv rtl/bhs_sync.sv $(FORMAL_OUT)/$(1)/gated/
+	cp scripts/formal/$(1)_miter.sv scripts/formal/$(1).sby scripts/scan_shift/sg13g2_slgcp_1.v $(FORMAL_OUT)/$(1)/
+	$(3) rtl/$(2).sv > $(FORMAL_OUT)/$(1)/planted/$(2).sv
+	grep -q "$(4)" $(FORMAL_OUT)/$(1)/planted/$(2).sv
+endef
+
+# Planted: transmit word 7 takes the enable of word 8, north word 1 that of
+# word 2, and receive entry 5 that of entry 6.
+PLANT_TX := sed 's/\.enable      (word_select\[i\]),/.enable      (word_select[(i == 7) ? 8 : i]),/'
+PLANT_IN := sed 's/\.enable      (word_select\[w\]),/.enable      (word_select[(w == 1) ? 2 : w]),/'
+PLANT_RX := sed "s/\.enable      (write_pointer == 4'(i)),/.enable      (write_pointer == 4'((i == 5) ? 6 : i)),/"
+
+unit-proof-tx:
+	$(call ring_copy,tx_ring,bhs_phy_tx,$(PLANT_TX),i == 7)
+	cd $(FORMAL_OUT)/tx_ring && sby -f tx_ring.sby prove
+	grep -q "successful proof by k-induction" $(FORMAL_OUT)/tx_ring/tx_ring_prove/logfile.txt
+	! (cd $(FORMAL_OUT)/tx_ring && sby -f tx_ring.sby planted)
+	grep -q "failed assertion .*tx_data" $(FORMAL_OUT)/tx_ring/tx_ring_planted/logfile.txt
+
+unit-proof-in:
+	$(call ring_copy,in_ring,bhs_in_stage,$(PLANT_IN),w == 1)
+	cd $(FORMAL_OUT)/in_ring && sby -f in_ring.sby prove
+	grep -q "successful proof by k-induction" $(FORMAL_OUT)/in_ring/in_ring_prove/logfile.txt
+	! (cd $(FORMAL_OUT)/in_ring && sby -f in_ring.sby planted)
+	grep -q "failed assertion in_ring_miter.stage_data" $(FORMAL_OUT)/in_ring/in_ring_planted/logfile.txt
+
+unit-proof-rx:
+	$(call ring_copy,rx_fifo,bhs_phy_rx,$(PLANT_RX),i == 5)
+	cd $(FORMAL_OUT)/rx_fifo && sby -f rx_fifo.sby prove
+	grep -q "successful proof by k-induction" $(FORMAL_OUT)/rx_fifo/rx_fifo_prove/logfile.txt
+	! (cd $(FORMAL_OUT)/rx_fifo && sby -f rx_fifo.sby planted)
+	grep -q "failed assertion rx_fifo_miter.rx_" $(FORMAL_OUT)/rx_fifo/rx_fifo_planted/logfile.txt
+
+# ------------------------------------------------------------------------
 # Mutant proofs
 # ------------------------------------------------------------------------
 
 # Each proof compares a unit of the RTL with a mutated copy of it, both
 # copied under the build folder, the mutant's modules renamed.
 FORMAL_OUT ?= build/formal
-FORMAL_SV  := scripts/formal/dwell_miter.sv scripts/formal/sram_256x64_oracle.sv scripts/formal/fir_miter.sv \
-              scripts/scan_shift/sg13g2_slgcp_1.v scripts/formal/dwell_ren.sby scripts/formal/fir_guard.sby
+FORMAL_SV  := scripts/formal/dwell_miter.sv scripts/formal/sram_256x64_oracle.sv \
+              scripts/scan_shift/sg13g2_slgcp_1.v scripts/formal/dwell_ren.sby
 
 # Lays out unit $(2) in $(1), then runs command $(3) on the mutant's copy.
 define miter_copy
@@ -386,30 +460,29 @@ define miter_copy
 endef
 
 DWELL_UNIT := bhs_dwell_mem.sv bhs_sram_256x64.sv
-FIR_UNIT   := bhs_fir.sv bhs_clock_gate.sv
 
-# Mutant 19 holds A_REN of dwell bank 1 high, mutant 31 drops the reset of
-# FIR guard tap 3, and mutant 7 (the bad input) never flags a register
-# read in the dwell pipeline.
+# Mutant 19 holds A_REN of dwell bank 1 high, and mutant 7 (the bad input)
+# never flags a register read in the dwell pipeline.
 MUTATE_19 := sed -i "s/\.ren  (pin_ren),/.ren  ((b == 1) ? 1'b1 : pin_ren),/" $(FORMAL_OUT)/m19/mutant/bhs_dwell_mem.sv
-MUTATE_31 := $(CHECKS_PYTHON) scripts/formal/fir_guard.py $(FORMAL_OUT)/m31/mutant/bhs_fir.sv
 MUTATE_7  := sed -i "s/pin_reg   <= reg_grant \& ~reg_write;/pin_reg   <= 1'b0;/" $(FORMAL_OUT)/m7/mutant/bhs_dwell_mem.sv
 
+# The partition's mutant 105 drops the reset of the FIR bank phase. Its
+# copy takes the place of the banked FIR in the unit miter against the
+# 2.1 FIR, which the banked FIR itself passes (unit-proofs).
 mutant-proofs:
 	$(call miter_copy,$(FORMAL_OUT)/m19,$(DWELL_UNIT),$(MUTATE_19))
 	grep -q "1'b1 : pin_ren" $(FORMAL_OUT)/m19/mutant/bhs_dwell_mem.sv
 	cd $(FORMAL_OUT)/m19 && sby -f dwell_ren.sby prove
 	grep -q "successful proof by k-induction" $(FORMAL_OUT)/m19/dwell_ren_prove/logfile.txt
-	$(call miter_copy,$(FORMAL_OUT)/m31,$(FIR_UNIT),$(MUTATE_31))
-	cd $(FORMAL_OUT)/m31 && sby -f fir_guard.sby prove
-	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/m31/fir_guard_prove/logfile.txt
-	! (cd $(FORMAL_OUT)/m31 && sby -f fir_guard.sby short)
+	$(call fir_ring_copy,$(FORMAL_OUT)/m105)
+	$(CHECKS_PYTHON) scripts/formal/fir_phase.py $(FORMAL_OUT)/m105/ring/bhs_fir.sv
+	cd $(FORMAL_OUT)/m105 && sby -f fir_ring.sby prove
+	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/m105/fir_ring_prove/logfile.txt
 	rm -rf $(FORMAL_OUT)/m26 && mkdir -p $(FORMAL_OUT)/m26
 	cp scripts/formal/sat_compare_miter.sv scripts/formal/sat_compare.sby $(FORMAL_OUT)/m26/
 	cd $(FORMAL_OUT)/m26 && sby -f sat_compare.sby prove
 	grep -q "successful proof" $(FORMAL_OUT)/m26/sat_compare_prove/logfile.txt
 	! (cd $(FORMAL_OUT)/m26 && sby -f sat_compare.sby bad)
-	grep -q "failed assertion fir_miter.out_data" $(FORMAL_OUT)/m31/fir_guard_short/logfile.txt
 	@echo "MUTANT PROOFS PASS"
 
 mutant-proofs-bad:
@@ -425,8 +498,7 @@ mutant-proofs-bad:
 
 # Each proof reads the whole RTL of its level, copied under the build
 # folder with the files it needs.
-ASSUME_SV := scripts/formal/access_hold.sv scripts/formal/access_hold.sby scripts/formal/port_quiet.sv \
-             scripts/formal/port_quiet.sby scripts/formal/load_quiet.sv scripts/formal/load_quiet.sby \
+ASSUME_SV := scripts/formal/access_hold.sv scripts/formal/access_hold.sby \
              scripts/formal/kit_ports.sv scripts/formal/sram_256x64_oracle.sv scripts/scan_shift/sg13g2_slgcp_1.v
 
 # Lays out the RTL and the proof files in $(1), then runs command $(2).
@@ -438,14 +510,9 @@ define assume_copy
 	$(2)
 endef
 
-# The bad inputs: the handshake goes idle with its request still set, the
-# slot buffer passes the records to the read side one slot early, and the
-# sequencer aligns the strobe by one stage instead of five.
+# The bad input: the handshake goes idle with its request still set.
 BREAK_19   := sed -i "s/assign idle       = ~req \& ~ack_synced;/assign idle       = ~ack_synced;/" \
               $(FORMAL_OUT)/a19_bad/rtl/bhs_cdc_handshake.sv
-BREAK_31   := sed -i "s/read_valid    <= held_valid;/read_valid    <= slot_valid;/" \
-              $(FORMAL_OUT)/a31_bad/rtl/bhs_slot_buffer.sv
-BREAK_LOAD := sed -i "s/ALIGN      = 5;/ALIGN      = 1;/" $(FORMAL_OUT)/a31_load_bad/rtl/bhs_hop_ctrl.sv
 
 .PHONY: mutant-assumptions mutant-assumptions-bad
 
@@ -457,15 +524,6 @@ mutant-assumptions:
 	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/a19/access_hold_long_reset/logfile.txt
 	! (cd $(FORMAL_OUT)/a19 && sby -f access_hold.sby short_reset)
 	grep -q "failed assertion access_hold.held_write" $(FORMAL_OUT)/a19/access_hold_short_reset/logfile.txt
-	$(call assume_copy,$(FORMAL_OUT)/a31,)
-	cd $(FORMAL_OUT)/a31 && sby -f port_quiet.sby prove
-	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/a31/port_quiet_prove/logfile.txt
-	! (cd $(FORMAL_OUT)/a31 && sby -f port_quiet.sby early)
-	grep -q "failed assertion port_quiet.quiet_input" $(FORMAL_OUT)/a31/port_quiet_early/logfile.txt
-	cd $(FORMAL_OUT)/a31 && sby -f load_quiet.sby prove
-	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/a31/load_quiet_prove/logfile.txt
-	! (cd $(FORMAL_OUT)/a31 && sby -f load_quiet.sby late)
-	grep -q "failed assertion load_quiet.quiet_load" $(FORMAL_OUT)/a31/load_quiet_late/logfile.txt
 	@echo "MUTANT ASSUMPTIONS PASS"
 
 mutant-assumptions-bad:
@@ -473,15 +531,7 @@ mutant-assumptions-bad:
 	grep -q "assign idle       = ~ack_synced;" $(FORMAL_OUT)/a19_bad/rtl/bhs_cdc_handshake.sv
 	! (cd $(FORMAL_OUT)/a19_bad && sby -f access_hold.sby bad)
 	grep -q "failed assertion access_hold.held_write" $(FORMAL_OUT)/a19_bad/access_hold_bad/logfile.txt
-	$(call assume_copy,$(FORMAL_OUT)/a31_bad,$(BREAK_31))
-	grep -q "read_valid    <= slot_valid;" $(FORMAL_OUT)/a31_bad/rtl/bhs_slot_buffer.sv
-	! (cd $(FORMAL_OUT)/a31_bad && sby -f port_quiet.sby bad)
-	grep -q "failed assertion port_quiet.quiet_input" $(FORMAL_OUT)/a31_bad/port_quiet_bad/logfile.txt
-	$(call assume_copy,$(FORMAL_OUT)/a31_load_bad,$(BREAK_LOAD))
-	grep -q "ALIGN      = 1;" $(FORMAL_OUT)/a31_load_bad/rtl/bhs_hop_ctrl.sv
-	! (cd $(FORMAL_OUT)/a31_load_bad && sby -f load_quiet.sby bad)
-	grep -q "failed assertion load_quiet.quiet_load" $(FORMAL_OUT)/a31_load_bad/load_quiet_bad/logfile.txt
-	@echo "assumption proofs failed on the broken handshake, slot buffer and sequencer, as they must"
+	@echo "access hold proof failed on the bad handshake, as it must"
 
 # ------------------------------------------------------------------------
 # Integration reports

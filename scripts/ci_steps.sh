@@ -46,6 +46,7 @@ step docs               make docs-check
 step vectors            make vectors-check
 step port-function      signoff_step signoff/bhs_port.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/port_function
 step top-function       signoff_step signoff/bhs_top.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/top_function
+step unit-proofs        make -j 4 -f scripts/checks.mk unit-proofs
 step port-place         make port-ci-place
 step port-equivalence   make port-ci-equivalence
 step port-floorplan     make port-ci-floorplan
