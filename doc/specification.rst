@@ -129,6 +129,14 @@ its write pointer needs two ``clk`` synchronizer stages before the read side
 may trust it, so edge n + 5 is the first at which the word can be launched.
 The FIFO entry read at n + 5 was written at least two full cycles earlier.
 
+From release 3.0 the three north delays are a ring of three words for each
+port behind the ungated pin register. A 2-bit index counts 0, 1, 2 from a core
+reset. In every cycle the word under the index is read through the select,
+since it holds the pin word of three cycles before, and takes the current pin
+word at the next edge. Each index has one clock gate for its words of the four
+ports, opened when the index points at it. The output equals delay 3 of the
+table in every cycle.
+
 The PHY transmit path (``bhs_phy_tx``) delays the slot buffer output by 21
 cycles in all, the same as the FIR, and its last register drives the
 ``u_phy`` ``tx_data`` pins at n + 287. The PHY routes are measured at the
@@ -180,6 +188,14 @@ chips' slot timing into step is a system condition of the integration notes.
 ``bhs_phy_tx`` takes the PHY destination's slot buffer output, sets I and Q to
 zero where the guard flag is set, adds the check bits and registers the link
 word at ``tx_data``. During a core reset ``tx_data`` is zero.
+
+From release 3.0 the transmit delay is a ring of 20 words with a 5-bit write
+index that counts 0 to 19 from a core reset. In every cycle the word under the
+index, written 20 cycles before, is read into ``tx_data`` and takes the new
+muted word at the same edge. Each word sits behind its own clock gate, opened
+when the index points at it. ``tx_data`` stays an ungated register. Each
+receive FIFO entry sits behind a clock gate on ``rx_clk`` that opens when the
+write pointer points at it, so an entry is clocked once in 16 cycles.
 
 5.1 Lock-lost status
 --------------------
@@ -269,6 +285,19 @@ until a slot has been written whole.
 {I, Q, epoch, guard flag, subband, slot start} every cycle. The taps are
 x[8j], 8 cycles apart, so each tap holds a sample of the same subband, and
 x[0] is the newest. The centre is c = x[8 x (TAPS - 1)/2].
+
+From release 3.0 the line behind x[0] is held in eight banks of TAPS - 1
+words. A free-running 3-bit phase counter, reset to 0 with the core, opens
+the clock gates of bank ph in the cycle in which it reads ph, and that bank
+then shifts (word 1 takes x[0], word k takes word k - 1). Tap j >= 1 reads
+word j of bank ph through an 8:1 select, which holds x[0] of 8j cycles
+before, so every tap, epoch tag and centre flag equals that of the shifted
+line in every cycle, and reads zero before it has been written after a
+reset. The bank is chosen by the phase and never by the subband field,
+because a slot reference change in traffic can make that field skip values.
+Each word keeps its epoch tag, and the subband, slot start and guard flag
+are kept in words 1 .. NCOEF - 1 only. Each word of a bank has its own clock
+gate, and all gates of a bank share its enable.
 
 A tap whose epoch differs from the centre's reads zero, so a reroute never
 mixes samples of the old and new sources, and the old source's last samples
@@ -498,18 +527,29 @@ are added along every trunk path at most 1,200 um apart. Trunk nets route
 on Metal5 and TopMetal1 under the rule ``clock_trunk`` (twice the width
 and twice the spacing of each layer), and their cells and nets are kept
 from repair. The sink groups are the west region, the east region, the
-strip registers nearest to each partition pin, and the clock gates on
-each side of the root. Gates have their own taps so that their branches
-start at the trunk and not at the leaves of another group's tree. End
-region taps are reached down the column beside the outer partition on
-their side.
+strip registers nearest to each partition pin, and the clock gates of each
+unit. Gates have their own taps so that their branches start at the trunk
+and not at the leaves of another group's tree. From release 3.0 each
+unit's gates have a tap of their own, fed ahead of the branches: from the
+entry buffer west of the root and from the root east of it. End region
+taps are reached down the column beside the outer partition on their side.
 
 After the tree is built, ``flow/scripts/top_clock_balance.tcl`` takes the
 partitions' clock arrival as the pin arrival plus the ``max_clock_tree_path``
 of the partition's timing view at the pin's slew. A group whose mean
 register arrival is earlier gets pad buffers ahead of its tap, one at a
-time, until the next would not bring it closer. Groups behind gates are
-later than the partitions and are left as they are. On the layout of
+time, until the next would not bring it closer. The arrival is taken at
+the registers, so a gated group counts its gate's delay. Until release 2.1
+the gated groups were later than the partitions and were left as they
+were, which put the latest hop table word at 2.562 ns on the sign-off
+extraction of the 2.0 layout. Fed ahead of the branches, they now start
+early and are padded like any other group.
+
+Inside the partition the clock pin drives two taps. The main tap takes
+every register, and the gate tap takes the clock gates and has a tree of
+its own (``flow/scripts/bhs_port_gate_tap.tcl``). Behind a leaf of the main
+tree the gated banks of the FIR would arrive late by the gate's delay, and
+the tree builder would then delay every other register to match. On the layout of
 release 2.0 the insertion delay is 2.414 ns at the slow corner and the port
 registers lie within 0.237 ns of their mean arrival. On that of release 1.0
 the earliest port registers of the four partitions lay within 0.016 ns of
@@ -830,6 +870,12 @@ Release    Change                                               Reason
            both levels on the routed 2.0 databases              cells of 2.0 (section 13.2), so the
                                                                 base layers are kept. The new ``ID``
                                                                 tells 2.1 from 2.0.
+3.0        new base of both levels from the RTL of 2.1 with     workload power of 2.1 was 26.45 mW a
+           the FIR delay line, the PHY transmit delay and the   partition and 160.58 mW at the top,
+           north delays as rings of gated words and the         mostly in registers that shift in
+           receive FIFO entries gated (sections 3, 5 and 8),    every cycle although each word is
+           and the top's clock gates fed ahead of the trunk's   read once in several cycles
+           branches (section 11.1)
 =========  ===================================================  ======================================
 
 Release 1.1 keeps the latency, throughput, register map and ports of 1.0, and
@@ -840,4 +886,8 @@ built again from the RTL, with the spare cells of section 13.2, and the four
 partitions still share one netlist. Release 2.1 keeps the ports, latency,
 throughput and limits of 2.0, and every cell of both levels in its place.
 Only the wiring of the metal and via layers changes, and the four
-partitions still share one netlist.
+partitions still share one netlist. Release 3.0 keeps the function, ports,
+pins and their order, register map (``ID`` reads 0x4B480002), latency,
+throughput, scan structure, outline, floorplan, power grid and limits of
+2.1. Both levels are built again from the RTL, the four partitions still
+share one netlist, and the partition's abstract is that of 2.1.
