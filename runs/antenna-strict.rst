@@ -24,6 +24,19 @@ reports nothing on it. The strict copy fails it on every layer:
    Ant.b_TopMetal2          1 markers
    antenna (strict)             FAIL  7 markers
 
+Top of release 2.1
+------------------
+
+The strict copy ran at 4 threads on the top's GDS of the release 2.1 build,
+a clean checkout of the release commit a08022e built with ``make signoff``
+(``runs/release-2.1.rst``). That is the metal-only top with the 2.1
+partitions in it (SHA-256 begins ``205c15d4``, the hand-off GDS). It found
+no marker in 628 s.
+
+.. code-block:: text
+
+   antenna (strict)             PASS  0 markers
+
 Top of release 2.0
 ------------------
 

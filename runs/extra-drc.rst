@@ -9,6 +9,30 @@ extra-drc``, ``--only drc`` at 4 threads, its own output folder). The
 command splits the deck into the main rules (front end, back end, wells)
 and six parts of the extra rules, and runs them side by side.
 
+Release 2.1
+-----------
+
+The kit's extra rules ran on the metal-only top of the release 2.1 build, a
+clean checkout of the release commit a08022e built with ``make signoff``
+(``runs/release-2.1.rst``). The configuration is
+``signoff/bhs_top_metal_eco_drc.toml`` of commit a60c385, copied into that
+checkout: the 2.1 top's files, the same locked limits, ``extra_rules =
+true`` and a patience of 8, run with ``--only drc`` at 4 threads. The
+machine ran other work beside it.
+
+It passed after 8,116 s (135 minutes) and found no marker in any part:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8116 s
+           note: black boxes, not checked inside: bhs_port (passed in build/bhs_port_metal_eco/signoff/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The 2.1 partition's own sign-off run covers the kit's main and extra rules
+on its GDS, and passed in the same build, so the extra rules are checked on
+both levels of release 2.1.
+
 Release 2.0
 -----------
 
