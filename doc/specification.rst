@@ -296,8 +296,8 @@ line in every cycle, and reads zero before it has been written after a
 reset. The bank is chosen by the phase and never by the subband field,
 because a slot reference change in traffic can make that field skip values.
 Each word keeps its epoch tag, and the subband, slot start and guard flag
-are kept in words 1 .. NCOEF - 1 only. Each word of a bank has its own clock
-gate, and all gates of a bank share its enable.
+are kept in words 1 .. NCOEF - 1 only. Each bank sits behind one clock
+gate.
 
 A tap whose epoch differs from the centre's reads zero, so a reroute never
 mixes samples of the old and new sources, and the old source's last samples
@@ -545,11 +545,10 @@ were, which put the latest hop table word at 2.562 ns on the sign-off
 extraction of the 2.0 layout. Fed ahead of the branches, they now start
 early and are padded like any other group.
 
-Inside the partition the clock pin drives two taps. The main tap takes
-every register, and the gate tap takes the clock gates and has a tree of
-its own (``flow/scripts/bhs_port_gate_tap.tcl``). Behind a leaf of the main
-tree the gated banks of the FIR would arrive late by the gate's delay, and
-the tree builder would then delay every other register to match. On the layout of
+Inside the partition the tree builder balances the FIR's gated banks
+against the rest of the tree, so every register of the partition arrives
+about as late as the banks, and the timing view's clock tree path is
+0.2 ns longer than in release 2.1. On the layout of
 release 2.0 the insertion delay is 2.414 ns at the slow corner and the port
 registers lie within 0.237 ns of their mean arrival. On that of release 1.0
 the earliest port registers of the four partitions lay within 0.016 ns of

@@ -95,11 +95,8 @@ export SPARE_KEEPOUT_UM      = 421.44 438.48 547.20 748.44
 # Clock tree and repair
 # ------------------------------------------------------------------------
 
-# The clock gates get a tap of their own ahead of the tree, which the hook
-# adds to CTS_ARGS. Liberty's fanout limit of 8 binds the tree's leaves
-# too. CTS_ARGS replaces the flow's own arguments, so the cluster size is
-# repeated there.
-export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/bhs_port_gate_tap.tcl
+# Liberty's fanout limit of 8 binds the tree's leaves too. CTS_ARGS replaces
+# the flow's own arguments, so the cluster size is repeated there.
 CTS_CLUSTER_SIZE = 8
 CTS_MAX_SKEW     = 0.15
 export CTS_ARGS  = -sink_clustering_enable -repair_clock_nets \
