@@ -17,10 +17,6 @@ export SIGNOFF_SDC_TCL := $(abspath $(dir $(realpath $(shell command -v signoff)
 export NUM_CORES
 LAYPNR      := $(shell command -v laypnr)
 
-# The partition's clock gate tap builds a tree of its own, which laypnr's
-# tree builder would otherwise delay to spare hold buffers (CTS-0957).
-export CTS_TREE_ARGS := -no_tree_balance
-
 # ------------------------------------------------------------------------
 # Paths
 # ------------------------------------------------------------------------
