@@ -7,8 +7,8 @@
 
 # A hold miss into a register is harmless in shift mode only if nothing
 # that the register holds can reach a scan chain while scan_en is high.
-# The netlist shows this when every load of the register's output is the
-# functional D pin of a scan flop whose scan enable is driven from the
+# The netlist shows this when every load of the register's output, through
+# buffers, is the functional D pin of a scan flop whose scan enable is driven from the
 # scan_en port through buffers and an even number of inverters: with scan_en high each such flop
 # takes its scan input, and the register's value goes nowhere.
 
@@ -104,7 +104,20 @@ def main():
         root = module.nets.find(register.pins["Q"][0])
         if root in outputs:
             problems.append("drives an output port")
-        loads = [(instance, pin) for instance, pin in net_pins.get(root, []) if instance is not register]
+        loads = []
+        pending = [root]
+        for _ in range(MAX_STAGES):
+            if not pending:
+                break
+            net = pending.pop()
+            for instance, pin in net_pins.get(net, []):
+                if instance is register or pin in OUTPUT_PINS:
+                    continue
+                # Hold buffers may stand between the register and its load.
+                if instance.cell.startswith(BUFFER_PREFIX) and pin == "A" and "X" in instance.pins:
+                    pending.append(module.nets.find(instance.pins["X"][0]))
+                    continue
+                loads.append((instance, pin))
         if not loads:
             problems.append("has no load")
         for instance, pin in loads:
