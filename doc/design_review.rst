@@ -556,3 +556,155 @@ Case  Answer in the stage
 9     An inverter may be a nand2 or a nor2 with both inputs joined where no
       inverter is left within reach.
 ====  =========================================================================
+
+7 Power recovery review
+=======================
+
+A reviewer with no part in the power changes of release 3.0 was given the
+requirements, the specification, section 14 of the plan, the 2.1 RTL and
+power breakdown (``runs/power-3.0.rst``) and the chosen changes P1 (FIR
+phase banks), T1 (PHY transmit ring), T2 (gated receive FIFO entries), T3
+(north delay rings) and F1 (gate taps of the top's trunk). It worked them
+through the function, the budgets, timing, scan and the clock plan. Its
+one experiment was a reduced-width miter of the FIR delay line, run as a
+bounded check to depth 56 with every input free. Cases 1 to 4 were set for
+the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 42 8 30 16
+
+   * - Case
+     - Finding and failing case
+     - Severity
+     - Answer in 3.0
+     - Covering run
+   * - 1
+     - The insertion delay on the sign-off extraction of the 2.0 layout reads
+       2.562 ns at ``u_hop_ctrl.entries[200]``, over the planned 2.5 ns.
+       The gated group's mean was 2.097 ns against a target of 1.948 ns with
+       no pad, because the balance only pads early groups. The balance still
+       aims at mean arrivals on placement parasitics, which read about
+       0.15 ns early against the extraction.
+     - medium
+     - Each unit's gates get their own tap, fed ahead of the branches, and
+       are padded like any other group (F1). The hop table words now read
+       2.05 to 2.38 ns. The latest register of the whole design moved into
+       the partitions (case 5).
+     - ``check-clocks`` on the sign-off extraction, which now lists the
+       latest register groups
+   * - 2
+     - The FIR's 8:1 selects take about 5,400 to 9,900 um2 against about
+       2,600 um2 left in the 51% to 53% band, beside the accumulator path.
+       The 55% limit holds only on the function-cell count.
+     - medium
+     - The partition utilization is held to at most 55% on the function
+       cells, with the spares stated beside it. Synthesis adds 7,100 um2, and
+       placement gives 54.0% (54.6% with spares). Global routing ends without
+       overflow, and the FIR region carries 24% to 25% of Metal2 and Metal3.
+     - ``check-utilization``, global route report
+   * - 3
+     - Banks chosen by the subband field differ from the 2.1 line at the
+       third step after a ``SLOT_REF`` change with the field free. Banks
+       chosen by the phase counter equal it to depth 56. The counter's reset
+       value does not matter, since every bank is read 8 cycles after its
+       last write.
+     - medium
+     - The phase counter chooses the banks. The unit miter proves the banked
+       FIR equal to the 2.1 FIR unbounded, and the mutant that drops the
+       phase reset (105) is proved equivalent.
+     - ``unit-proofs``, ``mutant-proofs``
+   * - 4
+     - The estimate rule leaves out the data-pin energy of ring words, whose
+       input toggles in every cycle, about 2 mW in all, and counts the north
+       pin registers among those that T3 gates. The top's own saving is then
+       5.2 to 6.5 mW against the 4.8 mW needed, with a thin margin.
+     - medium
+     - T2 was added beside T1 and T3 before the RTL, and the measured figures
+       stand in ``runs/power-3.0.rst``. The partition's saving alone, four
+       times over, carries the top's target.
+     - sign-off ``power`` of both levels
+   * - 5
+     - The FIR's gated banks become the partition's latest clock sinks, and
+       the tree builder balances the rest of the partition's tree to them.
+       The timing view's clock tree path feeds the top's balance target, so
+       insertion and port-register skew move toward their limits.
+     - high
+     - Confirmed: the view's path at the lowest slew rose from 0.764 to
+       0.962 ns. A gate tap of its own inside the partition and one tap
+       per eight gates were tried and read later on the sign-off
+       extraction, and per-word gates made the tree longer. The insertion
+       delay stays over 2.5 ns and is listed as open.
+     - ``check-clocks``, ``runs/power-3.0.rst`` section 4
+   * - 6
+     - Hold from ungated registers into gated words (stage 0 into bank word
+       1, the muted word into the transmit ring, capture into the entries,
+       pin register into the north ring) needs buffers that no area
+       estimate holds.
+     - medium
+     - Hold is repaired by the flow and met at both levels and flat at the
+       fast corner. The area is part of the measured utilization.
+     - sign-off ``slack``, flat timing
+   * - 7
+     - One gate per index across the four north ports drives 112 words
+       spread over about 2,750 um, whose subtree becomes a late sink.
+     - medium
+     - The shared gate stays. Its registers are not among the latest groups
+       of the top on the sign-off extraction.
+     - ``check-clocks``
+   * - 8
+     - The 2.1 transmit stages were spread across the die. A ring has one
+       write net and a 20:1 read, and spread again it makes cross-die paths.
+     - medium
+     - The ring is placed by the flow without a region. Setup and hold of
+       the ring paths are met at both corners.
+     - sign-off ``slack``, flat timing
+   * - 9
+     - ``tx_data`` stays ungated. Later launch from the ring words helps hold,
+       and the setup path of about 3.5 ns holds.
+     - low
+     - Holds.
+     - flat timing, PHY arcs
+   * - 10
+     - The receive FIFO gates see ``clk`` in shift mode through
+       ``bhs_clock_mux`` and are opened by ``scan_en``. An entry changes at
+       the same ``rx_clk`` edge as in 2.1, later by the gate's delay, and
+       is still read about two cycles after it is written.
+     - low
+     - Holds. The sign-off crossing check accepts the entries as before.
+     - sign-off ``crossings``, locked receive tests
+   * - 11
+     - The miters hold the test enable at 0, so they leave out shift mode and
+       the gate cell's latch, and a single-clock miter says nothing of the
+       receive crossing.
+     - medium
+     - The receive FIFO miter runs with both clocks and both resets free.
+       The gate is the kit's latch model in every miter. Shift mode is left
+       to the scan shift simulation and the equivalence check.
+     - ``unit-proofs``, scan shift, sign-off ``equiv``
+   * - 12
+     - A centre-flag or epoch mutant in the new logic shows only at hop and
+       guard edges, which the locked bench skips around short slots.
+     - medium
+     - No survivor of the sign-off draws lies in the new logic, and every
+       bank and ring mutant drawn is caught. No new test file was added, so
+       such mutants rest on the unit miters alone.
+     - sign-off ``mutants``
+   * - 13
+     - An asynchronous reset clears gated registers without an edge, and
+       removal at the banks is tighter at the fast corner.
+     - low
+     - Holds. Removal is met at both corners.
+     - sign-off ``slack``
+   * - 14
+     - Every bank word keeps its epoch bit, and the epoch comes through the
+       same select as its data.
+     - low
+     - Holds.
+     - unit miter
+   * - 15
+     - Chains pass through gated words, which are open in shift, and about
+       ten registers are added.
+     - low
+     - Holds.
+     - scan shift simulation
