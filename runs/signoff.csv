@@ -2,18 +2,18 @@ name,figure,value
 bhs_port,bench_latency_cycles,287
 bhs_port,bench_latency_spread_cycles,0
 bhs_port,bench_throughput_permille,1000
-bhs_port,cell_area_um2,230304
+bhs_port,cell_area_um2,241326
 bhs_port,core_area_um2,604202
 bhs_port,die_area_um2,617553
 bhs_port,excepted_endpoints,0
 bhs_port,exceptions,4
-bhs_port,hold_slack_ns,0.03069
+bhs_port,hold_slack_ns,0.041073
 bhs_port,period_ns,7.14
-bhs_port,power_mw,26.4572
-bhs_port,setup_slack_ns,0.186074
-bhs_port,synth_cells,9327
-bhs_port,timed_endpoints,13414
-bhs_port,wire_length_um,490465
+bhs_port,power_mw,19.7457
+bhs_port,setup_slack_ns,0.165568
+bhs_port,synth_cells,9890
+bhs_port,timed_endpoints,13468
+bhs_port,wire_length_um,589502
 bhs_port_metal_eco,bench_latency_cycles,287
 bhs_port_metal_eco,bench_latency_spread_cycles,0
 bhs_port_metal_eco,bench_throughput_permille,1000
@@ -32,19 +32,19 @@ bhs_port_metal_eco,wire_length_um,492532
 bhs_top,bench_latency_cycles,287
 bhs_top,bench_latency_spread_cycles,0
 bhs_top,bench_throughput_permille,1000
-bhs_top,cell_area_um2,318313
+bhs_top,cell_area_um2,333258
 bhs_top,core_area_um2,4.39105e+06
 bhs_top,die_area_um2,4.51771e+06
-bhs_top,excepted_endpoints,1298
+bhs_top,excepted_endpoints,1302
 bhs_top,exceptions,37
-bhs_top,hold_slack_ns,0.066431
+bhs_top,hold_slack_ns,0.046749
 bhs_top,max_delays_ns,7.14
 bhs_top,period_ns,7.14
-bhs_top,power_mw,160.592
-bhs_top,setup_slack_ns,0.411614
-bhs_top,synth_cells,8460
-bhs_top,timed_endpoints,17682
-bhs_top,wire_length_um,1.92956e+06
+bhs_top,power_mw,128.06
+bhs_top,setup_slack_ns,0.421153
+bhs_top,synth_cells,8126
+bhs_top,timed_endpoints,17817
+bhs_top,wire_length_um,1.97883e+06
 bhs_top_metal_eco,bench_latency_cycles,287
 bhs_top_metal_eco,bench_latency_spread_cycles,0
 bhs_top_metal_eco,bench_throughput_permille,1000

@@ -466,7 +466,9 @@ DWELL_UNIT := bhs_dwell_mem.sv bhs_sram_256x64.sv
 MUTATE_19 := sed -i "s/\.ren  (pin_ren),/.ren  ((b == 1) ? 1'b1 : pin_ren),/" $(FORMAL_OUT)/m19/mutant/bhs_dwell_mem.sv
 MUTATE_7  := sed -i "s/pin_reg   <= reg_grant \& ~reg_write;/pin_reg   <= 1'b0;/" $(FORMAL_OUT)/m7/mutant/bhs_dwell_mem.sv
 
-# The partition's mutant 105 drops the reset of the FIR bank phase. Its
+# The top's mutant 27 (26 in release 2.1) holds one bit of the low
+# saturation compare at 0. The partition's mutant 105 drops the reset of
+# the FIR bank phase. Its
 # copy takes the place of the banked FIR in the unit miter against the
 # 2.1 FIR, which the banked FIR itself passes (unit-proofs).
 mutant-proofs:
@@ -478,11 +480,11 @@ mutant-proofs:
 	$(CHECKS_PYTHON) scripts/formal/fir_phase.py $(FORMAL_OUT)/m105/ring/bhs_fir.sv
 	cd $(FORMAL_OUT)/m105 && sby -f fir_ring.sby prove
 	grep -q "engine_0 (abc pdr) returned PASS" $(FORMAL_OUT)/m105/fir_ring_prove/logfile.txt
-	rm -rf $(FORMAL_OUT)/m26 && mkdir -p $(FORMAL_OUT)/m26
-	cp scripts/formal/sat_compare_miter.sv scripts/formal/sat_compare.sby $(FORMAL_OUT)/m26/
-	cd $(FORMAL_OUT)/m26 && sby -f sat_compare.sby prove
-	grep -q "successful proof" $(FORMAL_OUT)/m26/sat_compare_prove/logfile.txt
-	! (cd $(FORMAL_OUT)/m26 && sby -f sat_compare.sby bad)
+	rm -rf $(FORMAL_OUT)/m27 && mkdir -p $(FORMAL_OUT)/m27
+	cp scripts/formal/sat_compare_miter.sv scripts/formal/sat_compare.sby $(FORMAL_OUT)/m27/
+	cd $(FORMAL_OUT)/m27 && sby -f sat_compare.sby prove
+	grep -q "successful proof" $(FORMAL_OUT)/m27/sat_compare_prove/logfile.txt
+	! (cd $(FORMAL_OUT)/m27 && sby -f sat_compare.sby bad)
 	@echo "MUTANT PROOFS PASS"
 
 mutant-proofs-bad:

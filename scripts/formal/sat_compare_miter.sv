@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------
 // sat_compare_miter.sv
-// Low saturation compare against its mutant 26
+// Low saturation compare against its mutant 27
 // ---------------------------------------------------------------------
 
 // BIT is the bit that the mutant holds at 0. The low saturation decision
