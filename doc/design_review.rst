@@ -589,8 +589,8 @@ the review.
      - medium
      - Each unit's gates get their own tap, fed ahead of the branches, and
        are padded like any other group (F1). The hop table words now read
-       2.05 to 2.38 ns. The latest register of the whole design moved into
-       the partitions (case 5).
+       2.469 ns at the latest, and no gated group of the top is among the
+       latest. The insertion stays over 2.5 ns (case 5).
      - ``check-clocks`` on the sign-off extraction, which now lists the
        latest register groups
    * - 2
@@ -601,7 +601,7 @@ the review.
      - The partition utilization is held to at most 55% on the function
        cells, with the spares stated beside it. Synthesis adds 7,100 um2, and
        placement gives 54.0% (54.6% with spares). Global routing ends without
-       overflow, and the FIR region carries 24% to 25% of Metal2 and Metal3.
+       overflow, with Metal2 and Metal3 of the partition 24% and 25% used.
      - ``check-utilization``, global route report
    * - 3
      - Banks chosen by the subband field differ from the 2.1 line at the
@@ -643,14 +643,15 @@ the review.
        estimate holds.
      - medium
      - Hold is repaired by the flow and met at both levels and flat at the
-       fast corner. The area is part of the measured utilization.
+       fast corner (+0.001 ns). The area is part of the measured
+       utilization.
      - sign-off ``slack``, flat timing
    * - 7
      - One gate per index across the four north ports drives 112 words
        spread over about 2,750 um, whose subtree becomes a late sink.
      - medium
-     - The shared gate stays. Its registers are not among the latest groups
-       of the top on the sign-off extraction.
+     - The shared gate stays. Its words read 2.577 ns on the sign-off
+       extraction, with the other top groups, and their hold is met.
      - ``check-clocks``
    * - 8
      - The 2.1 transmit stages were spread across the die. A ring has one
@@ -686,9 +687,9 @@ the review.
      - A centre-flag or epoch mutant in the new logic shows only at hop and
        guard edges, which the locked bench skips around short slots.
      - medium
-     - No survivor of the sign-off draws lies in the new logic, and every
-       bank and ring mutant drawn is caught. No new test file was added, so
-       such mutants rest on the unit miters alone.
+     - Every bank and ring mutant drawn is caught but one, the phase
+       counter without reset (105), which is proved equivalent. No new test
+       file was added, so such mutants rest on the unit miters alone.
      - sign-off ``mutants``
    * - 13
      - An asynchronous reset clears gated registers without an edge, and

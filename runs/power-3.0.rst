@@ -118,3 +118,119 @@ because the other changes reach both targets with margin.
 P1 is placed in the partition's FIR region, where the utilization rises
 from 52.6% to about 53.6% to 54.2% of the core on the function's cells.
 The outline stays, so the utilization is a result and may reach 55%.
+
+3 Results
+---------
+
+The figures of release 3.0 come from whole sign-off runs of the working
+build of commit f7eb2db (``signoff run --record``, ``runs/signoff.csv``),
+with the same workload, corner and power settings as release 2.1. Both
+levels give SIGNOFF PASS, with the power goals of at most 22.5 mW and
+140.0 mW met. The release run of the same commit is recorded in
+``runs/release-3.0.rst``.
+
+3.1 Power by group
+~~~~~~~~~~~~~~~~~~
+
+The table below gives each level's power by the sign-off command's groups,
+before and after. The top's own cells are its total less four partitions
+and the PHY's fixed 14.4 mW.
+
+=======================  ==========  ==========  ==========  ==========
+Group                    Port 2.1    Port 3.0    Top 2.1     Top 3.0
+=======================  ==========  ==========  ==========  ==========
+Clock network            4.883 mW    3.432 mW    6.056 mW    5.475 mW
+Registers                14.383 mW   8.712 mW    20.274 mW   14.512 mW
+Combinational logic      2.291 mW    2.708 mW    9.015 mW    9.663 mW
+SRAM macros              4.895 mW    4.894 mW    5.027 mW    5.027 mW
+Partitions               ..          ..          105.810 mW  78.983 mW
+PHY (fixed)              ..          ..          14.400 mW   14.400 mW
+Total                    26.452 mW   19.746 mW   160.582 mW  128.060 mW
+Target                   ..          22.5 mW     ..          140.0 mW
+Top's own cells          ..          ..          40.372 mW   34.677 mW
+Leakage (in the above)   0.003 mW    0.003 mW    0.005 mW    0.005 mW
+=======================  ==========  ==========  ==========  ==========
+
+The partition is 25.4% lower and the top 20.3% lower. The top's own cells
+reach 34.68 mW against the 35.6 mW that the plan derives for partitions at
+22.5 mW.
+
+3.2 Each change
+~~~~~~~~~~~~~~~
+
+The measured saving of each change is the power of its unit's registers and
+clock gates before and after, from ``power/instances.tsv``. Combinational
+cells and clock buffers carry names of the flow, so the selects and the
+tree below the gates are seen only in the groups of section 3.1.
+
+======  ==================================  ==========  ==========  ==========  ==========
+Change  Unit registers and gates            2.1         3.0         Measured    Estimate
+======  ==================================  ==========  ==========  ==========  ==========
+P1      ``u_fir`` line, banks, phase        7.229 mW    1.616 mW    -5.61 mW    -5.5 mW
+T1      ``u_phy_tx``                        4.857 mW    1.579 mW    -3.28 mW    -3.6 mW
+T2      ``u_phy_rx`` entries and gates      2.580 mW    1.683 mW    -0.90 mW    -2.2 mW
+T3      ``u_in_stage``                      4.329 mW    2.920 mW    -1.41 mW    -1.6 mW
+======  ==================================  ==========  ==========  ==========  ==========
+
+At the partition the clock network fell by a further 1.45 mW, as the banks'
+leaves moved behind their gates, and the selects added 0.42 mW of
+combinational power. T2 saved less than estimated because a gated entry
+still takes the data pin energy of the capture register's word, which
+changes in every ``rx_clk`` cycle, as the design review's case 4 foresaw.
+
+3.3 Cells, area and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below sets the other figures of both releases side by side. The
+2.1 figures are those of its release run, the sign-off extraction's clock
+figures those of the 2.0 layout, whose clock tree 2.1 keeps.
+
+=================================  ==================  ==================  ==================  ==================
+Figure                             Port 2.1            Port 3.0            Top 2.1             Top 3.0
+=================================  ==================  ==================  ==================  ==================
+Synthesized cells                  9,262               9,890               8,469               8,126
+Placed cells                       11,573              12,420              16,015              16,714
+Cell area (sign-off)               230,304 um2         241,326 um2         318,313 um2         333,258 um2
+Utilization, function cells        52.6%               54.0%               ..                  ..
+Utilization, with spares           53.1%               54.6%               ..                  ..
+Setup, level                       +0.186 ns           +0.166 ns           +0.412 ns           +0.421 ns
+Hold, level                        +0.031 ns           +0.041 ns           +0.067 ns           +0.047 ns
+Flat setup, slow                   +0.072 ns           ..                  ..                  +0.067 ns
+Flat hold, fast                    +0.027 ns           ..                  ..                  +0.001 ns
+Insertion delay, slow (2.5 ns)     ..                  ..                  2.562 ns            2.581 ns
+Port-register skew (300 ps)        ..                  ..                  261 ps              116 ps
+Static IR drop, worst rail         0.102%              0.090%              0.469%              0.439%
+=================================  ==================  ==================  ==================  ==================
+
+The flat worst setup path moved from the FIR accumulator to the new tap
+select, from ``u_fir.phase[1]`` through the bank select and the pre-add to
+``u_fir.pre_q[24]`` (+0.067 ns). The worst flat hold path is a scan input
+into a spare register (+0.001 ns at the fast corner).
+
+4 Clock insertion
+-----------------
+
+The top's trunk now gives every unit's clock gates a tap of their own, fed
+ahead of the branches and padded like any other group. The hop table words
+read 2.469 ns at the latest, against 2.562 ns on the 2.0 layout, and no
+gated group of the top is among the latest. The insertion delay is still
+2.581 ns against the planned 2.5 ns, at top registers that the balance
+aims at the partitions' arrival. The partition's tree builder balances its
+whole tree to the FIR's gated banks, which made the partition's clock tree
+path at the lowest slew 0.962 ns against 0.764 ns in release 2.1, and the
+top's groups follow it. Three changes inside the partition were tried and
+dropped. Each read later on the sign-off extraction:
+
+==========================================  ====================  =========
+Trial                                       View tree path        Insertion
+==========================================  ====================  =========
+none (the release)                          0.962 ns              2.581 ns
+one gate for each word of a bank            0.990 ns              ..
+gate tap of its own, fed from the pin       0.875 ns              2.627 ns
+one gate tap for every eight gates          0.752 ns              2.798 ns
+==========================================  ====================  =========
+
+The tap trials loaded the partition's clock pin with their wires, which
+the top's pin tap then drove more slowly. An aim 0.15 ns below the
+partitions' arrival at the top gave 2.686 ns. The insertion delay therefore
+stays open.
