@@ -833,6 +833,24 @@ are drawn 10 um wide to match the pins, at 25% of the limit. A 10 um TopMetal2
 strap (0.0145 ohm per square) carrying 20 mA drops 24 mV only after 828 um,
 far more than the distance from the east face to the die edge.
 
+14.1 Workload power
+-------------------
+
+The workload power is the sign-off command's power figure on the
+testbench's workload run, at the typical corner, from the routed netlist
+with its extracted parasitics. The top's figure holds the four partitions
+and the PHY's fixed 14.4 mW. Release 3.0 must lower both levels to the
+targets below, with the workload, corner and power settings of release 2.1.
+The measured figures are those of ``runs/power-3.0.rst``.
+
+=============================  ============  ============  ============
+Level                          Release 2.1   Target 3.0    Release 3.0
+=============================  ============  ============  ============
+``bhs_port``                   26.45 mW      22.5 mW       19.75 mW
+``bhs_top``                    160.58 mW     140.0 mW      128.06 mW
+``bhs_top`` own cells          40.37 mW      35.6 mW       34.68 mW
+=============================  ============  ============  ============
+
 15 Test
 =======
 
