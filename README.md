@@ -11,7 +11,7 @@ route map of all five outputs at the same slot. The block has two levels: four
 instances of one hardened partition `bhs_port` and the top `bhs_top` with the
 PHY macro `u_phy` and twelve SRAMs.
 
-![Routed top level](doc/images/bhs_top_routed.png)
+![Routed top level of release 3.0, build of commit f7eb2db](doc/images/bhs_top_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review record in `doc/design_review.rst` and the notes
@@ -19,11 +19,144 @@ for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Release 2.1 is the current release, tagged `v2.1` at commit `a08022e`. It
+Release 3.0 is a power recovery release on a new base of both levels,
+built from RTL with the function of release 2.1. `rtl/` holds the 2.1
+change in place, and then the power changes below. Nothing that the chip or
+its software can see changes: ports, pins and their order, the outline,
+the partition's abstract, the register map (`ID` reads 0x4B480002), the
+route latency of 287 cycles, throughput, scan structure, modes and the
+locked limits stay. The testbench of 2.1 is locked, so the workload that
+sets the power activity is that of 2.1, and the corner, clocks,
+uncertainty, derates and power settings of both sign-off configurations
+(the PHY's fixed 14.4 mW included) are those of 2.1.
+
+The changes follow a breakdown of release 2.1's power written before any
+RTL change (`runs/power-3.0.rst`):
+
+- The FIR delay line behind its input register is held in eight banks
+  chosen by a free-running phase counter, each bank behind one clock gate
+  and clocked once in eight cycles, with an 8:1 select at each tap.
+- The PHY transmit delay is a ring of 20 gated words, and each north
+  port's three delays a ring of three words behind the ungated pin
+  register.
+- Each receive FIFO entry sits behind a clock gate on `rx_clk`.
+- The top's clock gates get a tap of their own for each unit, fed ahead of
+  the trunk's branches, and are balanced like any other group.
+
+![Routed partition of release 3.0, build of commit f7eb2db](doc/images/bhs_port_routed.png)
+
+Each restructured unit is proved equal to its 2.1 unit at its ports by a
+miter with every input free but the test enable (`make -f
+scripts/checks.mk unit-proofs`), and each miter fails on one planted
+difference.
+
+The power figures are the sign-off command's, on the workload run of the
+locked testbench (`runs/power-3.0.rst`):
+
+| Level | Release 2.1 | Target | Release 3.0 |
+|---|---|---|---|
+| `bhs_port` | 26.45 mW | at most 22.5 mW | 19.75 mW (-25.4%) |
+| `bhs_top`, four partitions and the PHY included | 160.58 mW | at most 140.0 mW | 128.06 mW (-20.3%) |
+| `bhs_top` own cells (derived) | 40.37 mW | at most 35.6 mW | 34.68 mW |
+
+Closed at 3.0, on the build of commit `f7eb2db`, whose DEFs and netlists
+the release run of the same commit repeats byte for byte
+(`runs/release-3.0.rst`):
+
+- Sign-off: both levels give SIGNOFF PASS in whole runs, with the power
+  goals met and the lock check run. Global routing ends without overflow
+  at both levels.
+- Function: the locked 2.1 testbench passes on the RTL and, in the
+  sign-off gate-level runs, on the synthesized and final netlists of both
+  levels. Coverage is 100% of lines and branches in the partition and
+  100% and 99.4% at the top. Mutants caught: 96.7% and 95.0% in the
+  partition, 93.3% and 100% at the top. The survivors are the FIR phase
+  counter without reset (105, partition), the dwell read enable (19, top)
+  and the saturation compare bit (27, top). Each is proved equivalent
+  at its unit's outputs (`make -f scripts/checks.mk mutant-proofs`), 19
+  under its stated reset-width assumption.
+- Unit proofs: the banked FIR, the transmit ring, the north rings and the
+  gated receive FIFO are each proved equal to their 2.1 units, and each
+  miter fails on one planted difference.
+- Timing: flat timing across both levels closes at both corners on the
+  kit's Liberty, with every partition budget met: setup +0.067 ns (slow,
+  on the FIR tap select into the pre-add), hold +0.001 ns (fast).
+- Clocks: the hop table words behind their gate read 2.469 ns on the
+  sign-off extraction (2.562 ns on the 2.0 layout), and the port-register
+  skew is 116 ps (limit 300 ps).
+- Own checks: scan shift through every chain of both levels, the
+  four-state simulation, flat timing, floorplan targets, utilization
+  (54.0% of the core on the function's cells, 54.6% with spares, at most
+  55%), the spare check with the spares placed again, `VDDA` current
+  density, the unit proofs, the mutant proofs and their assumptions.
+- Release 2.1 extras: the kit's extra DRC rules and the strict antenna
+  deck pass on the 2.1 top rebuilt from `a08022e`.
+
+Open or weaker at 3.0:
+
+- Clock insertion: 2.581 ns on the sign-off extraction against the
+  planned 2.5 ns, so the project's clock check fails and `make signoff`
+  reports it. The partition's tree builder balances the whole partition
+  to the FIR's gated banks, whose timing view path grew from 0.764 to
+  0.962 ns, and the top's groups follow. Three changes inside the
+  partition and a lower aim at the top read later on the sign-off
+  extraction and were dropped (`runs/power-3.0.rst` section 4).
+- The kit's extra DRC rules on the 3.0 top: see `runs/extra-drc.rst` for
+  the state of the run. The strict antenna deck: `runs/antenna-strict.rst`.
+- Flat hold margin: +0.001 ns at the fast corner, from a scan input into a
+  spare register.
+- The unit miters hold the test enable at 0, so shift mode rests on the
+  scan shift simulation and the equivalence check. No new test was added
+  for the banks and rings, whose mutants all fall but 105, which is
+  proved.
+- The receive FIFO gating saved 0.90 mW against 2.2 mW estimated, since
+  the entries still see their data change in every `rx_clk` cycle.
+- Standing from earlier releases: the dwell mutant 19 holds only for core
+  reset pulses longer than one `pclk` period (a stated usage
+  requirement), the sign-off command's older platform Liberty is
+  optimistic on the FIR paths, mutant 17 is caught only by the
+  partition's own testbench, the spare reach is measured straight across
+  the SRAMs, and metal density is left to chip integration.
+
+The table below gives the targets against the figures of release 3.0,
+from the build of commit `f7eb2db` and its sign-off runs, which the
+release run of the same commit repeats (`runs/release-3.0.rst`,
+`runs/power-3.0.rst`, `runs/signoff.csv`).
+
+| Target | Limit or goal | Partition `bhs_port` | Top `bhs_top` |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 passed | PASS, 30 passed |
+| Power, workload (goal) | 22.5 mW, 140.0 mW | 19.75 mW | 128.06 mW |
+| Clock period, slow corner | 7.14 ns | met, setup +0.166 ns | met, setup +0.421 ns |
+| Hold, all corners and modes | >= 0 ns | +0.041 ns | +0.047 ns |
+| Flat timing, both levels, budgets | >= 0 ns, specification 6 | setup +0.067 ns slow | hold +0.001 ns fast, budgets met |
+| Throughput, latency, spread | 1000, <= 288, 0 | 1000, 287, 0 | 1000, 287, 0 |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.4% |
+| Mutants caught, all and control | 85%, 70% | 96.7%, 95.0% (105 proved) | 93.3% (19, 27 proved), 100% |
+| Unit proofs against 2.1 | proved, planted fails | FIR | transmit, north, receive FIFO |
+| Global route overflow, router violations | 0 | 0, 0 | 0, 0 |
+| Static IR drop, worst rail | 1.0%, 2.0% | 0.090% | 0.439% |
+| Clock insertion delay, sign-off extraction | 2.5 ns | | 2.581 ns, open |
+| Port-register skew | 300 ps | | 116 ps |
+| Partition utilization, placed | at most 55% | 54.0% function cells, 54.6% with spares | |
+| Spare cells | 1 to 2% of standard cells | 234 in 13 clusters, 1.95%, reach 235.3 um of 280 | 306 in 17 clusters, 1.97%, reach 389.4 um of 450 |
+| Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 4,517,711 um2 |
+| Placed cells, sign-off | | 12,420 | 16,714 |
+
+Release 2.1 is built from its release commit: `git checkout v2.1` (commit
+`a08022e`), then `make signoff`, `make release` and `make views`. Its
+`make signoff` builds the 2.0 base from that commit's `rtl/` and applies
+the metal-only change. The kit's extra DRC rules and the strict antenna
+deck passed on the 2.1 top of that build (`runs/extra-drc.rst`,
+`runs/antenna-strict.rst`).
+
+### Release 2.1 as signed off
+
+Release 2.1 is tagged `v2.1` at commit `a08022e`. It
 adds two sticky status bits, partition `STATUS[1]` (FIR output saturated)
 and top `PORT_STATUS[9]` (PHY receive lock lost), and the `ID` value
 0x4B480002. They are made as a metal-only change of both levels, built
-from the spare cells of 2.0 (`eco/release-2.1.patch`, `make metal-eco`,
+from the spare cells of 2.0 (at that commit `eco/release-2.1.patch`, `make metal-eco`,
 `eco/README.rst` section 5). `rtl/` stays the 2.0 RTL. Every cell keeps its
 master and place. Only Metal2 to Metal5 with their vias are redrawn, and
 TopVia1 and TopMetal1 as well at the top.
@@ -77,7 +210,7 @@ Closed at 2.1, in the release run of `a08022e` (`runs/release-2.1.rst`):
   the logic that drives it, and the new mutant 26 of 2.1 is proved
   equivalent (`runs/mutant-proofs.rst`).
 
-Open or weaker at 2.1:
+Open or weaker at 2.1 (those still standing are repeated for 3.0 above):
 
 - Dwell mutant 19: the assumption of its proof is false for a core reset
   pulse shorter than one `pclk` period. Such a pulse can make the access
@@ -96,8 +229,9 @@ Open or weaker at 2.1:
   path. Flat timing, with the kit's Liberty, closes at +0.072 ns. The
   clock report on the sign-off extraction reads 2.562 ns of insertion
   against 2.5 ns, while the check reads the flow's extraction (2.414 ns).
-- Not run on 2.1: the kit's extra DRC rules and the strict antenna deck
-  (both clean on the 2.0 top).
+- The kit's extra DRC rules and the strict antenna deck were run on the
+  2.1 top of a clean build of `a08022e` after the release and found no
+  marker (8,116 s and 628 s).
 - Mutant 17 of the partition is caught only by the partition's own
   testbench.
 - The spare reach is measured straight, across the SRAMs.
@@ -132,7 +266,7 @@ partition above and at the top below (`make spare-pictures`).
 
 ![Spare clusters and used spares of the top](doc/images/bhs_top_spares_2.1.png)
 
-Release 2.0 as signed off:
+### Release 2.0 as signed off
 
 Release 2.0 is a new base of both levels with
 the function of release 1.1 (the FIR output rounds ties to even), built
@@ -208,14 +342,16 @@ are in `runs/release-1.1.rst` and `runs/release-1.0.rst`.
 
 The releases and the runs that signed them off are listed below. Each
 release is built from a clean checkout of its commit, `git checkout TAG`,
-with `make signoff`, `make release` and `make views`, in that order.
+with `make signoff`, `make release` and `make views`, in that order, with
+the lock folder beside the checkout.
 
-| Release | Commit | Runs |
+| Release | Commit | How it is built and signed off |
 |---|---|---|
-| 2.1 (tag `v2.1`) | `a08022e` | `make signoff`, `make release` and `make views` from a clean checkout; `make signoff` rebuilds the 2.0 base from `rtl/` and applies the metal-only change of `eco/`; four configurations SIGNOFF PASS (`runs/release-2.1.rst`, `runs/metal-eco-2.1.rst`) |
-| 2.0 (tag `v2.0`) | `4636e0b` | `make signoff`, `make release` and `make views` from a clean checkout, both levels SIGNOFF PASS (`runs/release-2.0.rst`) |
-| 1.1 (tag `v1.1`) | `7566b2b` | as above, with release 1.0 rebuilt and its ECO applied, four levels SIGNOFF PASS (`runs/release-1.1.rst`) |
-| 1.0 (tag `v1.0`) | `57ef7b5` | `make signoff` and `make release`, both levels SIGNOFF PASS (`runs/release-1.0.rst`) |
+| 3.0 | `f7eb2db` (tag `v3.0`) | `make signoff` builds both levels from `rtl/` and signs them off; both levels SIGNOFF PASS (`runs/release-3.0.rst`, `runs/power-3.0.rst`) |
+| 2.1 (tag `v2.1`) | `a08022e` | `make signoff` rebuilds the 2.0 base from that commit's `rtl/` and applies the metal-only change of its `eco/`; four configurations SIGNOFF PASS (`runs/release-2.1.rst`, `runs/metal-eco-2.1.rst`) |
+| 2.0 (tag `v2.0`) | `4636e0b` | `make signoff` builds both levels from `rtl/`; both levels SIGNOFF PASS (`runs/release-2.0.rst`) |
+| 1.1 (tag `v1.1`) | `7566b2b` | `make signoff` rebuilds release 1.0 and applies its functional ECO; four levels SIGNOFF PASS (`runs/release-1.1.rst`) |
+| 1.0 (tag `v1.0`) | `57ef7b5` | `make signoff` and `make release`; both levels SIGNOFF PASS (`runs/release-1.0.rst`) |
 
 ## Building and testing
 
@@ -225,11 +361,11 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model checks, a parse of the documents, a comparison
 of the committed vectors with a fresh run of their generator, the sign-off
-command's lock, design, bench, coverage and mutant checks on both levels
-and on the 2.1 patched copy with its model tests, the partition flow
-through global placement with its floorplan and spare
-cell checks and an equivalence proof of its netlist, and the early
-sign-off of both levels. It ends with a line such as `13 passed, 0 failed`.
+command's lock, design, bench, coverage and mutant checks on both levels,
+the unit equivalence proofs against release 2.1, the partition flow
+through global placement with its floorplan and spare cell checks and an
+equivalence proof of its netlist, and the early sign-off of both levels.
+It ends with a line such as `11 passed, 0 failed`.
 Other entry points:
 
 | Command | What it does |
@@ -237,12 +373,10 @@ Other entry points:
 | `make bench` | every testbench run in the simulator, four-state and two-state |
 | `make port` | the partition from RTL to GDS and its views |
 | `make top` | the top level from RTL to GDS |
-| `make metal-eco` | the 2.1 metal-only change on the 2.0 base of both levels, with its proofs and used lists (`eco/README.rst` section 5) |
-| `make signoff` | both 2.0 levels rebuilt, the metal-only change applied, all four configurations signed off, then the project's own checks on 2.0 and 2.1 |
-| `make release` | the sign-off command's release bars on the four configurations side by side, after `make signoff` |
-| `make spare-pictures` | pictures of both levels' spare clusters and used spares |
+| `make signoff` | both levels built, signed off, then the project's own checks |
+| `make release` | the sign-off command's release bars on both levels side by side, after `make signoff` |
 | `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, spare cell lists) of the signed-off levels, with their checks and the integration reports |
-| `make views-compare` | the 2.1 views against views of the 2.0 base, abstract and timing arcs, after `make views` |
+| `make views-compare` | the views against those of release 2.1 kept in `views/release-2.1`, abstracts and timing arcs, after `make views` |
 | `make integration-doc` | copies the generated tables and drop map of the last views run into `doc/` |
 | `make extra-drc` | the kit's extra DRC rules on the top, in a sign-off run of their own |
 | `make antenna-strict` | the kit's antenna deck with diffusion counted layer by layer, on the top's GDS |
@@ -264,9 +398,9 @@ Python 3 with pytest and docutils.
 | `tests/` | model checks; `tests/cases/` holds generated vectors |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings, floorplan generation, layout and spare cell scripts, and the functional and metal-only ECO stages |
-| `views/` | PHY abstract and timing views, with their generator |
-| `eco/` | the patch of release 2.1, its tie-rule faults, and how the functional and metal-only stages apply it |
+| `views/` | PHY abstract and timing views, with their generator, and the 2.1 hand-off abstracts and timing views that `make views-compare` reads |
+| `eco/` | how the functional and metal-only stages apply a patch; no patch is pending |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `scripts/` | the project's own checks, mutant proofs and the CI script |
+| `scripts/` | the project's own checks, unit and mutant proofs (`scripts/formal`, with the 2.1 units in `release_2.1`) and the CI script |
 | `runs/` | table of runs and records of the runs that decided something |
 | `tools/` | tool invocations, synthesis scripts and versions |
