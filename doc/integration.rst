@@ -51,8 +51,42 @@ comparison). The release run of 2.1 shows the following
 A chip that timed the 2.0 views with the budgets of section 2 therefore
 needs no change, but its timing should be run again on the 2.1 views.
 
+Release 3.0 is a new base of both levels with the function of release 2.1,
+built again from the RTL to lower the workload power. The FIR delay line,
+the PHY transmit delay and the north delays are held in gated words, and
+the receive FIFO entries are gated (specification 3, 5 and 8). Nothing
+that the chip or its software can see changes: pins and their order, the
+outline, the supplies, the register map and ``ID``, the latency and the
+scan chains' ports and procedure stay. Its GDS, netlists, SPEF and timing
+views are new. The workload power falls from 160.58 mW to 128.06 mW for
+the block, PHY included, and from 26.45 mW to 19.75 mW for each partition
+(specification 14.1). The release run of 3.0 shows the following
+(``runs/release-3.0.rst``, ``make views-compare``, which compares the 3.0
+views with those of 2.1 kept in ``views/release-2.1``):
+
+- Pins and abstracts: both LEF abstracts have the size, pins, pin shapes
+  and obstructions of 2.1, line for line. The pins' antenna figures differ
+  (1,502 lines in the partition and 2,143 at the top), since they follow
+  the new wiring inside each level. The top's own antenna check, which
+  reads the partition's figures, passes.
+- Timing views: every view of both levels has the same pins and arcs as in
+  2.1, and most tables moved. At the slow corner the partition's
+  ``cfg_rdata`` clock-to-output grew by up to 0.63 ns and its input
+  constraints by up to 0.46 ns. At the top the north input constraints
+  (``in3_data`` the most) grew by up to 0.89 ns, the output data
+  clock-to-output by up to 0.58 ns and the APB address constraints by up
+  to 0.69 ns, while ``apb_prdata`` became up to 0.46 ns faster. The scan
+  pins moved by up to about 1.3 ns, against the 40 ns shift period.
+- Budgets: both levels meet the port budgets of section 2 in their
+  sign-off timing, and flat timing across both levels meets every
+  partition budget.
+
+The chip's timing should be run again on the 3.0 views, and its power
+budget can take the lower figures.
+
 Software tells the releases apart by ``ID``, whose value in each release is
-listed below. Releases 1.0, 1.1 and 2.0 cannot be told apart this way.
+listed below. Releases 1.0, 1.1 and 2.0 cannot be told apart this way, nor
+can 2.1 and 3.0, which have the same function.
 
 =========  ============
 Release    ``ID``
@@ -61,16 +95,16 @@ Release    ``ID``
 1.1        0x4B480001
 2.0        0x4B480001
 2.1        0x4B480002
+3.0        0x4B480002
 =========  ============
 
 The tables marked as generated in these notes (outline, pins, supplies,
 PHY placement, all report figures and the drop map) are written by
 ``scripts/integration_reports.py`` from the final run and refreshed with
 ``make views integration-doc``. These tables, and not any figure typed
-elsewhere, give the block as built. They now come from the release run of
-2.1 (commit ``a08022e``, ``runs/release-2.1.rst``), the metal-only layouts
-of both levels, and the release 2.0 figures stand in
-``runs/release-2.0.rst``.
+elsewhere, give the block as built. They now come from the 3.0 build of
+both levels (``runs/release-3.0.rst``), and the figures of releases 2.1 and
+2.0 stand in ``runs/release-2.1.rst`` and ``runs/release-2.0.rst``.
 
 .. include:: generated/outline.inc
 
@@ -206,16 +240,16 @@ belong to partition d, chains 8 and 9 to the top's core and receive
 domains, and chain 10 to the APB domain. The chains are stitched by
 location after placement, so their lengths follow the layout, and they
 hold the spare registers of section 8. The lengths below were printed by
-the scan shift check on the final netlists of release 2.0.
+the scan shift check on the final netlists of release 3.0.
 
 ============  ===========  ===================================
 Chains        Flops each   Domain
 ============  ===========  ===================================
-0, 2, 4, 6    1,098        partitions 0 to 3
-1, 3, 5, 7    1,099        partitions 0 to 3
-8             1,494        top core, west part
-9             1,493        top core, east part, receive domain
-10            96           APB
+0, 2, 4, 6    1,102        partitions 0 to 3
+1, 3, 5, 7    1,102        partitions 0 to 3
+8             1,501        top core, west part
+9             1,500        top core, east part, receive domain
+10            95           APB
 ============  ===========  ===================================
 
 The shift procedure is listed below.
