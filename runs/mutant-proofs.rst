@@ -1,6 +1,36 @@
 Top mutant survivors
 ====================
 
+Release 3.0
+-----------
+
+The draws of release 3.0 (the sign-off runs of ``runs/power-3.0.rst``)
+leave three survivors, listed below. The delay line of 2.1 is gone, and
+with it mutant 31 and the proofs of its assumption (``port_quiet`` and
+``load_quiet``), which are retired. The saturation compare mutant is
+numbered 27 in the 3.0 draw.
+
+=====  =======  ==========================  ====================================================
+No.    Level    Place                       Change
+=====  =======  ==========================  ====================================================
+105    port     ``bhs_fir.sv:185``          the FIR bank phase counter loses its reset
+19     top      ``bhs_sram_256x64.sv:18``   ``A_REN`` of dwell bank 1 stuck at 1
+27     top      ``bhs_fir.sv:396``          one bit of the low saturation compare stuck at 0
+=====  =======  ==========================  ====================================================
+
+Mutant 105 is proved equivalent by the unit miter of the banked FIR against
+the 2.1 FIR, with the mutated copy in place of the banked FIR
+(``scripts/formal/fir_phase.py``), ABC ``scorr`` and ``pdr``, unbounded.
+Every bank is cleared by the reset, and each tap reads its bank eight
+cycles after that bank's last write, so the phase at which the counter
+starts does not show at any output. Mutants 19 and 27 keep the proofs of
+release 2.1 below, run on the 3.0 RTL, and the access hold assumption of 19
+was proved again on the whole 3.0 top (``make -f scripts/checks.mk
+mutant-proofs mutant-assumptions``, both PASS).
+
+Release 2.0 and 2.1
+-------------------
+
 The sign-off mutant draw of the top (``signoff run signoff/bhs_top.toml
 --only mutants -j 4``) caught every drawn mutant but three, which it lists
 as survivors. The numbers below are those of the draw of the current
