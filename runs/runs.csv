@@ -59,5 +59,5 @@ release-2.1-port,signoff,0.186,0.00,0.031,0,0,617553,11191
 release-2.1-top,signoff,0.412,0.00,0.067,0,0,4517711,14882
 extra-drc-2.1-top,drc (extra rules),,,,,0,4517711,
 antenna-2.1-top,antenna (strict),,,,,0,,
-power-3.0-port,signoff,0.166,0.00,0.041,0,0,617553,12420
-power-3.0-top,signoff,0.421,0.00,0.047,0,0,4517711,16714
+power-3.0-port,signoff,0.166,0.00,0.041,0,0,617553,12020
+power-3.0-top,signoff,0.421,0.00,0.047,0,0,4517711,15544

@@ -141,7 +141,7 @@ release run of the same commit repeats (`runs/release-3.0.rst`,
 | Partition utilization, placed | at most 55% | 54.0% function cells, 54.6% with spares | |
 | Spare cells | 1 to 2% of standard cells | 234 in 13 clusters, 1.95%, reach 235.3 um of 280 | 306 in 17 clusters, 1.97%, reach 389.4 um of 450 |
 | Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 4,517,711 um2 |
-| Placed cells, sign-off | | 12,420 | 16,714 |
+| Standard cells, spares apart | | 12,020 and 234 spares | 15,544 and 306 spares |
 
 Release 2.1 is built from its release commit: `git checkout v2.1` (commit
 `a08022e`), then `make signoff`, `make release` and `make views`. Its
