@@ -24,6 +24,18 @@ reports nothing on it. The strict copy fails it on every layer:
    Ant.b_TopMetal2          1 markers
    antenna (strict)             FAIL  7 markers
 
+Top of release 3.0
+------------------
+
+The strict copy ran at 3 threads on the top's GDS of the 3.0 build of
+commit f7eb2db (SHA-256 begins ``5053b4eb``), whose DEFs and netlists the
+release run of the same commit repeats byte for byte. It found no marker
+in 657 s.
+
+.. code-block:: text
+
+   antenna (strict)             PASS  0 markers
+
 Top of release 2.1
 ------------------
 
