@@ -9,6 +9,21 @@ extra-drc``, ``--only drc`` at 4 threads, its own output folder). The
 command splits the deck into the main rules (front end, back end, wells)
 and six parts of the extra rules, and runs them side by side.
 
+Release 3.0
+-----------
+
+The kit's extra rules ran with ``signoff/bhs_top_drc.toml`` (``--only
+drc`` at 4 threads) on the top of the 3.0 build of commit f7eb2db, whose
+DEFs and netlists the release build repeats byte for byte. The machine
+ran the release build beside it. A first start stopped at once, because
+the partition's report was being written again, and is not counted. The
+run passed after 7,144 s with no marker in any part:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7144 s
+           note: density was not checked
+
 Release 2.1
 -----------
 

@@ -62,3 +62,4 @@ antenna-2.1-top,antenna (strict),,,,,0,,
 power-3.0-port,signoff,0.166,0.00,0.041,0,0,617553,12020
 power-3.0-top,signoff,0.421,0.00,0.047,0,0,4517711,15544
 antenna-3.0-top,antenna (strict),,,,,0,,
+extra-drc-3.0-top,drc (extra rules),,,,,0,4517711,

@@ -89,7 +89,11 @@ the release run of the same commit repeats byte for byte
   (54.0% of the core on the function's cells, 54.6% with spares, at most
   55%), the spare check with the spares placed again, `VDDA` current
   density, the unit proofs, the mutant proofs and their assumptions.
-- Strict antenna deck: no marker on the 3.0 top (`runs/antenna-strict.rst`).
+- Release run: `make signoff`, `make release` and `make views` from a
+  clean checkout of `f7eb2db`; both levels SIGNOFF PASS at the release
+  bars, every own check but the clock check passes (`runs/release-3.0.rst`).
+- Kit's extra DRC rules (7,144 s) and strict antenna deck (657 s): no
+  marker on the 3.0 top (`runs/extra-drc.rst`, `runs/antenna-strict.rst`).
 - Release 2.1 extras: the kit's extra DRC rules and the strict antenna
   deck pass on the 2.1 top rebuilt from `a08022e`.
 
@@ -102,8 +106,6 @@ Open or weaker at 3.0:
   0.962 ns, and the top's groups follow. Three changes inside the
   partition and a lower aim at the top read later on the sign-off
   extraction and were dropped (`runs/power-3.0.rst` section 4).
-- The kit's extra DRC rules on the 3.0 top: see `runs/extra-drc.rst` for
-  the state of the run.
 - Flat hold margin: +0.001 ns at the fast corner, from a scan input into a
   spare register.
 - The unit miters hold the test enable at 0, so shift mode rests on the
