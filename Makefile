@@ -104,6 +104,9 @@ views-check-bad:
 # antenna figures follow each build's own wiring, so they are counted
 # apart.
 VIEWS_BASE     := build/views_2.1
+
+# An abstract as compared: every line but the pins' antenna figures
+abstract = <(grep -v ANTENNA $(1))
 VIEW_LIBRARIES := bhs_port_slow_1p08V_125C bhs_port_typ_1p20V_25C bhs_port_fast_1p32V_m40C \
                   bhs_top_slow_1p08V_125C bhs_top_typ_1p20V_25C bhs_top_fast_1p32V_m40C
 
@@ -116,8 +119,8 @@ views-base:
 
 views-compare: views-base
 	test -s build/views/SHA256SUMS
-	for level in bhs_port bhs_top; do \
-	    diff <(grep -v ANTENNA $(VIEWS_BASE)/$$level.lef) <(grep -v ANTENNA build/views/lef/$$level.lef) || exit 1; \
+	set -o pipefail; for level in bhs_port bhs_top; do \
+	    diff $(call abstract,$(VIEWS_BASE)/$$level.lef) $(call abstract,build/views/lef/$$level.lef) || exit 1; \
 	    echo "$$level.lef: size, pins, shapes and obstructions equal to release 2.1's"; \
 	    echo "$$level.lef: $$(diff $(VIEWS_BASE)/$$level.lef build/views/lef/$$level.lef | grep -c '^>') antenna lines differ"; \
 	done | tee build/views/compare_lef_2.1.txt
@@ -136,8 +139,8 @@ views-compare-bad: views-base
 	    build/views_bad/bhs_port_slow_1p08V_125C.lib | tee build/views_bad/compare.txt
 	grep -q "^arc in the new view only: .* from clk_bad" build/views_bad/compare.txt
 	@echo "the comparison failed on a renamed arc, as it must"
-	sed '0,/RECT /s/RECT \([0-9.]*\) /RECT 1\1 /' build/views/lef/bhs_port.lef > build/views_bad/bhs_port.lef
-	! diff -q <(grep -v ANTENNA $(VIEWS_BASE)/bhs_port.lef) <(grep -v ANTENNA build/views_bad/bhs_port.lef)
+	sed '0,/RECT /s/RECT \+\([0-9.]*\)/RECT  1\1/' build/views/lef/bhs_port.lef > build/views_bad/bhs_port.lef
+	! diff -q $(call abstract,$(VIEWS_BASE)/bhs_port.lef) $(call abstract,build/views_bad/bhs_port.lef)
 	@echo "the abstract comparison failed on a moved pin shape, as it must"
 
 # Refreshes the generated tables and the drop map of the integration notes

@@ -468,9 +468,9 @@ MUTATE_7  := sed -i "s/pin_reg   <= reg_grant \& ~reg_write;/pin_reg   <= 1'b0;/
 
 # The top's mutant 27 (26 in release 2.1) holds one bit of the low
 # saturation compare at 0. The partition's mutant 105 drops the reset of
-# the FIR bank phase. Its
-# copy takes the place of the banked FIR in the unit miter against the
-# 2.1 FIR, which the banked FIR itself passes (unit-proofs).
+# the FIR bank phase. Its copy takes the place of the banked FIR in the
+# unit miter against the 2.1 FIR, which the banked FIR itself passes
+# (unit-proofs).
 mutant-proofs:
 	$(call miter_copy,$(FORMAL_OUT)/m19,$(DWELL_UNIT),$(MUTATE_19))
 	grep -q "1'b1 : pin_ren" $(FORMAL_OUT)/m19/mutant/bhs_dwell_mem.sv

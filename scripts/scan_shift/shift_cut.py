@@ -104,20 +104,24 @@ def main():
         root = module.nets.find(register.pins["Q"][0])
         if root in outputs:
             problems.append("drives an output port")
+        # Hold buffers may stand between the register and its loads.
         loads = []
         pending = [root]
-        for _ in range(MAX_STAGES):
-            if not pending:
-                break
+        buffers = 0
+        while pending and buffers <= MAX_STAGES:
             net = pending.pop()
+            if net != root and net in outputs:
+                problems.append("drives an output port through buffers")
             for instance, pin in net_pins.get(net, []):
                 if instance is register or pin in OUTPUT_PINS:
                     continue
-                # Hold buffers may stand between the register and its load.
                 if instance.cell.startswith(BUFFER_PREFIX) and pin == "A" and "X" in instance.pins:
                     pending.append(module.nets.find(instance.pins["X"][0]))
+                    buffers += 1
                     continue
                 loads.append((instance, pin))
+        if pending:
+            problems.append("more than %d buffers behind it" % MAX_STAGES)
         if not loads:
             problems.append("has no load")
         for instance, pin in loads:
