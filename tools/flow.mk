@@ -128,6 +128,28 @@ eco: $(RESULTS)/5_4_eco.odb
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_SCRIPT)
 	$(ORFS) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
 
+# Post-route stage on a bad router report
+ECO_BAD         := $(ROOT)/build/eco_route_bad
+ECO_BAD_HOME    := $(ECO_BAD)/orfs
+ECO_BAD_RESULTS := $(ECO_BAD_HOME)/results/ihp-sg13g2/$(DESIGN)/base
+ECO_BAD_REPORTS := $(ECO_BAD_HOME)/reports/ihp-sg13g2/$(DESIGN)/base
+ECO_BAD_LINES   := violation type: Metal Spacing\n\tsrcs: net:no_such_net\n\tbbox = (20.0000, 20.0000) - (20.6400, 20.3800) on Layer Metal2\n
+
+# The routed partition is copied into a work home of its own, and its own
+# router report gains one violation on a net that it does not hold. The
+# stage must stop there, ahead of any routing, and write no database.
+.PHONY: eco-route-bad
+eco-route-bad:
+	rm -rf $(ECO_BAD)
+	mkdir -p $(ECO_BAD_RESULTS) $(ECO_BAD_REPORTS)
+	cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(ECO_BAD_RESULTS)/
+	cp $(REPORTS)/5_route_drc.rpt $(ECO_BAD_REPORTS)/
+	printf '$(ECO_BAD_LINES)' >> $(ECO_BAD_REPORTS)/5_route_drc.rpt
+	! $(ORFS) WORK_HOME=$(ECO_BAD_HOME) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco > $(ECO_BAD)/eco.log 2>&1
+	grep "router report names net no_such_net, which the database does not hold" $(ECO_BAD)/eco.log
+	! test -e $(ECO_BAD_RESULTS)/5_4_eco.odb
+	@echo "post-route stage stopped on a net that the database does not hold, as it must"
+
 # Steps by name, as do-3_3_place_gp
 do-%:
 	$(ORFS) do-$*
