@@ -81,7 +81,7 @@ checks: check-scan-port check-scan-top check-shift-cut check-four-state check-fl
 
 checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
             check-vdda-bad check-targets-bad check-spares-bad mutant-proofs-bad \
-            mutant-assumptions-bad clock-segments-bad bank-shift-hold-bad
+            mutant-assumptions-bad clock-segments-bad bank-shift-hold-bad eco-route-bad
 
 # ------------------------------------------------------------------------
 # Scan shift
@@ -356,6 +356,12 @@ bank-shift-hold-bad:
 	    > $(CHECKS_OUT)/bank_shift_hold_bad.txt 2>&1
 	grep -q "no registers match" $(CHECKS_OUT)/bank_shift_hold_bad.txt
 	@echo "bank shift hold failed on a pattern that names no register, as it must"
+
+# The post-route stage on a router report that names a net the routed
+# partition does not hold
+.PHONY: eco-route-bad
+eco-route-bad:
+	$(MAKE) -f tools/flow.mk eco-route-bad BUILD=$(abspath $(PORT_BUILD))
 
 check-clocks-bad:
 	$(call need,$(PORT_NETLIST) $(PORT_SPEF))
