@@ -8,7 +8,13 @@
 # of those out of a bank word into any register's scan input, each with
 # its start and end. Inputs: SHIFT_LIBS, SHIFT_NETLIST, SHIFT_SPEF,
 # SHIFT_SDC, and SHIFT_WORDS, the delay line's register pattern (the 3.0
-# banks by default; u_fir.line_* for the shifting line of 2.1).
+# banks by default; u_fir.line_* for the shifting line of 2.1). With
+# SHIFT_GROUPS set, the same two figures are given for the registers
+# behind each clock gate kind, the kinds as port_tree_segments.tcl finds
+# them, and SHIFT_WORDS is not read.
+
+set ::gate_kinds_only 1
+source [file join [file dirname [info script]] port_tree_segments.tcl]
 
 proc give_up {message} {
     puts "bank shift hold FAIL  $message"
@@ -34,6 +40,35 @@ if {[catch {
     give_up $message
 }
 
+proc worst {title label args} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1 {*}$args]
+    if {![llength $ends]} {
+        give_up "no $label path"
+    }
+    set end [lindex $ends 0]
+    puts [format "%s %-7s %.3f ns to %s" $title $label [sta::time_sta_ui [$end slack]] \
+              [get_full_name [[$end path] pin]]]
+    report_checks -path_delay min -format short {*}$args
+}
+set scan_inputs [get_pins -hierarchical -filter "lib_pin_name == SCD" *]
+
+# Registers behind each gate kind
+if {[info exists ::env(SHIFT_GROUPS)] && $::env(SHIFT_GROUPS) ne ""} {
+    sta::worst_slack_cmd min
+    set paths [clock_paths]
+    set groups [gate_groups $paths]
+    foreach kind [lsort [dict keys $groups]] {
+        set clock_pins [lmap entry $paths {
+            expr {[lindex $entry 1] ne "" && [gate_kind [lindex $entry 1]] eq $kind ? [lindex $entry 0] : [continue]}
+        }]
+        set words [get_cells -of_objects $clock_pins]
+        worst "group shift hold $kind" into -to [get_pins -of_objects $words -filter "lib_pin_name == SCD"]
+        worst "group shift hold $kind" out_of -from $clock_pins -to $scan_inputs
+    }
+    puts "group shift hold PASS"
+    exit 0
+}
+
 set pattern [expr {[info exists ::env(SHIFT_WORDS)] ? $::env(SHIFT_WORDS) : "u_fir.bank_*"}]
 set bank_words [get_cells -quiet $pattern]
 if {![llength $bank_words]} {
@@ -42,16 +77,6 @@ if {![llength $bank_words]} {
 set into [get_pins -of_objects $bank_words -filter "lib_pin_name == SCD"]
 set out_of [get_pins -of_objects $bank_words -filter "lib_pin_name == CLK"]
 
-proc worst {label args} {
-    set ends [find_timing_paths -path_delay min -group_path_count 1 {*}$args]
-    if {![llength $ends]} {
-        give_up "no $label path"
-    }
-    set end [lindex $ends 0]
-    puts [format "bank shift hold %-7s %.3f ns to %s" $label [sta::time_sta_ui [$end slack]] \
-              [get_full_name [[$end path] pin]]]
-    report_checks -path_delay min -format short {*}$args
-}
-worst into -to $into
-worst out_of -from $out_of -to [get_pins -hierarchical -filter "lib_pin_name == SCD" *]
+worst "bank shift hold" into -to $into
+worst "bank shift hold" out_of -from $out_of -to $scan_inputs
 puts "bank shift hold PASS"

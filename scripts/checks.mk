@@ -357,6 +357,43 @@ bank-shift-hold-bad:
 	grep -q "no registers match" $(CHECKS_OUT)/bank_shift_hold_bad.txt
 	@echo "bank shift hold failed on a pattern that names no register, as it must"
 
+# The partition's own tree by kind of register, the partition alone on its
+# sign-off extraction, functional mode, slow corner, with the shift hold
+# into and out of each gated group at the fast corner. The clk pin gets
+# the top's edge (PORT_PIN_SLEW) in place of the constraints' driving cell,
+# as the partition flow's clock figures read it; left empty, the driving
+# cell stays.
+PORT_PIN_SLEW ?= 0.05
+PORT_TREE_ENV  = env SEGMENT_LIBS="$(SLOW_LIBS)" SEGMENT_NETLIST=$(PORT_NETLIST) SEGMENT_SPEF=$(PORT_CLOCK_SPEF) \
+                 SEGMENT_SDC=constraints/bhs_port_func.sdc SEGMENT_PIN_SLEW=$(PORT_PIN_SLEW)
+
+.PHONY: port-tree-segments port-tree-segments-bad
+port-tree-segments:
+	$(call need,$(PORT_NETLIST) $(PORT_CLOCK_SPEF) $(PORT_FAST_SPEF) $(PORT_DEF))
+	mkdir -p $(CHECKS_OUT)
+	set -o pipefail; $(PORT_TREE_ENV) $(TIMER) scripts/port_tree_segments.tcl 2>&1 | grep -v "^Warning" \
+	    > $(CHECKS_OUT)/port_tree_stages.txt
+	set -o pipefail; $(SHIFT_ENV) SHIFT_GROUPS=gates $(TIMER) scripts/bank_shift_hold.tcl 2>&1 | grep -v "^Warning" \
+	    > $(CHECKS_OUT)/group_shift_hold.txt
+	$(CHECKS_PYTHON) scripts/port_tree_segments.py --stages $(CHECKS_OUT)/port_tree_stages.txt \
+	    --shift-hold $(CHECKS_OUT)/group_shift_hold.txt --port-def $(PORT_DEF) | tee $(CHECKS_OUT)/port_tree_segments.rst
+
+# A gate kind whose pattern names no gate, and a stage list cut short, must
+# fail.
+port-tree-segments-bad:
+	$(call need,$(PORT_NETLIST) $(PORT_CLOCK_SPEF))
+	mkdir -p $(CHECKS_OUT)/port_tree_bad
+	! $(PORT_TREE_ENV) SEGMENT_GATE_KINDS='bank u_fir.no_such_bank*' $(TIMER) scripts/port_tree_segments.tcl \
+	    > $(CHECKS_OUT)/port_tree_bad/pattern.txt 2>&1
+	grep -q "no clock gate matches u_fir.no_such_bank" $(CHECKS_OUT)/port_tree_bad/pattern.txt
+	printf 'STAGE latest_port r/CLK clk port clk 0.0500 0.0000 0.0000\n' > $(CHECKS_OUT)/port_tree_bad/stages.txt
+	printf 'group shift hold PASS\n' > $(CHECKS_OUT)/port_tree_bad/shift_hold.txt
+	! $(CHECKS_PYTHON) scripts/port_tree_segments.py --stages $(CHECKS_OUT)/port_tree_bad/stages.txt \
+	    --shift-hold $(CHECKS_OUT)/port_tree_bad/shift_hold.txt --port-def $(PORT_DEF) \
+	    > $(CHECKS_OUT)/port_tree_bad/report.txt 2>&1
+	grep -q "the stage list did not end" $(CHECKS_OUT)/port_tree_bad/report.txt
+	@echo "port tree segments failed on a pattern that names no gate and on a cut stage list, as it must"
+
 # The post-route stage on a router report that names a net the routed
 # partition does not hold
 .PHONY: eco-route-bad

@@ -76,6 +76,77 @@ def segment(instance, cell):
     return level
 
 
+def read_paths(path, end_mark="clock segments"):
+    """The stage list of each register, in the order printed: label to
+    (register pin, stages), each stage (pin, cell, net, slew, delay,
+    arrival)."""
+    lines = open(path).read().splitlines()
+    if not any(line.startswith(f"{end_mark} PASS") for line in lines):
+        sys.exit(f"{end_mark} FAIL  the stage list did not end")
+    paths = {}
+    for line in lines:
+        if not line.startswith("STAGE "):
+            continue
+        fields = line.split()
+        if len(fields) != 9:
+            sys.exit(f"{end_mark} FAIL  unread line: {line}")
+        _, label, register, pin, cell, net, slew, delay, arrival = fields
+        paths.setdefault(label, (register, []))[1].append(
+            (pin, cell, net, float(slew), float(delay), float(arrival)))
+    if not paths:
+        sys.exit(f"{end_mark} FAIL  no stages")
+    return paths
+
+
+def cell_stages(stages):
+    """One entry a cell: (instance, cell, wire in, own delay, slew out,
+    driven net, arrival out, slew in, arrival in). The wire in is the delay
+    into the cell's input, and the slew and net are those of the cell's
+    output; a port or an end pin stands alone with no net."""
+    cells = []
+    index = 0
+    while index < len(stages):
+        pin, cell, net, slew, delay, arrival = stages[index]
+        if cell == "port":
+            cells.append((pin, cell, delay, 0.0, slew, net, arrival, slew, arrival))
+            index += 1
+            continue
+        instance = pin.rsplit("/", 1)[0]
+        if index + 1 < len(stages) and stages[index + 1][0].rsplit("/", 1)[0] == instance:
+            out = stages[index + 1]
+            cells.append((instance, cell, delay, out[4], out[3], out[2], out[5], slew, arrival))
+            index += 2
+        else:
+            cells.append((instance, cell, delay, 0.0, slew, "-", arrival, slew, arrival))
+            index += 1
+    return cells
+
+
+def table_row(segment_name, instance, cell, wire, own, slew, wires, arrival):
+    length = sum(wires.values())
+    layers = ", ".join(f"{layer} {value:.0f}" for layer, value in
+                       sorted(wires.items(), key=lambda item: -item[1]) if value >= 1.0)
+    return (segment_name, f"``{instance}``", cell.replace("sg13g2_", ""), f"{wire:.3f}", f"{own:.3f}",
+            f"{slew:.3f}", f"{length:.0f}" if wires else "..", layers or "..", f"{arrival:.3f}")
+
+
+def print_table(table):
+    """A simple reStructuredText table, the first row its header."""
+    widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    print(rule)
+    print("  ".join(value.ljust(width) for value, width in zip(table[0], widths)).rstrip())
+    print(rule)
+    for row in table[1:]:
+        print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+    print(rule)
+    print()
+
+
+HEADER = ("Segment", "Instance", "Cell", "Wire in (ns)", "Cell (ns)", "Slew out (ns)",
+          "Wire out (um)", "Layers", "Arrival (ns)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stages", required=True, help="output of clock_segments.tcl")
@@ -84,25 +155,7 @@ def main():
     parser.add_argument("--title", default="")
     args = parser.parse_args()
 
-    lines = open(args.stages).read().splitlines()
-    if not any(line.startswith("clock segments PASS") for line in lines):
-        sys.exit("clock segments FAIL  the stage list did not end")
-    paths = {}
-    order = []
-    for line in lines:
-        if not line.startswith("STAGE "):
-            continue
-        fields = line.split()
-        if len(fields) != 9:
-            sys.exit(f"clock segments FAIL  unread line: {line}")
-        _, label, register, pin, cell, net, slew, delay, arrival = fields
-        if label not in paths:
-            paths[label] = (register, [])
-            order.append(label)
-        paths[label][1].append((pin, cell, net, float(slew), float(delay), float(arrival)))
-    if not order:
-        sys.exit("clock segments FAIL  no stages")
-
+    paths = read_paths(args.stages)
     top_wires = read_wires(args.top_def)
     port_wires = read_wires(args.port_def)
 
@@ -121,55 +174,20 @@ def main():
               "latest_partition": "Latest register of the partitions",
               "earliest_top_port": "Earliest port register of the top",
               "earliest_port_port": "Earliest port register of the partitions"}
-    for label in order:
-        register, stages = paths[label]
+    for label, (register, stages) in paths.items():
         print(f"{titles.get(label, label.replace('_', ' ').capitalize())}: ``{register}``")
         print()
-        rows = []
-        # A cell's row: the wire into its input, its own delay, the net it
-        # drives with that net's routed length by layer, and the slew at
-        # its output.
-        index = 0
-        while index < len(stages):
-            pin, cell, net, slew, delay, arrival = stages[index]
-            instance = pin.rsplit("/", 1)[0] if cell != "port" else pin
-            if cell == "port":
-                rows.append((segment(pin, cell), pin, cell, delay, 0.0, slew, net, wire_of(net), arrival))
-                index += 1
-                continue
-            if index + 1 < len(stages) and stages[index + 1][0].rsplit("/", 1)[0] == instance:
-                out = stages[index + 1]
-                # The partition's clock pin lies on the top tap's net: its
-                # row gives the partition's own wire from the pin to the
-                # first cell inside, and the arrival and slew there.
-                if "/" in instance and rows and rows[-1][0] == "partition tap":
-                    partition = instance.split("/", 1)[0]
-                    rows.append(("partition pin", f"{partition}/clk", "pin", 0.0, 0.0, slew, "clk",
-                                 port_wires.get("clk", {}), arrival))
-                rows.append((segment(instance, cell), instance, cell, delay, out[4], out[3],
-                             out[2], wire_of(out[2]), out[5]))
-                index += 2
-            else:
-                rows.append((segment(instance, cell), instance, cell, delay, 0.0, slew, "-", {}, arrival))
-                index += 1
-        header = ("Segment", "Instance", "Cell", "Wire in (ns)", "Cell (ns)", "Slew out (ns)",
-                  "Wire out (um)", "Layers", "Arrival (ns)")
-        table = [header]
-        for seg, instance, cell, wire, own, slew, net, wires, arrival in rows:
-            length = sum(wires.values())
-            layers = ", ".join(f"{layer} {value:.0f}" for layer, value in
-                               sorted(wires.items(), key=lambda item: -item[1]) if value >= 1.0)
-            table.append((seg, f"``{instance}``", cell.replace("sg13g2_", ""), f"{wire:.3f}", f"{own:.3f}",
-                          f"{slew:.3f}", f"{length:.0f}" if wires else "..", layers or "..", f"{arrival:.3f}"))
-        widths = [max(len(row[column]) for row in table) for column in range(len(header))]
-        rule = "  ".join("=" * width for width in widths)
-        print(rule)
-        print("  ".join(value.ljust(width) for value, width in zip(header, widths)).rstrip())
-        print(rule)
-        for row in table[1:]:
-            print("  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
-        print(rule)
-        print()
+        table = [HEADER]
+        for instance, cell, wire, own, slew, net, arrival, slew_in, arrival_in in cell_stages(stages):
+            # The partition's clock pin lies on the top tap's net: its row
+            # gives the partition's own wire from the pin to the first cell
+            # inside, and the arrival and slew there.
+            if "/" in instance and cell != "port" and table[-1][0] == "partition tap":
+                partition = instance.split("/", 1)[0]
+                table.append(table_row("partition pin", f"{partition}/clk", "pin", 0.0, 0.0, slew_in,
+                                       port_wires.get("clk", {}), arrival_in))
+            table.append(table_row(segment(instance, cell), instance, cell, wire, own, slew, wire_of(net), arrival))
+        print_table(table)
 
 
 if __name__ == "__main__":
