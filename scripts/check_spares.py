@@ -12,6 +12,7 @@ import re
 import sys
 
 SPARE = re.compile(r"^(spare_c\d+)_")
+REACH = re.compile(r"^spare_c\d+_reach_")
 REGISTER = re.compile(r"^sg13g2_s?dfrbpq?_\d+$")
 CHAIN_PINS = {"SCD"}
 TIE_FANOUT = 8
@@ -88,8 +89,11 @@ def main():
         if key not in settings:
             print("spare check: %s is not set in %s" % (key, args.config))
             return 1
-    words = settings["SPARE_MIX"].split()
-    mix = collections.Counter({name: int(count) for name, count in zip(words[0::2], words[1::2])})
+    mixes = {}
+    for kind, key in (("full", "SPARE_MIX"), ("reach", "SPARE_REACH_MIX")):
+        if key in settings:
+            words = settings[key].split()
+            mixes[kind] = collections.Counter({name: int(count) for name, count in zip(words[0::2], words[1::2])})
     reach = float(settings["SPARE_REACH_UM"])
     directions = pin_directions(args.lef)
     components, nets = read_def(args.def_path)
@@ -120,7 +124,8 @@ def main():
     def drivers(net):
         return [(inst, pin) for inst, pin in nets.get(net, []) if direction(inst, pin) == "OUTPUT"]
 
-    # Clusters and their contents
+    # Clusters and their contents. A cluster whose cells carry the reach
+    # tag was placed by the reach rule alone and holds the reach mix.
     clusters = collections.defaultdict(list)
     for name, (master, status, location) in components.items():
         found = SPARE.match(name)
@@ -128,11 +133,20 @@ def main():
             clusters[found.group(1)].append(name)
     if not clusters:
         faults.append("no spare clusters in the layout")
+    reach_clusters = set()
     centres = {}
     for cluster, members in sorted(clusters.items()):
+        tagged = sum(1 for name in members if REACH.match(name))
+        if tagged:
+            reach_clusters.add(cluster)
+        if tagged and tagged != len(members):
+            faults.append("%s has %d of %d cells named as a reach cluster" % (cluster, tagged, len(members)))
+        kind = "reach" if tagged else "full"
         held = collections.Counter(components[name][0] for name in members)
-        if held != mix:
-            faults.append("%s holds %s, not the planned mix" % (cluster, dict(held)))
+        if kind not in mixes:
+            faults.append("%s is a reach cluster, but SPARE_REACH_MIX is not set" % cluster)
+        elif held != mixes[kind]:
+            faults.append("%s holds %s, not the planned %smix" % (cluster, dict(held), "reach " if tagged else ""))
         boxes = []
         for name in members:
             master, status, location = components[name]
@@ -241,7 +255,8 @@ def main():
         faults.append("%d registers lie over %.0f um from a cluster on their clock, the farthest %s at %.1f um" %
                       (far, reach, worst[1], worst[0]))
 
-    # Clusters by logic group, on each clock that drives a tenth of its registers
+    # Clusters of the full mix by logic group, on each clock that drives a
+    # tenth of its registers
     margin = float(settings["SPARE_GROUP_MARGIN_UM"])
     needed = int(settings["SPARE_GROUP_CLUSTERS"])
     group_words = settings["SPARE_GROUPS"].split()
@@ -259,8 +274,8 @@ def main():
             x1 = max(x for x, y in places) + margin
             y0 = min(y for x, y in places) - margin
             y1 = max(y for x, y in places) + margin
-            inside = sum(1 for cluster, (cx, cy) in centres.items()
-                         if clock in cluster_clocks[cluster] and x0 <= cx <= x1 and y0 <= cy <= y1)
+            inside = sum(1 for cluster, (cx, cy) in centres.items() if cluster not in reach_clusters
+                         and clock in cluster_clocks[cluster] and x0 <= cx <= x1 and y0 <= cy <= y1)
             if inside < needed:
                 faults.append("logic group %s has %d clusters on clock %s in its area, under %d" %
                               (group, inside, clock, needed))
@@ -288,9 +303,9 @@ def main():
             out.write("# Spare cells of %s, made by scripts/check_spares.py from the final layout\n" %
                       os.path.basename(args.def_path))
             out.write("# clusters %d cells %d registers %d area_um2 %.0f function_cells %d function_area_um2 %.0f "
-                      "farthest_um %.1f reach_um %.0f\n" %
+                      "farthest_um %.1f reach_um %.0f reach_clusters %d\n" %
                       (len(clusters), len(spare_masters), sum(1 for master in spare_masters if REGISTER.match(master)),
-                       spare_area, len(function), function_area, worst[0], reach))
+                       spare_area, len(function), function_area, worst[0], reach, len(reach_clusters)))
             out.write("%-24s %-18s %10s %10s %-6s %-8s %-24s %s\n" %
                       ("cell", "master", "x_um", "y_um", "orient", "state", "clock", "reset"))
             for cluster, members in sorted(clusters.items()):
@@ -305,10 +320,10 @@ def main():
                               (name, master, x, y, orient, "used" if name in used else "spare", clock, reset))
 
     cells = len(spare_masters)
-    print("spare clusters %d, cells %d (%.2f%% of %d other standard cells), %.0f um2, registers %d, "
-          "farthest register %.1f um (rule %.0f um)" %
-          (len(clusters), cells, 100.0 * cells / max(1, len(function)), len(function), spare_area, len(registers),
-           worst[0], reach))
+    print("spare clusters %d (%d of the reach mix), cells %d (%.2f%% of %d other standard cells), %.0f um2, "
+          "registers %d, farthest register %.1f um (rule %.0f um)" %
+          (len(clusters), len(reach_clusters), cells, 100.0 * cells / max(1, len(function)), len(function),
+           spare_area, len(registers), worst[0], reach))
     for fault in faults[:40]:
         print("  " + fault)
     if len(faults) > 40:

@@ -95,8 +95,10 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_ROOT)/flow/scripts/top_post_global_place.
 
 # Clusters are placed after global placement (specification, section 13.2).
 # An 8 x 1 grid of tiles over the core, and two clusters on each clock of
-# each logic group.
+# each logic group. Clusters that only the reach rule places take the
+# smaller mix, which keeps the spares within 2% of the top's cells.
 export SPARE_MIX             = sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_4 1 sg13g2_tiehi 2 sg13g2_tielo 2
+export SPARE_REACH_MIX       = sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_1 1 sg13g2_buf_4 1 sg13g2_tiehi 1 sg13g2_tielo 1
 export SPARE_TIE_HIGH        = nand2_1 a21oi_1 o21ai_1 mux2_1 buf_4
 export SPARE_TILE_UM         = 592.7 926.1
 export SPARE_GROUPS          = apb u_regs.* read_data u_regs.finish_rdata* hop u_hop_ctrl.* dwell u_dwell_mem.* framing u_phy_tx.* fifo u_phy_rx.*

@@ -10,8 +10,8 @@ proc shared {args} {
         uplevel 1 [list upvar #0 spare_$name $name]
     }
 }
-shared rows row_height site_width cluster_width cluster_height obstacles clearance \
-    lower upper tie_high tie_fanout enable_net boxes clusters registers reach
+shared rows row_height site_width footprints cluster_height obstacles clearance \
+    tie_high tie_fanout enable_net boxes clusters registers reach
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -106,25 +106,6 @@ proc overlaps {box boxes} {
 # Cluster footprint
 # ------------------------------------------------------------------------
 
-# Registers and half of the tie cells in the lower row, gates and the
-# other ties in the upper one.
-set lower {}
-set upper {}
-foreach {name count} $mix {
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-        utl::error FLW 41 "no cell $name for the spare clusters"
-    }
-    for {set index 0} {$index < $count} {incr index} {
-        if {[$master isSequential]} {
-            lappend lower $master
-        } elseif {[string match *tie* $name] && $index % 2 == 0} {
-            lappend lower $master
-        } else {
-            lappend upper $master
-        }
-    }
-}
 proc row_width {masters} {
     set width 0
     foreach master $masters {
@@ -132,13 +113,44 @@ proc row_width {masters} {
     }
     return $width
 }
-set cluster_width [expr {max([row_width $lower], [row_width $upper]) + 2 * $site_width}]
+
+# Registers and half of the tie cells in the lower row, gates and the
+# other ties in the upper one
+proc footprint {mix} {
+    shared site_width
+    set lower {}
+    set upper {}
+    foreach {name count} $mix {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            utl::error FLW 41 "no cell $name for the spare clusters"
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            if {[$master isSequential]} {
+                lappend lower $master
+            } elseif {[string match *tie* $name] && $index % 2 == 0} {
+                lappend lower $master
+            } else {
+                lappend upper $master
+            }
+        }
+    }
+    set width [expr {max([row_width $lower], [row_width $upper]) + 2 * $site_width}]
+    return [list $lower $upper $width]
+}
+
+# Clusters that only the reach rule places may take a smaller mix, named
+# with a reach tag so that the spare check can tell them apart.
+set footprints [dict create full [footprint $mix]]
+if {[info exists ::env(SPARE_REACH_MIX)]} {
+    dict set footprints reach [footprint $::env(SPARE_REACH_MIX)]
+}
 set cluster_height [expr {2 * $row_height}]
 set boxes {}
 
 # Free two-row site nearest a point, searched in a growing window
-proc free_site {target_x target_y} {
-    shared rows cluster_width cluster_height row_height site_width obstacles clearance boxes
+proc free_site {target_x target_y cluster_width} {
+    shared rows cluster_height row_height site_width obstacles clearance boxes
     set step [expr {10 * $site_width}]
     for {set window [um 150]} {$window < [um 6000]} {set window [expr {2 * $window}]} {
         set candidates {}
@@ -290,13 +302,15 @@ proc short_name {master} {
     return $name
 }
 
-proc add_cluster {target_x target_y reason candidates} {
-    shared lower upper row_height site_width rows tie_high tie_fanout enable_net \
-        cluster_width cluster_height boxes clusters registers reach
+proc add_cluster {target_x target_y reason candidates {mix full}} {
+    shared row_height site_width rows tie_high tie_fanout enable_net \
+        footprints cluster_height boxes clusters registers reach
     set block [ord::get_db_block]
     set index [llength $clusters]
     set stem [format "spare_c%02d" $index]
-    lassign [free_site $target_x $target_y] x y
+    set prefix [expr {$mix eq "full" ? $stem : "${stem}_$mix"}]
+    lassign [dict get $footprints $mix] lower upper cluster_width
+    lassign [free_site $target_x $target_y $cluster_width] x y
     lappend boxes [list $x $y [expr {$x + $cluster_width}] [expr {$y + $cluster_height}]]
 
     # Cells abutted along both rows, in the rows' own orientation
@@ -309,7 +323,7 @@ proc add_cluster {target_x target_y reason candidates} {
             set kind [short_name $master]
             set number [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]
             dict set used $kind [expr {$number + 1}]
-            set inst [odb::dbInst_create $block $master ${stem}_${kind}_$number]
+            set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$number]
             $inst setOrient $orient
             $inst setLocation $cursor $row_y
             $inst setPlacementStatus FIRM
@@ -369,6 +383,7 @@ proc add_cluster {target_x target_y reason candidates} {
     # the chain is stitched with the design's own registers. The first
     # takes the cluster's clock. Where another clock drives a tenth or more
     # of the registers within reach, the second takes that clock instead.
+    # A cluster with one register serves its own clock only.
     set centre_x [expr {$x + $cluster_width / 2}]
     set centre_y [expr {$y + $row_height}]
     set domains [list [domain_of $centre_x $centre_y $candidates]]
@@ -383,9 +398,15 @@ proc add_cluster {target_x target_y reason candidates} {
             dict incr roots $root
         }
     }
+    set register_count 0
+    foreach master $lower {
+        if {[$master isSequential]} {
+            incr register_count
+        }
+    }
     set second ""
     foreach {root count} [lsort -stride 2 -index 0 $roots] {
-        if {10 * $count >= $near && ($second eq "" || $count > [dict get $roots $second])} {
+        if {$register_count > 1 && 10 * $count >= $near && ($second eq "" || $count > [dict get $roots $second])} {
             set second $root
         }
     }
@@ -406,6 +427,7 @@ proc add_cluster {target_x target_y reason candidates} {
         [$inst findITerm SCE] connect $enable_net
         incr flop
     }
+    set domains [lrange $domains 0 [expr {$register_count - 1}]]
     set clocks [lsort -unique [lmap domain $domains {[lindex $domain 0] getName}]]
     set resets [lsort -unique [lmap domain $domains {[lindex $domain 1] getName}]]
     lappend clusters [list $stem $centre_x $centre_y $reason $clocks $resets [llength $cells]]
@@ -512,6 +534,7 @@ proc nearest_cluster {x y clock} {
 }
 
 set aim [um [expr {0.9 * $::env(SPARE_REACH_UM)}]]
+set reach_mix [expr {[dict exists $footprints reach] ? "reach" : "full"}]
 while 1 {
     set worst 0
     foreach register $registers {
@@ -524,7 +547,7 @@ while 1 {
     }
     if {$worst <= $aim} break
     lassign $farthest x y inst clock
-    add_cluster $x $y "reach" [lsearch -all -inline -exact -index 3 $registers $clock]
+    add_cluster $x $y "reach" [lsearch -all -inline -exact -index 3 $registers $clock] $reach_mix
     if {[nearest_cluster $x $y $clock] > $aim} {
         utl::error FLW 47 "no free site within reach of [$inst getName]"
     }
