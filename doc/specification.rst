@@ -743,7 +743,8 @@ later change of a few gates and registers can be made in the metal layers
 alone. The flow places them after global placement
 (``flow/scripts/spare_cells.tcl``), fixes them where they stand, and
 stitches their registers into the scan chains with the design's own. Every
-cluster holds the cells below.
+cluster of the partition, and every grid and group cluster of the top, holds
+the cells below.
 
 ==================  =====  ==========================================  ================
 Cell                Count  Use                                         Inputs tied
@@ -799,7 +800,8 @@ A cluster's first register takes the cluster's clock. Where another clock
 drives a tenth or more of the registers within the reach of the cluster,
 its second register takes that clock, so that a cluster in the north strip
 serves both the core and the receive domain. Otherwise both registers share
-the cluster's clock.
+the cluster's clock. The single register of a reach cluster takes the
+cluster's clock.
 
 In the partition half a tile's width and height give 322 um, and the grid
 alone leaves registers up to about 300 um from a cluster near the SRAM
@@ -812,6 +814,35 @@ measured straight, across the SRAMs, so a register in the partition's SRAM
 channel can be counted near a cluster on the far side of an SRAM. A free
 site is a pair of rows with no macro within 10 um, no placement blockage,
 and no other cluster within 10 um and one row.
+
+At the top, a cluster that the reach rule alone places holds the smaller
+mix below (``SPARE_REACH_MIX``). It still gives a metal-only change a
+register, an inversion, a two-input function and a buffer for a long wire.
+
+==================  =====  ==========================================  ================
+Cell                Count  Use                                         Inputs tied
+==================  =====  ==========================================  ================
+``sdfrbpq_1``       1      register with scan and asynchronous reset   ``D`` low
+``nand2_1``         1      two-input NAND                              high
+``nor2_1``          1      two-input NOR                               low
+``inv_1``           1      inverter                                    low
+``buf_4``           1      buffer for a long wire                      high
+``tiehi``           1      constant 1, 3 loads                         --
+``tielo``           1      constant 0, 4 loads                         --
+==================  =====  ==========================================  ================
+
+A reach cluster is 7 cells, 21.6 um long, and keeps 5 free loads of
+constant 1 and 4 of constant 0. One tie cell of each constant covers its
+tied inputs, and a second would drive nothing. The cells are named with a
+``reach`` tag after the cluster (``spare_c12_reach_nand2_0``), which the
+spare check reads.
+
+The top's spare cells must stay within 1 to 2% of its other standard
+cells. On the 3.1 layout the grid and group rules placed 10 clusters and
+the reach rule 9 more, against 15,222 other cells. With the full mix in
+every cluster that made 342 cells (2.25%), above the 304 that 2% allows.
+With the reach mix the top holds 10 x 18 + N x 7 cells for N reach
+clusters, 243 cells (1.60%) at N = 9, and stays under 2% up to N = 17.
 
 A spare register is clocked, reset and scanned from the start, so that a
 metal-only change needs to rewire only its ``D`` input and its loads. It
@@ -836,14 +867,15 @@ functional ECO stage (``eco/README.rst``) still places new cells and does
 not yet map a change onto the spares.
 
 ``scripts/check_spares.py`` checks the placed and the final layout of each
-level. Every cluster holds the mix above and is fixed. Each input of an
+level. Every cluster holds its mix and is fixed, the reach mix where its
+cells carry the reach tag and the full mix elsewhere. Each input of an
 unused spare is tied by its own cluster, and each cluster keeps at least 2
 free loads of each constant. Each spare register is on a free-running
 clock of the design, with the reset of that clock's registers and
 ``scan_en``. No output of an unused spare drives a load other than a scan
 input, through scan buffers, or ``scan_out``. Every register lies within
-the reach of a cluster on its clock, every logic group has its clusters,
-and no spare cell has moved since placement.
+the reach of a cluster on its clock, every logic group has its clusters
+of the full mix, and no spare cell has moved since placement.
 
 The utilization target of section 13.1 is counted on the function's cells
 alone. The spare cells are reported beside it.
