@@ -649,6 +649,11 @@ the channel opens towards them. The FIR fills the south half, and
 south edge on Metal2. The SRAM is not rotated, because its pins would then
 face a partition edge.
 
+The routed partition of release 3.1 is shown below, with the SRAM stack in
+its north-west corner and the FIR in its south half.
+
+.. image:: images/bhs_port_routed.png
+
 The bus cannot cross the partitions, which own Metal1 to Metal5 while
 TopMetal1 is vertical, so it runs in the north strip and drops into each
 partition's north pins. The PHY keep-out is a placement blockage 20 um wide on
