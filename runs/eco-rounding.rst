@@ -47,7 +47,7 @@ of the removed cells, and the clock and reset nets of the two flags).
 ECO stage
 ---------
 
-The stage reads the released ``6_final.odb`` and, in one session, creates
+The stage reads the released ``6_final.odb`` and, in one run, creates
 the new cells and nets, moves the changed registers' ``D`` pins to the new
 cones, removes every cell whose outputs no longer drive anything, places
 the new cells at the mean of their connections and legalizes them with
@@ -57,7 +57,7 @@ of its nearest scan register, just in front of it, destroys the wires of every n
 lost a pin, and runs incremental global routing, detailed routing, fill
 and a check of antennas. The flow's own finish stage then writes the final
 database, netlist, SPEF and GDS, and the partition's timing views are
-written one corner a session. The chains keep their order, and the
+written in a run of their own for each corner. The chains keep their order, and the
 partition's second chain grows from 1,086 to 1,088 flops. The stage's
 record, ``5_eco_functional.txt``:
 

@@ -66,8 +66,8 @@ antenna values. 166 diodes were placed, and the router added one more.
 Detailed routing ended with no violation after five iterations, and fill
 cells without decap filled the rows. The GDS was streamed from the final
 DEF in the flow's own folder. The LEF abstract and the three Liberty views
-were written into ``build/bhs_port/views`` by the ``views`` target, one
-corner a session, from an SDC without driving cells. The fast view gives
+were written into ``build/bhs_port/views`` by the ``views`` target, each
+corner in a run of its own, from an SDC without driving cells. The fast view gives
 0.47 ns from the clock to ``out_data[0]`` and the slow view 1.08 ns.
 
 4 Sign-off

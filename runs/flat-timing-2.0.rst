@@ -11,7 +11,7 @@ cap input_pins net fanout}``, slow corner). The timer here knows the field
 the reports. Flat timing was then corrected to read each level's sign-off
 parasitics at each corner and run again at both corners. The runs are
 listed below. Every flat run reads the release netlists of both levels and
-``constraints/bhs_top_func.sdc``, and every partition session reads
+``constraints/bhs_top_func.sdc``, and every partition run reads
 ``constraints/bhs_port_func.sdc`` the way the sign-off command does
 (clocks propagated, on-chip variation).
 
@@ -25,7 +25,7 @@ ft-path-b      flat, sign-off SPEF, kit Liberty                        +0.0725 n
 ft-path-c      flat, sign-off SPEF, platform Liberty                   +0.3769 ns
 ft-path-d      flat, flow SPEF, platform Liberty                       +0.3626 ns
 ft-port-a      partition, sign-off database and SPEF, platform         +0.3769 ns
-               Liberty (the sign-off session)
+               Liberty (the sign-off run)
 ft-port-b      partition, sign-off SPEF, kit Liberty                   +0.0724 ns
 ft-port-c      partition, flow SPEF, kit Liberty                       +0.0636 ns
 ft-port-d      partition, sign-off SPEF, kit Liberty with its pin      +0.3768 ns
@@ -129,7 +129,7 @@ The trunk's latency of 1.46 ns and its derate spread of 0.139 ns are taken
 back in full by the reconvergence credit, because the common path runs to
 ``u_port0/clkbuf_2_0_0_clk`` inside the partition. The slew at the
 partition's clock pin is 0.049 ns from the tap buffer in the flat run and
-0.064 ns from the driving cell in the partition session. It changes the
+0.064 ns from the driving cell in the partition run. It changes the
 common tree by 0.0075 ns late, which the credit also takes back. The
 trunk is modelled correctly, the derates are applied once, and no latency
 is counted twice.
@@ -177,8 +177,8 @@ it uses, and fails when none is there. Its arguments, its results files
 and the lines that the integration reports read are unchanged. The changes
 are a table of the sign-off corner names (lines 17 and 18), the search
 (lines 48 to 66), the choice of the parasitics for each corner ahead of
-the timer sessions (lines 126 to 144) and the two SPEF variables handed to
-each session (lines 154 and 155). ``load_flat.tcl`` and ``flat_timing.tcl``
+the timer runs (lines 126 to 144) and the two SPEF variables handed to
+each run (lines 154 and 155). ``load_flat.tcl`` and ``flat_timing.tcl``
 are unchanged, so ``scripts/clock_report.tcl`` reads its SPEF as before.
 
 The results of the check before and after the change are listed below.

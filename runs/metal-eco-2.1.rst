@@ -222,7 +222,7 @@ for ``bhs_port`` (31 checks), ``bhs_port_metal_eco`` (32) and
 inside a partition), LVS and levels (its partition's sign-off report judged
 an earlier stream of the partition GDS) and record (power 54.8 mW against
 160.6 mW, with the partitions unjudged). The working build's partition
-report is older than this session's rebuild of the 2.0 GDS, and the clean
+report is older than this run's rebuild of the 2.0 GDS, and the clean
 checkout of section 6 signed the 2.0 top off in whole runs. The failure was
 not analysed further in the working build. The release run of 2.1 from a
 clean checkout (``runs/release-2.1.rst``) passed the release bars of all

@@ -63,5 +63,5 @@ notes give the figures.
 The strict antenna deck passed on the top GDS of the working build of this
 commit, whose layout the release build repeats (``runs/antenna-strict.rst``).
 The kit's extra DRC rules were not run on the 3.1 top: they took 7,144 s on
-3.0, and the session's time went to the release run. The sign-off command's own DRC and antenna checks pass
+3.0, and the machine time went to the release run. The sign-off command's own DRC and antenna checks pass
 on both levels. The other open items are listed in the README.
