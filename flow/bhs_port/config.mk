@@ -100,12 +100,10 @@ export SPARE_KEEPOUT_UM      = 421.44 438.48 547.20 748.44
 # Clock tree and repair
 # ------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the tree's leaves too. CTS_ARGS replaces
-# the flow's own arguments, so the cluster size is repeated there.
-CTS_CLUSTER_SIZE = 8
-CTS_MAX_SKEW     = 0.15
-export CTS_ARGS  = -sink_clustering_enable -repair_clock_nets \
-                   -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+# The tree is laid by the hook from the placement, every register the
+# same number of stages behind the pin, so the tree builder keeps it.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/bhs_port_clock_tree.tcl
+export CTS_ARGS    = -keep_tree -apply_ndr none
 
 # Timing is repaired in the hook, after the constraints are read again on
 # the built tree.
