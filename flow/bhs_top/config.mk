@@ -124,13 +124,14 @@ export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets \
 
 # The balance aims every group at the mean arrival of the partition's port
 # registers, which the partition's flow reads on its sign-off extraction,
-# and pads no group past the insertion limit less a margin for the
-# balance's placement estimate. Once the trunk kept its layers' width, the
+# and pads no group past the insertion goal (2.40 ns, which leaves 0.1 ns
+# under the clock check's limit) less a margin for the balance's
+# placement estimate. Once the trunk kept its layers' width, the
 # estimate read the partition pins 0.04 to 0.05 ns early against the
 # sign-off extraction and the top's register file group, behind its gate,
 # 0.10 ns early (2.396 against 2.498 ns).
 export PORT_CLOCK_FIGURES    ?= $(FLOW_ROOT)/build/bhs_port/views/bhs_port_clock.txt
-export CLOCK_INSERTION_LIMIT  = 2.5
+export CLOCK_INSERTION_GOAL   = 2.40
 export CLOCK_ESTIMATE_MARGIN  = 0.15
 
 # Timing is repaired in the hook, once the port budgets have been read

@@ -140,12 +140,15 @@ set ::trunk_clock [get_full_name [get_property [get_pins [[lindex $partition_tap
 # as it is, and so is a group of another clock's registers behind a clock
 # mux.
 #
-# No pad may bring a group's latest register past the insertion limit,
+# No pad may bring a group's latest register past the insertion goal,
 # less the margin by which this estimate has read the latest register
 # earlier than the sign-off extraction. A pad's step is taken as the last
 # one seen, and as first_step before the first.
 set pad_master [[ord::get_db] findMaster $pad_cell]
-set latest_cap [expr {$::env(CLOCK_INSERTION_LIMIT) - $::env(CLOCK_ESTIMATE_MARGIN)}]
+set latest_cap [expr {$::env(CLOCK_INSERTION_GOAL) - $::env(CLOCK_ESTIMATE_MARGIN)}]
+if {$latest_cap <= $target} {
+    error [format "latest-register cap %.3f ns is not above the target %.3f ns" $latest_cap $target]
+}
 set first_step 0.15
 foreach tap $group_taps {
     set registers [tap_registers $tap]
