@@ -98,12 +98,12 @@ views-check-bad:
 	$(MAKE) -f tools/views.mk check-bad
 	$(MAKE) -f scripts/checks.mk integration-reports-bad
 
-# The views against those of release 3.0, kept compressed in
-# views/release-3.0 as make views wrote them from a clean build of f7eb2db:
+# The views against those of release 3.1, kept compressed in
+# views/release-3.1 as make views wrote them from a clean build of 1731f64:
 # the abstracts line by line and the timing views arc by arc, every
-# table's shift listed in build/views/shifts_3.0. The pins' antenna
+# table's shift listed in build/views/shifts_3.1. The pins' antenna
 # figures follow each build's own wiring, so they are counted apart.
-VIEWS_RELEASE  := 3.0
+VIEWS_RELEASE  := 3.1
 VIEWS_BASE     := build/views_$(VIEWS_RELEASE)
 
 # An abstract as compared: every line but the pins' antenna figures
