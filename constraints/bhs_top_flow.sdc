@@ -61,16 +61,16 @@ set_max_delay 5.5 -through [get_pins {u_port0/cfg_rdata[*] u_port1/cfg_rdata[*] 
 # Flat timing counts die input budgets from a reference register near the
 # mean clock arrival over the registers of both levels, while this flow
 # sees only the top's registers, and the sign-off extraction differs from
-# the flow's. In the last flat run at the fast corner (release 3.0,
-# scripts/flat_timing/input_offset.tcl) the flat reference was 0.010 ns
-# earlier than the top's, and the worst die input, scan_in[8] into a spare
-# register, read +0.001 ns flat against +0.047 ns in the top's own
-# sign-off run, 0.046 ns apart. The flow repairs every die input as if it
-# could change 0.16 ns earlier than the sign-off constraints allow: that
-# 0.046 ns and 0.11 ns of margin for a tree that moves the flat mean. The
-# APB inputs, whose clock reaches the top's registers alone, take the
-# same figure. Sign-off keeps its own input delays.
-set die_input_offset 0.16
+# the flow's. In the last flat run at the fast corner (release 3.1,
+# scripts/flat_timing/input_offset.tcl) the flat reference was 0.006 ns
+# earlier than the top's, and the worst die input, in3_data[20] into its
+# pin register, read +0.174 ns flat against +0.188 ns in the top's own
+# sign-off run, 0.014 ns apart. The flow repairs every die input as if it
+# could change 0.13 ns earlier than the sign-off constraints allow: that
+# gap rounded up to 0.02 ns and 0.11 ns of margin for a tree that moves
+# the flat mean. The APB inputs, whose clock reaches the top's registers
+# alone, take the same figure. Sign-off keeps its own input delays.
+set die_input_offset 0.13
 set core_inputs [get_ports {in0_data[*] in1_data[*] in2_data[*] in3_data[*] hop_strobe
                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
                             scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
