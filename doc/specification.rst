@@ -601,6 +601,105 @@ port registers of both levels, at most 300 ps. Two placements of one
 design gave insertion delays 0.08 ns apart in release 1.0, so a change
 counts as a gain only beyond that spread.
 
+11.3 Partition clock structure
+------------------------------
+
+The partition's clock tree is laid from the placement before the clock
+tree stage by ``flow/scripts/bhs_port_clock_tree.tcl``, which finds the
+``clk`` pin, the clock gates and the registers by query. The tree builder
+keeps that tree and adds no level of its own. Every register of the
+partition, gated or not, is four cell stages behind the ``clk`` pin. The
+stages of each kind of register are listed below.
+
+=====  ========================  ============================  ===========================
+Stage  Ungated registers         Bank words                    Coefficient words
+=====  ========================  ============================  ===========================
+1      root row,                 root row, ``sg13g2_buf_16``   root row, ``sg13g2_buf_16``
+       ``sg13g2_buf_16``
+2      ``sg13g2_buf_16``         bank gate                     ``sg13g2_buf_16``
+3      ``sg13g2_buf_16``         ``sg13g2_buf_8`` beside the   coefficient gate
+                                 gate
+4      ``sg13g2_buf_8`` leaf     ``sg13g2_buf_8`` leaf         ``sg13g2_buf_8`` leaf beside
+                                                               the gate
+=====  ========================  ============================  ===========================
+
+The root row stands just inside the pin, so that the pin's own net is
+short and the row takes the place of a first buffer rather than adding a
+stage. Its nets run across the partition, so each root buffer drives four
+loads. Below the root every buffer drives at most 8 loads, the fanout
+limit. Loads are split in two along the wider span of their positions,
+again and again, until each cluster holds at most 8, and each buffer
+stands at its cluster's centre. The levels above the leaves route on Metal4 and
+Metal5 at twice the spacing, and the leaf nets reach the register pins on
+the lower layers. Tree cells and nets are kept from repair.
+
+A clock gate hangs at the stage from which its own levels below reach
+stage 4. A bank gate clocks 110 registers (96 sample bits, 4 epoch, 2
+guard, 6 subband and 2 slot-start bits). One buffer level at the fanout
+limit reaches 64 registers, so it needs two levels below it and hangs on
+the root row. A coefficient word's gate clocks 12 registers, needs one
+level and hangs one level lower. The level directly under a gate is of
+``sg13g2_buf_8`` placed beside the gate, because the single-strength
+``sg13g2_slgcp_1`` slows badly on a long net. Each gate stands one third
+of the way from its registers' centre towards the pin, which shortens
+the root net that reaches it. The gate groups are listed below.
+
+==================================  =====  =========  ===========  =====  ============================
+Group                               Gates  Registers  Levels       Stage  Driven by
+                                           per gate   below gate
+==================================  =====  =========  ===========  =====  ============================
+bank (``u_fir.g_bank[*]``)          8      110        2            2      root row
+coefficient (``u_fir.g_coef[*]``)   24     12         1            3      stage-2 ``sg13g2_buf_16``
+==================================  =====  =========  ===========  =====  ============================
+
+The ungated sinks, 1,036 registers and the two SRAM clock pins, take 130
+leaves, 17 stage-3 buffers and, with the coefficient gates, 6 stage-2
+buffers. With the bank gates that leaves 14 loads for a root row of four
+buffers. The bank gates add 16 buffers under the gates and 112 leaves,
+and the coefficient gates 48 leaves, 333 buffers in all. Every clock gate
+of the RTL stays one cell behind its wrapper. No gate is split or cloned
+in the layout, since that would change the RTL.
+
+The stage budget follows from the partition goal of 1.00 ns for the
+latest register. Below a bank gate the gate and its two levels take about
+0.51 ns at the slow corner (gate 0.17 ns, a buffer level 0.19 ns, a leaf
+0.15 ns), and below a coefficient gate the gate and its leaf about
+0.31 ns (``runs/clock-3.2.rst`` section 1). With 0.04 ns kept for the
+spread between placements, a bank gate must be reached at most
+1.00 - 0.51 - 0.04 = 0.45 ns behind the pin and a coefficient gate at
+most 1.00 - 0.31 - 0.04 = 0.65 ns. The budget and the structure's figures
+on the trial layouts of the tree are given below.
+
+================================  ================  =========  =============
+Item                              Budget            Structure  Trial layouts
+================================  ================  =========  =============
+bank gate ``CLK`` arrival         at most 0.45 ns   stage 2    0.14-0.19 ns
+coefficient gate ``CLK`` arrival  at most 0.65 ns   stage 3    0.30-0.43 ns
+ungated register                  at most 6 stages  4 stages   4 stages
+================================  ================  =========  =============
+
+The release 3.2 goals for the clock are the release's own and are listed
+below. The limit of section 11.2 stays the clock check's 2.5 ns.
+
+=====================================================  ================================================
+Figure                                                 Release 3.2 goal
+=====================================================  ================================================
+partition latest register behind its ``clk`` pin       at most 1.00 ns on each of two placements,
+                                                       within 0.04 ns of each other
+partition port registers' mean behind its ``clk`` pin  at most 0.87 ns
+insertion delay, any register of either level          at most 2.40 ns (clock check limit 2.5 ns)
+=====================================================  ================================================
+
+The partition's figures are read as section 11.2 defines the insertion
+delay: late arrival in functional mode at the slow corner, on the
+sign-off extraction, with the 5% OCV derate, spare registers in and SRAM
+clock pins out. They are taken as arrival at the register less arrival
+at the partition's ``clk`` pin, with the 0.05 ns transition that the top
+delivers at the pin, as the partition flow's clock figures read them
+(``flow/scripts/bhs_port_clock_figures.tcl``). The second placement is a
+build with another global placement seed and every other setting the
+same.
+
 12 Modes and scan
 =================
 
