@@ -32,6 +32,12 @@ PLATFORM_DIR         := $(FLOW_HOME)/platforms/ihp-sg13g2
 SYNTH_NETLIST_FILES  := $(NETLIST)
 include $(DESIGN_CONFIG)
 
+# The partition's clock tree is laid by its pre-CTS hook, so laypnr's tree
+# builder only keeps it and adds no rule of its own.
+ifeq ($(DESIGN),bhs_port)
+export CTS_ARGS := -keep_tree -apply_ndr none
+endif
+
 # The design's files come from its description once that exists.
 DESIGN_JSON := $(ROOT)/designs/$(DESIGN).json
 ifneq ($(wildcard $(DESIGN_JSON)),)
