@@ -101,9 +101,9 @@ export SPARE_KEEPOUT_UM      = 421.44 438.48 547.20 748.44
 # ------------------------------------------------------------------------
 
 # The tree is laid by the hook from the placement, every register the
-# same number of stages behind the pin, so the tree builder keeps it.
+# same number of stages behind the pin. The make include tells the tree
+# builder to keep it.
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/bhs_port_clock_tree.tcl
-export CTS_ARGS    = -keep_tree -apply_ndr none
 
 # Timing is repaired in the hook, after the constraints are read again on
 # the built tree.
