@@ -188,6 +188,7 @@ all: views clock-figures $(RESULTS)/3_place.def
 # command extracts the routed partition alone into a folder of its own,
 # and the timer gives the figures over the transition at the clk pin.
 EXTRACTION    := $(BUILD)/extraction
+SIGNOFF_CONFIG ?= $(ROOT)/signoff/$(DESIGN).toml
 CLOCK_FIGURES := $(VIEWS)/$(DESIGN)_clock.txt
 FIGURES_LIBS  := $(filter %_slow_1p08V_125C.lib,$(SLOW_LIB_FILES))
 
@@ -195,7 +196,7 @@ FIGURES_LIBS  := $(filter %_slow_1p08V_125C.lib,$(SLOW_LIB_FILES))
 clock-figures: $(CLOCK_FIGURES)
 
 $(CLOCK_FIGURES): $(RESULTS)/6_final.odb $(ROOT)/flow/scripts/$(DESIGN)_clock_figures.tcl $(SDC_FILE)
-	signoff run $(ROOT)/signoff/$(DESIGN).toml --only parasitics -j 2 --out $(EXTRACTION) > $(BUILD)/extraction.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j 2 --out $(EXTRACTION) > $(BUILD)/extraction.log 2>&1; \
 	    status=$$?; tail -n 1 $(BUILD)/extraction.log; test $$status -eq 0
 	mkdir -p $(VIEWS)
 	env FIGURES_LIBS="$(FIGURES_LIBS)" FIGURES_NETLIST=$(RESULTS)/6_final.v \
