@@ -88,6 +88,18 @@ port:
 top:
 	$(MAKE) -f tools/top.mk all NUM_CORES=$(LAYOUT_CORES)
 
+# The partition on a second global placement, every other setting as the
+# release's, through routing and the sign-off extraction, with its tree by
+# kind of register: the designed tree must not move with the placement.
+PORT_SEED2 := build/bhs_port_seed2
+
+.PHONY: port-seed2
+port-seed2:
+	$(MAKE) -f tools/flow.mk finish clock-figures BUILD=$(abspath $(PORT_SEED2)) NUM_CORES=$(LAYOUT_CORES) \
+	    SIGNOFF_CONFIG=$(abspath signoff/bhs_port_seed2.toml) GLOBAL_PLACEMENT_ARGS="-random_seed 2"
+	$(MAKE) -f scripts/checks.mk port-tree-segments PORT_BUILD=$(PORT_SEED2) CHECKS_OUT=$(PORT_SEED2)/checks \
+	    PORT_SIGNOFF_REPORT=$(PORT_SEED2)/extraction/report.json
+
 # The views are taken from the routed and signed-off levels (make signoff),
 # so that no flow stage is rerun here.
 views:
