@@ -20,3 +20,14 @@ source $::env(PORT_FUNC_SDC)
 # itself has no input delay and stays untimed. The partition's views are
 # written with the enable held at 0 again (tools/partition_views.mk).
 unset_case_analysis [get_ports scan_en]
+
+# ------------------------------------------------------------------------
+# Register read data
+# ------------------------------------------------------------------------
+
+# The top's register file stands at its west end, so a cfg_rdata output
+# drives a long first stretch of wire there: 0.12 pF from u_port1 in the
+# first 3.2 layout, where the flow's 0.02 pF had left a sg13g2_buf_1 on
+# the pin and flat timing read 1.069 ns inside the partition against its
+# 1.0 ns budget. The flow sizes these outputs for that load.
+set_load 0.12 [get_ports {cfg_rdata[*]}]
