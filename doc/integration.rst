@@ -119,9 +119,55 @@ in ``build/views/shifts_3.0``) show the following:
 The chip's timing should be run again on the 3.1 views, with the die
 input and ``out*_data`` arcs above read against the chip's own margins.
 
+Release 3.2 is a new layout of both levels from the 3.0 RTL in which the
+partition's clock tree is laid by level from its placement (specification
+11.3): every register of the partition sits four stages behind its ``clk``
+pin, and the top's balance follows the partition's earlier port registers.
+The insertion delay falls from 2.439 to 2.259 ns. Function, pins and their
+order, the outline, supplies, register map, ``ID``, latency and scan ports
+and procedure stay. Its GDS, netlists, SPEF and timing views are new. The
+working build's views compared with those of 3.1 kept in
+``views/release-3.1`` (``make views-compare``, every table's shift listed
+in ``build/views/shifts_3.1``) show the following:
+
+- Abstracts: size, pins, pin shapes and obstructions equal those of 3.1
+  line for line; the pins' antenna figures differ (1,407 lines in the
+  partition and 2,016 at the top).
+- Clock pins: the partition's ``clk`` pin capacitance grew from 0.0486 to
+  0.0732 pF (slow view) and from 0.0498 to 0.0828 pF (fast view), since
+  the pin now drives a row of ``sg13g2_buf_16``. The top's ``clk`` stays
+  at 0.020 to 0.022 pF. The partition's clock tree path
+  (``max_clock_tree_path``, rising, smallest input transition) fell from
+  0.995 to 0.736 ns at the slow corner and from 0.430 to 0.331 ns at the
+  fast corner, and every entry of its tree path tables fell by 0.24 to
+  0.29 ns (slow) and 0.09 to 0.11 ns (fast).
+- Partition arcs: every view has the same pins and arcs; 912 to 940 of
+  1,010 tables moved by more than 5 ps. Since the partition's registers
+  are clocked earlier, its input setup constraints grew by 0.23 to
+  0.47 ns and its hold constraints fell by 0.35 to 0.50 ns at the slow
+  corner, and its clock-to-output fell, ``cfg_rdata`` the most (up to
+  0.65 ns, ``cfg_rdata[2]``) and ``out_data`` by 0.26 to 0.40 ns.
+- Top arcs: every view has the same pins and arcs; 1,775 to 1,842 of
+  1,990 tables moved. The die input constraints moved most, in both
+  directions, with the hold delay on each die input laid again for the
+  flow's smaller offset of 0.13 ns: at the slow corner the setup
+  requirement of ``scan_in[1]`` grew by up to 1.63 ns to 1.43 ns, with
+  its hold requirement smaller by as much, that of ``in2_data[5]`` fell
+  by up to 1.28 ns and that of ``in2_data[15]`` grew by up to 1.12 ns.
+  The ``out*_data`` clock-to-output fell by 0.33 to 0.71 ns (slow
+  corner). The fast-corner minimum clock-to-output of ``out*_data`` fell
+  from 1.268 to 1.124 ns (``out2_data[13]``; slow corner: 2.712 to
+  2.338 ns), against a minimum output delay of 0.
+- Budgets: both levels meet their port budgets in their sign-off timing,
+  and flat timing across both levels meets every partition budget
+  (``cfg_rdata`` at most 0.724 ns inside the partition against 1.0 ns).
+
+The chip's timing should be run again on the 3.2 views, with the die
+input and ``out*_data`` arcs above read against the chip's own margins.
+
 Software tells the releases apart by ``ID``, whose value in each release is
 listed below. Releases 1.0, 1.1 and 2.0 cannot be told apart this way, nor
-can 2.1, 3.0 and 3.1, which have the same function.
+can 2.1, 3.0, 3.1 and 3.2, which have the same function.
 
 =========  ============
 Release    ``ID``
@@ -132,15 +178,17 @@ Release    ``ID``
 2.1        0x4B480002
 3.0        0x4B480002
 3.1        0x4B480002
+3.2        0x4B480002
 =========  ============
 
 The tables marked as generated in these notes (outline, pins, supplies,
 PHY placement, all report figures and the drop map) are written by
 ``scripts/integration_reports.py`` from the final run and refreshed with
 ``make views integration-doc``. These tables, and not any figure typed
-elsewhere, give the block as built. They now come from the 3.1 build of
-both levels (``runs/release-3.1.rst``), and the figures of releases 3.0,
-2.1 and 2.0 stand in ``runs/release-3.0.rst``, ``runs/release-2.1.rst`` and
+elsewhere, give the block as built. They now come from the 3.2 build of
+both levels (``runs/release-3.2.rst``), and the figures of releases 3.1,
+3.0, 2.1 and 2.0 stand in ``runs/release-3.1.rst``,
+``runs/release-3.0.rst``, ``runs/release-2.1.rst`` and
 ``runs/release-2.0.rst``.
 
 .. include:: generated/outline.inc
