@@ -16,6 +16,8 @@ folder beside the checkout, and each release run has its record in
 =======  ========  ===========  ============================================  ==========
 Release  Tag       Commit       Built as                                      ``ID``
 =======  ========  ===========  ============================================  ==========
+3.2      ``v3.2``  ``d81ca2b``  new layout of both levels from the 3.0 RTL,   0x4B480002
+                                partition clock tree laid by level
 3.1      ``v3.1``  ``1731f64``  new layout of both levels from the 3.0 RTL,   0x4B480002
                                 clock structure changed
 3.0      ``v3.0``  ``f7eb2db``  new base of both levels, power changes in     0x4B480002
@@ -27,7 +29,150 @@ Release  Tag       Commit       Built as                                      ``
 1.0      ``v1.0``  ``57ef7b5``  first layout of both levels                   0x4B480001
 =======  ========  ===========  ============================================  ==========
 
-2 Release 3.1
+2 Release 3.2
+=============
+
+Release 3.2 is a new layout of both levels from the RTL of release 3.0, in
+which the partition's clock tree is laid by level from its placement, and
+the top's balance, spare mix and die input offset are revised. Its release
+commit is ``d81ca2b``, tag ``v3.2``. The release run of a clean checkout of
+that commit is recorded in ``runs/release-3.2.rst``, and the clock work is
+``runs/clock-3.2.rst``. The figures of this section come from the working
+build of the same sources: ``signoff run --record`` on both levels, the own
+checks of ``scripts/checks.mk`` and the partition flow's clock figures.
+
+2.1 Changes
+-----------
+
+The RTL, testbench, limits, floorplan, power grid, pins, outline and
+abstract shapes are those of 3.1, and ``ID`` reads 0x4B480002. The changes
+are listed below.
+
+- The partition's tree is laid before clock tree synthesis by
+  ``flow/scripts/bhs_port_clock_tree.tcl``, and the tree builder keeps it.
+  Every register is four stages behind the ``clk`` pin. A root row of
+  ``sg13g2_buf_16`` stands at the pin with four loads each, and
+  ``sg13g2_buf_8`` leaves end the tree. The bank gates (110 registers, two
+  levels below them) hang on the root row and the coefficient gates (12
+  registers, one level) one level lower. Each gate stands a third of the
+  way from its registers' centre towards the pin, with its own
+  ``sg13g2_buf_8`` loads beside it. The upper nets take the ``clock_tree``
+  rule, twice the spacing, on Metal4 and Metal5.
+- The top's balance caps each group at the release's insertion goal of
+  2.40 ns less the 0.15 ns estimate margin, 2.25 ns on its estimate, and
+  stops if the cap is not above the target it aims at.
+- The top's clusters that only the reach rule places take a 7-cell spare
+  mix (``SPARE_REACH_MIX``, specification 13.2).
+- The top flow's minimum input delay on die inputs is 0.13 ns in place of
+  0.16 ns, taken from the 3.1 flat run at the fast corner.
+- The partition flow sizes the ``cfg_rdata`` outputs for 0.12 pF. With the
+  0.02 pF of the sign-off constraints the first 3.2 layout left an
+  ``sg13g2_buf_1`` on ``cfg_rdata[14]`` of ``u_port1``, and flat timing read
+  1.069 ns inside the partition against the 1.0 ns budget.
+- New targets: ``make port-seed2`` builds the partition on a second global
+  placement (seed 2) with its own extraction, ``eco-route-bad`` exercises
+  the post-route stage's stop on a missing net among the bad-input checks,
+  ``port-tree-segments`` reports the partition's tree by kind of register
+  (with a bad-input twin), and ``make views-compare`` compares with the 3.1
+  views kept in ``views/release-3.1``.
+
+2.2 Figures against release 3.1
+-------------------------------
+
+The main figures of both releases are compared below. The partition's
+latest register and port-register mean are the flow's figures behind its
+``clk`` pin, at the top's 0.05 ns pin edge.
+
+======================================================  ====================  ==============================
+Figure                                                  Release 3.1           Release 3.2
+======================================================  ====================  ==============================
+Insertion delay (goal 2.40 ns, limit 2.5 ns)            2.439 ns              2.259 ns
+Partition latest register (at most 1.00 ns on two       1.108 ns              0.850 ns, 0.872 ns on the
+placements, within 0.04 ns)                                                   second placement
+Partition port registers' mean (at most 0.87 ns)        1.022 ns              0.626 ns
+Port-register skew across both levels (at most 300 ps)  114 ps                141 ps
+Flat setup, slow / flat hold, fast                      +0.086 ns / +0.015    +0.042 ns / +0.019 ns
+                                                        ns
+Level setup, partition / top                            +0.313 / +0.630 ns    +0.269 / +0.642 ns
+Level hold, partition / top                             +0.040 / +0.061 ns    +0.078 / +0.046 ns
+Shift hold, fast, into / out of bank words              +0.082 / +0.106 ns    +0.079 / +0.079 ns
+Shift hold, fast, into / out of coefficient words       +0.093 / +0.125 ns    +0.088 / +0.107 ns
+Workload power, partition / top                         19.68 / 127.71 mW     20.21 / 129.23 mW
+Partition clock network power                           3.31 mW               3.79 mW
+Spare cells, partition / top                            234, 1.90% / 342,     252, 2.09% / 222, 1.47%
+                                                        2.25%
+Sign-off                                                PASS both levels,     PASS both levels (30 passed
+                                                        every own check       each), every own check passes
+                                                        passes
+======================================================  ====================  ==============================
+
+2.3 Closed at 3.2
+-----------------
+
+The items below were closed on the working build of commit ``d81ca2b``.
+
+- Sign-off: both levels give SIGNOFF PASS, 30 checks passed each in
+  ``--record`` runs, where the record check does not apply. Every own
+  check passes (scan shift through every chain, the shift-cut check, the
+  four-state simulation, flat timing with every partition budget,
+  utilization 53.9% (54.6% with spares), the clock check, ``VDDA``
+  current, the spare check). Global routing ends without overflow and the
+  router without violations at both levels.
+- Clocks: the insertion delay falls by 0.180 ns to 2.259 ns, now at the
+  top's ``u_phy_tx.g_word[9].value[20]``, with the partitions' latest
+  register at 2.223 ns. The partition meets its goals on both placements,
+  0.850 and 0.872 ns (0.023 ns apart), each more than 0.08 ns below the
+  1.108 ns baseline. Its bank gates are reached at 0.144 to 0.169 ns
+  (budget 0.45 ns) and its coefficient gates at 0.301 to 0.330 ns (budget
+  0.65 ns) on the kit's Liberty. The top's balance aims at 1.950 ns under
+  its cap of 2.25 ns, and no group is capped.
+- Shift hold at the fast corner is positive into and out of every gated
+  group, and the partition's hold in all modes rises from +0.040 to
+  +0.078 ns. Flat hold from the top into the partitions is +0.126 ns
+  (fast) and +0.505 ns (slow).
+- Top spare cells: 222 in 16 clusters, 6 of them reach clusters of 7
+  cells, 1.47% of the top's 15,063 other cells, with the farthest register
+  403.3 um from a cluster against 450 um.
+- The post-route stage's stop on a net missing from the database is seen
+  to fail (``make eco-route-bad``), and the CI placement step that failed
+  at 3.1's tag runs with the functional constraints since ``32c55b6``.
+- Views: the abstracts keep the size, pins, shapes and obstructions of
+  3.1, and every timing arc is compared with 3.1 (``make views-compare``,
+  integration notes section 1).
+
+2.4 Open or weaker at 3.2
+-------------------------
+
+The items below stay open or weaker at 3.2.
+
+- Partition spare cells: 252 in 14 clusters (6 tile, 2 group and 6 reach
+  clusters, against 5 reach clusters in 3.1), 2.09% of the partition's
+  12,058 other cells, over the plan's 2%. The spare check prints the share
+  and passes. The reduced reach mix would give the partition 186 cells
+  (8 x 18 + 6 x 7), 1.54%, in a later layout.
+- Gated and ungated registers match only in part. The bank words arrive
+  0.19 ns (slow) and 0.07 ns (fast) after the port registers' mean, and
+  the coefficient words 0.10 and 0.04 ns, the same sign as in 3.1. The
+  flow's hold margin of 0.1 ns on every path gives paths out of gated
+  words at least 0.06 ns more.
+- The partition's clock network takes 0.48 mW more than in 3.1 (3.79 mW
+  in 365 cells against 449, mostly ``sg13g2_buf_16``), while the top's own
+  clock cells take 0.47 mW less (5.93 mW).
+- Hold buffers sit on the ``cfg_rdata`` outputs, because the ``cfg``
+  registers are clocked before the mean of all registers at the fast
+  corner.
+- The top's synthesis reads the new partition timing view, so its netlist
+  maps 8,190 cells against 8,129, proved equal by the sign-off equivalence
+  check.
+- The kit's extra DRC rules and the strict antenna deck on the 3.2 top are
+  run by the release run, and their results are in its record.
+- Standing from earlier releases: the dwell mutant 19 holds only for core
+  reset pulses longer than one ``pclk`` period, the sign-off command's
+  platform Liberty is optimistic on the FIR paths, mutant 17 is caught
+  only by the partition's own testbench, the unit miters hold the test
+  enable at 0, and metal density is left to chip integration.
+
+3 Release 3.1
 =============
 
 Release 3.1 is a new layout of both levels from the RTL of release 3.0, and
@@ -35,7 +180,7 @@ closes the clock insertion delay that 3.0 missed. Its release commit is
 ``1731f64``, tag ``v3.1``. The release run of a clean checkout of that commit
 is ``runs/release-3.1.rst``, and the clock work is ``runs/clock-3.1.rst``.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Only the clock structure and what follows from it changed:
@@ -57,7 +202,7 @@ Only the clock structure and what follows from it changed:
   paths. Every die input gets 0.16 ns of flow-only minimum input delay. The
   post-route stage reroutes the nets that the router leaves with a violation.
 
-2.2 Figures against release 3.0
+3.2 Figures against release 3.0
 -------------------------------
 
 The main figures of both releases are compared below.
@@ -76,7 +221,7 @@ Sign-off                                                PASS both levels,     PA
                                                                               ``signoff/pending`` empty
 ======================================================  ====================  ==============================
 
-2.3 Closed at 3.1
+3.3 Closed at 3.1
 -----------------
 
 The items below were closed on the build of commit ``1731f64``, whose DEFs
@@ -102,7 +247,7 @@ and netlists the release run of the same commit repeats.
   with their covering runs (design review, section 8).
 - Strict antenna deck: no marker on the 3.1 top (``runs/antenna-strict.rst``).
 
-2.4 Open or weaker at 3.1
+3.4 Open or weaker at 3.1
 -------------------------
 
 The items below stay open or weaker at 3.1.
@@ -138,7 +283,7 @@ The items below stay open or weaker at 3.1.
   measured straight across the SRAMs, and metal density is left to chip
   integration.
 
-3 Release 3.0
+4 Release 3.0
 =============
 
 Release 3.0 is a power recovery release on a new base of both levels, built
@@ -150,7 +295,7 @@ signoff`` exits 2. The miss stood in ``signoff/pending`` as
 ``clock_insertion``, with its figure and cause, until release 3.1 closed it
 (commit ``80faff1`` removed the row).
 
-3.1 Changes
+4.1 Changes
 -----------
 
 ``rtl/`` holds the 2.1 change in place, and then the power changes below.
@@ -179,7 +324,7 @@ miter with every input free but the test enable (``make -f
 scripts/checks.mk unit-proofs``), and each miter fails on one planted
 difference.
 
-3.2 Power
+4.2 Power
 ---------
 
 The power figures below are the sign-off command's, on the workload run of
@@ -193,7 +338,7 @@ Level                                              Release 2.1  Target          
 ``bhs_top`` own cells (derived)                    40.37 mW     at most 35.6 mW   34.68 mW
 =================================================  ===========  ================  ==================
 
-3.3 Closed at 3.0
+4.3 Closed at 3.0
 -----------------
 
 The items below were closed on the build of commit ``f7eb2db``, whose DEFs
@@ -235,7 +380,7 @@ and netlists the release run of the same commit repeats byte for byte
 - Release 2.1 extras: the kit's extra DRC rules and the strict antenna deck
   pass on the 2.1 top rebuilt from ``a08022e``.
 
-3.4 Open or weaker at 3.0
+4.4 Open or weaker at 3.0
 -------------------------
 
 The items below stayed open or weaker at 3.0.
@@ -261,7 +406,7 @@ The items below stayed open or weaker at 3.0.
   spare reach is measured straight across the SRAMs, and metal density is
   left to chip integration.
 
-3.5 Targets and figures
+4.5 Targets and figures
 -----------------------
 
 The table below gives the targets against the figures of release 3.0, from
@@ -300,7 +445,7 @@ Outline                                     4.75 to 5.25:1, at    825.12 x 748.4
 Standard cells, spares apart                                      12,020 and 234 spares       15,544 and 306 spares
 ==========================================  ====================  ==========================  ============================
 
-4 Release 2.1
+5 Release 2.1
 =============
 
 Release 2.1 is tagged ``v2.1`` at commit ``a08022e``. It adds two sticky
@@ -317,7 +462,7 @@ applies the metal-only change. The kit's extra DRC rules and the strict
 antenna deck passed on the 2.1 top of that build (``runs/extra-drc.rst``,
 ``runs/antenna-strict.rst``).
 
-4.1 Closed at 2.1
+5.1 Closed at 2.1
 -----------------
 
 The items below were closed in the release run of ``a08022e``
@@ -369,11 +514,11 @@ The items below were closed in the release run of ``a08022e``
   the logic that drives it, and the new mutant 26 of 2.1 is proved
   equivalent (``runs/mutant-proofs.rst``).
 
-4.2 Open or weaker at 2.1
+5.2 Open or weaker at 2.1
 -------------------------
 
 The items below stayed open or weaker at 2.1. Those still standing are
-repeated for 3.0 in section 3.4.
+repeated for 3.0 in section 4.4.
 
 - Dwell mutant 19: the assumption of its proof is false for a core reset
   pulse shorter than one ``pclk`` period. Such a pulse can make the access
@@ -400,13 +545,13 @@ repeated for 3.0 in section 3.4.
 - The spare reach is measured straight, across the SRAMs.
 - Metal density is left to chip integration.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table below gives the figures of release 2.1 from the release run of
 commit ``a08022e`` (``runs/release-2.1.rst`` and ``runs/signoff.csv``), and
 the metal-only change's own figures. Its targets are those of the 2.0 table
-in section 5.1, whose other figures 2.1 keeps.
+in section 6.1, whose other figures 2.1 keeps.
 
 ========================================  ================  ==========================  ==========================
 Figure                                    Limit or goal     Partition ``bhs_port``      Top ``bhs_top``
@@ -430,7 +575,7 @@ Mutants caught, all and control           85%, 70%          100%, 100%          
                                                                                         100%
 ========================================  ================  ==========================  ==========================
 
-4.4 Spares used
+5.4 Spares used
 ---------------
 
 The pictures show the spare clusters (blue), the spares that 2.1 takes
@@ -444,7 +589,7 @@ first and at the top below it (``make spare-pictures`` at commit
 .. image:: images/bhs_top_spares_2.1.png
    :width: 100%
 
-5 Release 2.0
+6 Release 2.0
 =============
 
 Release 2.0 is a new base of both levels with the function of release 1.1
@@ -467,7 +612,7 @@ no marker there (``runs/antenna-strict.rst``).
 
 At 2.0 the worst flat setup path was the FIR accumulator (+0.064 ns on the
 flow's extraction, +0.072 ns on the sign-off's). The open items of 2.0 that
-still stood at 2.1 are listed in section 4.2.
+still stood at 2.1 are listed in section 5.2.
 
 The block is smaller than the requirements' estimate of about 81,000 cells:
 about 11,190 standard cells a partition and 14,880 at the top, fill, decap
@@ -476,7 +621,7 @@ and antenna diodes apart, about 59,650 in all, and 1,134 spare cells besides
 because TAPS = 7 gives a route latency of 295 cycles against the limit of
 288 (specification 1).
 
-5.1 Targets and figures
+6.1 Targets and figures
 -----------------------
 
 The table below gives the targets against the measured results of release
@@ -531,7 +676,7 @@ Standard cells, spares apart                               estimate 17,000 /   1
                                                            13,000
 =========================================================  ==================  ======================  ========================  ====================
 
-6 Releases 1.1 and 1.0
+7 Releases 1.1 and 1.0
 ======================
 
 Release 1.1 (``7566b2b``) is release 1.0 with a functional ECO that makes
