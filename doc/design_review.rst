@@ -800,3 +800,120 @@ Found while the change was made, and stated in ``runs/clock-3.1.rst``:
   the FIR's long paths up to 0.30 ns faster than the kit's Liberty of flat
   timing; the partition's setup repair now aims 0.3 ns further.
 
+9 Designed partition clock tree review
+======================================
+
+Release 3.2 replaces the partition's stock clock tree by a designed one
+and balances the top against it. The plan's review of that change set
+eight cases, each recorded below with the run or test that covers it and
+the answer of the 3.2 working build, made from the sources of commit
+``d81ca2b`` (``runs/clock-3.2.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - Case
+     - Finding and failing case
+     - Severity
+     - Answer in 3.2
+     - Covering run
+   * - 1
+     - The bank gates, not the coefficient words, set the partition's
+       latest register. A bank gate clocks 110 registers and needs two
+       buffer levels below it, about 0.51 ns, so it must hang at most
+       about 0.49 ns behind the pin, and an added root buffer costs
+       0.13 ns more.
+     - medium
+     - The root row of ``sg13g2_buf_16`` takes the place of the first
+       buffer, and every register is four stages behind the pin. The bank
+       gates hang on the root row and are reached at 0.144 to 0.169 ns
+       (budget 0.45 ns), the coefficient gates at 0.301 to 0.330 ns
+       (budget 0.65 ns). The banks still hold the latest register,
+       0.865 ns on the report. Shift hold at the fast corner is +0.079 ns
+       into and out of a bank word.
+     - ``port-tree-segments`` on 3.1 and 3.2, both corners
+   * - 2
+     - One run at 1.00 ns proves nothing against a stock tree that gave
+       0.98 and 1.11 ns on two placements.
+     - medium
+     - The partition is built on a second global placement seed with
+       every other setting of the release. Its latest register reads
+       0.872 ns against 0.850 ns on the release placement (flow figures),
+       0.023 ns apart against the 0.04 ns goal.
+     - ``make port-seed2``, ``port-tree-segments`` on both placements
+   * - 3
+     - The top balance's cap (2.25 ns on its estimate) and its aim at the
+       partition's port-register mean hold together only with that mean
+       at most 0.87 ns behind a pin reached at 1.31 ns (3.1: at least
+       0.973 ns). A group stopped a pad short launches early into the
+       partitions, whose worst flat hold paths from the top were
+       +0.091 ns slow and +0.128 ns fast.
+     - high
+     - The port registers' mean is 0.626 ns (flow figures), so the
+       target is 1.950 ns on the estimate and the cap, the release's
+       insertion goal of 2.40 ns less 0.15 ns, stands 0.30 ns above it.
+       No group was held at the cap, and the balance stops if the cap is
+       not above the target. Flat hold from the top into the partitions
+       is +0.505 ns slow and +0.126 ns fast, and the skew 141 ps. The
+       flat mean moved 0.124 ns earlier at the fast corner, and the top
+       flow's die input offset was recomputed from the 3.1 flat run to
+       0.13 ns, 0.11 ns of it margin.
+     - ``check-clocks``, ``check-flat-timing``, the balance's log
+   * - 4
+     - Top spares at 1 to 2% cannot hold with the reach rule and 18-cell
+       clusters: 2% of 15,222 cells is at most 304, and the reach rule
+       added 9 clusters to 10 in 3.1.
+     - low
+     - Clusters that the reach rule alone places at the top take a
+       7-cell mix (specification 13.2). The top holds 222 spare cells in
+       16 clusters, 6 of them reach clusters, 1.47% of 15,063 other
+       cells, with every register within its reach. The partition's
+       reach clusters keep the full mix, which puts its share at 2.09%,
+       an open item.
+     - spare check on both levels
+   * - 5
+     - The top's netlist moves with the partition's timing view, so it
+       is proved again and both views are compared arc by arc.
+     - low
+     - The top's synthesis maps 8,190 cells against 8,129, proved equal
+       by the sign-off equivalence check. Both levels' abstracts equal
+       those of 3.1 in size, pins, shapes and obstructions, apart from
+       antenna lines, and the timing views keep the same pins and arcs.
+     - sign-off ``equiv``, ``make views-compare``
+   * - 6
+     - Matching gated words to their ungated neighbours removes the
+       offset that gave +0.106 ns of fast-corner shift hold out of a bank
+       word. Gated branches are cell delay and ungated leaves wire, so a
+       slow-corner match is off at the fast corner, and the flow read
+       shift hold 0.06 ns better than sign-off.
+     - medium
+     - The match is partial. The banks arrive 0.19 ns (slow) and 0.07 ns
+       (fast) after the port registers' mean, the coefficient words 0.10
+       and 0.04 ns, gated after ungated as in 3.1. Two trials that slowed
+       the ungated branches cost setup slack and were dropped. The flow's
+       hold margin of 0.1 ns gives paths out of gated words at least
+       0.06 ns extra. Shift hold at the fast corner is +0.079 and
+       +0.079 ns into and out of bank words and +0.088 and +0.107 ns for
+       coefficient words, and the partition's shift-mode hold +0.078 ns.
+     - ``port-tree-segments`` at the fast corner, sign-off ``slack``
+       (hold/shift/fast)
+   * - 7
+     - The 0.13 ns spread compares two different partition flows, and
+       2.439 to 2.40 ns is less than the 0.08 ns gain counted as beyond
+       placement noise.
+     - medium
+     - The 1.108 ns baseline includes the 0.3 ns setup margin, which 3.2
+       keeps. The latest register gains 0.259 ns on the release
+       placement and 0.236 ns on the second, and the insertion delay
+       falls from 2.439 to 2.259 ns.
+     - ``make port-seed2``, ``check-clocks``
+   * - 8
+     - Three different, well-founded attempts come before a goal miss is
+       recorded.
+     - low
+     - The goals were met with the first structure family after eleven
+       trials (twelve builds, p7 repeating p2), listed in
+       ``runs/clock-3.2.rst`` section 3. No goal miss was recorded, so no
+       record of three structures was needed.
+     - ``runs/clock-3.2.rst`` sections 3 and 4
