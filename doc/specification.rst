@@ -551,15 +551,18 @@ registers from its ``clk`` pin, which the partition flow reads on the
 partition's sign-off extraction at the slow corner and writes, over the
 transition at the pin, beside its views (``bhs_port_clock.txt``). A group
 whose mean register arrival is earlier gets pad buffers ahead of its tap,
-one at a time, until the next would not bring it closer, and no pad may
-bring the group's latest register past the insertion limit less 0.15 ns,
-the largest amount by which the balance's placement estimate read a
-group's latest register early against the sign-off extraction. The
-arrival is taken at the registers, so a gated group counts its gate's
-delay. Until release 2.1 the gated groups were later than the partitions
-and were left as they were, which put the latest hop table word at
-2.562 ns on the sign-off extraction of the 2.0 layout. Fed ahead of the
-branches, they now start early and are padded like any other group.
+one at a time, until the next would not bring it closer. No pad may bring
+the group's latest register past a cap of the release's insertion goal
+less 0.15 ns, the largest amount by which the balance's placement estimate
+read a group's latest register early against the sign-off extraction. From
+release 3.2 the goal is 2.40 ns, so the cap is 2.25 ns on the estimate (in
+release 3.1 the 2.5 ns limit less 0.15 ns). The cap must stay above the
+target, and the balance stops with an error where it is not. The arrival
+is taken at the registers, so a gated group counts its gate's delay. Until
+release 2.1 the gated groups were later than the partitions and were left
+as they were, which put the latest hop table word at 2.562 ns on the
+sign-off extraction of the 2.0 layout. Fed ahead of the branches, they now
+start early and are padded like any other group.
 
 From release 3.1 every line on the way from the root to a partition pin
 drives that way alone: the root has a buffer for each half, and the gate
@@ -570,20 +573,21 @@ wire at its layer's default width whatever the net's rule, so the trunk
 is drawn at that width, and the flow's own extraction and hold repair
 read it as sign-off does.
 
-Inside the partition the tree builder balances the FIR's gated banks
-against the rest of the tree, so every register of the partition arrives
-about as late as the banks, and the timing view's clock tree path is
-0.2 ns longer than in release 2.1. In release 3.1 the partition's latest
-register, a coefficient word behind its gate, lies 1.11 ns behind the
-partition pin on the sign-off extraction (1.09 ns in 3.0); the trunk
-reaches the pins at 1.31 to 1.33 ns (1.43 to 1.48 ns in 3.0), and the
-insertion delay is 2.439 ns (``runs/clock-3.1.rst``). On the layout of
-release 2.0 the insertion delay is 2.414 ns at the slow corner and the port
-registers lie within 0.237 ns of their mean arrival. On that of release 1.0
-the earliest port registers of the four partitions lay within 0.016 ns of
-each other, and the insertion delay was 2.399 ns, 0.079 ns from the
-2.320 ns of a second placement (``runs/f6-outline.rst``). The trunk's
-design runs are in ``runs/f6-clock-trunk.rst``.
+From release 3.2 the partition's clock tree is laid by level from the
+placement (section 11.3), and every register is four cell stages behind
+the partition's ``clk`` pin. On the sign-off extraction of the 3.2 layout
+the latest register, a bank word, lies 0.850 ns behind the partition pin
+and the port registers' mean 0.626 ns (0.872 and 0.634 ns on a second
+placement). The trunk reaches the pins at 1.30 to 1.33 ns, and the
+insertion delay is 2.259 ns, at a PHY transmit word of the top
+(``runs/clock-3.2.rst``). Until release 3.1 the tree builder balanced the
+FIR's gated banks against the rest of the partition's tree, so every
+register arrived about as late as the banks. In release 3.1 the latest
+register, a coefficient word, lay 1.11 ns behind the pin (1.09 ns in 3.0).
+The insertion delay was 2.439 ns in 3.1, 2.581 ns in 3.0 and 2.414 ns in
+2.0. On the layout of release 1.0 the insertion delay was 2.399 ns,
+0.079 ns from the 2.320 ns of a second placement (``runs/f6-outline.rst``).
+The trunk's design runs are in ``runs/f6-clock-trunk.rst``.
 
 11.2 Insertion delay
 --------------------
@@ -652,13 +656,14 @@ bank (``u_fir.g_bank[*]``)          8      110        2            2      root r
 coefficient (``u_fir.g_coef[*]``)   24     12         1            3      stage-2 ``sg13g2_buf_16``
 ==================================  =====  =========  ===========  =====  ============================
 
-The ungated sinks, 1,036 registers and the two SRAM clock pins, take 130
-leaves, 17 stage-3 buffers and, with the coefficient gates, 6 stage-2
-buffers. With the bank gates that leaves 14 loads for a root row of four
-buffers. The bank gates add 16 buffers under the gates and 112 leaves,
-and the coefficient gates 48 leaves, 333 buffers in all. Every clock gate
-of the RTL stays one cell behind its wrapper. No gate is split or cloned
-in the layout, since that would change the RTL.
+In the release 3.2 layout the ungated sinks, 1,038 registers with the
+spares and the two SRAM clock pins, take 130 leaves, 17 stage-3 buffers
+and, with the coefficient gates, 6 stage-2 buffers. With the bank gates
+that leaves 14 loads for a root row of four buffers. The bank gates add 16
+buffers under the gates and 112 leaves, and the coefficient gates 48
+leaves, 333 buffers in all. Every clock gate of the RTL stays one cell
+behind its wrapper. No gate is split or cloned in the layout, since that
+would change the RTL.
 
 The stage budget follows from the partition goal of 1.00 ns for the
 latest register. Below a bank gate the gate and its two levels take about
@@ -668,15 +673,15 @@ latest register. Below a bank gate the gate and its two levels take about
 spread between placements, a bank gate must be reached at most
 1.00 - 0.51 - 0.04 = 0.45 ns behind the pin and a coefficient gate at
 most 1.00 - 0.31 - 0.04 = 0.65 ns. The budget and the structure's figures
-on the trial layouts of the tree are given below.
+on the release 3.2 layout are given below.
 
-================================  ================  =========  =============
-Item                              Budget            Structure  Trial layouts
-================================  ================  =========  =============
-bank gate ``CLK`` arrival         at most 0.45 ns   stage 2    0.14-0.19 ns
-coefficient gate ``CLK`` arrival  at most 0.65 ns   stage 3    0.30-0.43 ns
+================================  ================  =========  ==============
+Item                              Budget            Structure  Release 3.2
+================================  ================  =========  ==============
+bank gate ``CLK`` arrival         at most 0.45 ns   stage 2    0.144-0.169 ns
+coefficient gate ``CLK`` arrival  at most 0.65 ns   stage 3    0.301-0.330 ns
 ungated register                  at most 6 stages  4 stages   4 stages
-================================  ================  =========  =============
+================================  ================  =========  ==============
 
 The release 3.2 goals for the clock are the release's own and are listed
 below. The limit of section 11.2 stays the clock check's 2.5 ns.
@@ -947,6 +952,8 @@ the reach rule 9 more, against 15,222 other cells. With the full mix in
 every cluster that made 342 cells (2.25%), above the 304 that 2% allows.
 With the reach mix the top holds 10 x 18 + N x 7 cells for N reach
 clusters, 243 cells (1.60%) at N = 9, and stays under 2% up to N = 17.
+The partition's reach clusters keep the full mix, which put its share at
+2.09% in release 3.2, over the rule (an open item).
 
 A spare register is clocked, reset and scanned from the start, so that a
 metal-only change needs to rewire only its ``D`` input and its loads. It
@@ -1080,6 +1087,14 @@ Release    Change                                               Reason
            feed repeater; the balance aims at the partition's   own clock check
            port registers; the partition flow times scan shift
            (sections 11.1 and 11.2)
+3.2        new layout of both levels from the RTL of 3.0,       the insertion delay of 3.1 was 61 ps
+           ``ID`` still 0x4B480002: the partition's clock       under the 2.5 ns limit, set by the
+           tree laid by level (section 11.3), the top's         partition's stock tree with its
+           balance capped at the 2.40 ns insertion goal less    latest register 1.108 ns behind its
+           0.15 ns, the top's reach clusters with the 7-cell    pin, and the top's spares were 2.25%
+           spare mix (section 13.2), the top flow's die input   of its cells
+           offset 0.13 ns, and ``cfg_rdata`` outputs sized
+           for 0.12 pF in the partition flow
 =========  ===================================================  ======================================
 
 Release 1.1 keeps the latency, throughput, register map and ports of 1.0, and
