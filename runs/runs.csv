@@ -69,3 +69,20 @@ clock-3.1-trial4-top,route,,,,3,3,,
 clock-3.1-trial5-top,signoff (timing),,,-0.037,0,0,,
 clock-3.1-port,signoff,0.313,0.00,0.040,0,0,617553,12320
 clock-3.1-top,signoff,0.630,0.00,0.061,0,0,4517711,15222
+clock-3.2-p1,5_4_eco,0.237,0.00,0.097,,,,
+clock-3.2-p2,5_4_eco,0.256,0.00,0.094,,,,
+clock-3.2-p3,5_4_eco,0.223,0.00,0.085,,,,
+clock-3.2-p4,5_4_eco,0.204,0.00,0.083,,,,
+clock-3.2-p5,5_4_eco,0.112,0.00,0.093,,,,
+clock-3.2-p6,5_4_eco,0.163,0.00,0.111,,,,
+clock-3.2-p7,5_4_eco,0.256,0.00,0.094,,,,
+clock-3.2-p8,5_4_eco,0.200,0.00,0.091,,,,
+clock-3.2-p9,5_4_eco,0.216,0.00,0.102,,,,
+clock-3.2-p10,5_4_eco,0.188,0.00,0.091,,,,
+clock-3.2-q1,5_4_eco,0.213,0.00,0.092,,,,
+clock-3.2-q2,5_4_eco,0.189,0.00,0.094,,,,
+clock-3.2-port,5_4_eco,0.202,0.00,0.075,8,0,,
+clock-3.2-top,5_4_eco,0.821,0.00,0.071,0,0,,
+clock-3.2-port,signoff,0.269,0.00,0.078,8,0,617553,12058
+clock-3.2-top,signoff,0.642,0.00,0.046,0,0,4517711,15063
+clock-3.2-port-seed2,5_4_eco,0.241,0.00,0.094,5,0,,
