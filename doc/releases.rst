@@ -116,8 +116,8 @@ The items below were closed on the working build of commit ``d81ca2b``.
   check passes (scan shift through every chain, the shift-cut check, the
   four-state simulation, flat timing with every partition budget,
   utilization 53.9% (54.6% with spares), the clock check, ``VDDA``
-  current, the spare check). Global routing ends without overflow and the
-  router without violations at both levels.
+  current, the spare check). The router ends without violations at both
+  levels, and the top's global routing without overflow.
 - Clocks: the insertion delay falls by 0.180 ns to 2.259 ns, now at the
   top's ``u_phy_tx.g_word[9].value[20]``, with the partitions' latest
   register at 2.223 ns. The partition meets its goals on both placements,
@@ -158,6 +158,13 @@ The items below stay open or weaker at 3.2.
 - The partition's clock network takes 0.48 mW more than in 3.1 (3.79 mW
   in 365 cells against 449, mostly ``sg13g2_buf_16``), while the top's own
   clock cells take 0.47 mW less (5.93 mW).
+- The partition's global routing ends 8 tracks over the adjusted capacity
+  on 6 Metal4 gcell edges, every one with free tracks (3.1: none), where
+  0 was asked for. The router then ends without violations and sign-off
+  DRC passes. The tightest area is that of 3.1, at the west edge beside
+  the SRAM stack (119% of what detailed routing can fill). Two trials on
+  the same placement left 2 tracks: without the tree's spacing rule, and
+  with Metal3 allowed to the upper tree nets (``runs/clock-3.2.rst``).
 - Hold buffers sit on the ``cfg_rdata`` outputs, because the ``cfg``
   registers are clocked before the mean of all registers at the fast
   corner.

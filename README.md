@@ -45,6 +45,8 @@ Open or weaker at 3.2:
 - The partition's 252 spare cells are 2.09% of its other cells, over the plan's
   2%, while the spare check passes. Gated and ungated registers match only in
   part (banks 0.19 ns after the port mean, slow corner).
+- The partition's global routing ends 8 tracks over the adjusted capacity
+  on 6 Metal4 edges, all with free tracks (3.1: none); the router ends clean.
 - The partition's clock network takes 0.48 mW more than in 3.1 (3.79 mW), and
   hold buffers sit on the `cfg_rdata` outputs. The extra DRC and strict antenna
   results of the 3.2 top are in the release record.
@@ -75,7 +77,7 @@ the partition flow's clock figures (a second placement by `make port-seed2`).
 | Mutants caught, all and control | 85%, 70% | 100%, 95.0% | 93.3% (19 and 27 proved), 100% | sign-off, own checks |
 | Static IR drop, VDD and VSS | 1.0% / 2.0%, 3% summed | 0.137%, 0.099% | 0.303%, 0.441%; VDD sum 0.440% | sign-off |
 | Static IR drop, VDDA at 40 mA (estimate) | 2.0% | | 0.027% | sign-off |
-| Global route overflow, router violations | 0 | 0, 0 | 0, 0 | sign-off |
+| Global route overflow, router violations | 0 | 8 tracks on 6 Metal4 edges, open; 0 | 0, 0 | flow |
 | Partition utilization, placed | at most 55% | 53.9%, 54.6% with spares | | own checks |
 | Spare cells, reach | 1 to 2% of standard cells, 280 um, 450 um | 252 in 14 clusters, 2.09%, open; 234.0 um | 222 in 16 clusters, 1.47%; 403.3 um | own checks |
 | Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 4,517,711 um2 | sign-off |
