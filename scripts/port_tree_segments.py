@@ -59,8 +59,9 @@ def read_shift_hold(path):
         found = re.match(r"group shift hold (\S+) (into|out_of)\s+(-?[\d.]+) ns to (\S+)", line)
         if not found:
             continue
-        start = next((later.split(":", 1)[1].strip() for later in lines[index + 1:index + 4]
-                      if later.startswith("Startpoint:")), "..")
+        # A short start name carries its clock description on the same line
+        start = next((re.sub(r"\s*\(.*\)$", "", later.split(":", 1)[1].strip())
+                      for later in lines[index + 1:index + 4] if later.startswith("Startpoint:")), "..")
         kind, direction, slack, end = found.groups()
         holds.setdefault(kind, {})[direction] = (float(slack), end, start)
     return holds
