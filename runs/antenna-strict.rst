@@ -24,6 +24,17 @@ reports nothing on it. The strict copy fails it on every layer:
    Ant.b_TopMetal2          1 markers
    antenna (strict)             FAIL  7 markers
 
+Top of release 3.2
+------------------
+
+The strict copy (``make antenna-strict``, 4 threads) ran on the top's GDS
+of the release run, a clean checkout of commit d81ca2b (SHA-256 begins
+``2fdbe09a``). It found no marker in 12 minutes.
+
+.. code-block:: text
+
+   antenna (strict)             PASS  0 markers
+
 Top of release 3.1
 ------------------
 
