@@ -77,11 +77,11 @@ need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CH
 .PHONY: check-spares check-spares-bad
 
 checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
-        check-clocks check-vdda check-targets check-spares unit-proofs mutant-proofs mutant-assumptions
+        check-clocks check-vdda check-targets check-spares check-metal-area unit-proofs mutant-proofs mutant-assumptions
 
 checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
             check-vdda-bad check-targets-bad check-spares-bad mutant-proofs-bad \
-            mutant-assumptions-bad clock-segments-bad bank-shift-hold-bad eco-route-bad
+            mutant-assumptions-bad clock-segments-bad bank-shift-hold-bad eco-route-bad check-metal-area-bad
 
 # ------------------------------------------------------------------------
 # Scan shift
@@ -672,3 +672,29 @@ check-extra-drc:
 	    -rd report=$(abspath $(EXTRA_DRC_OUT))/extra_rules.lyrdb -rd threads=$(EXTRA_DRC_JOBS) -rd run_mode=deep \
 	    > $(EXTRA_DRC_OUT)/extra_rules.log 2>&1
 	$(CHECKS_PYTHON) scripts/drc_markers.py $(EXTRA_DRC_OUT)/extra_rules.lyrdb
+
+# ------------------------------------------------------------------------
+# Minimum Metal4 area across the partition edge
+# ------------------------------------------------------------------------
+
+# The sign-off command's extra rules judge the top with the partitions as
+# black boxes, so a top Metal4 stub that ends on a partition pin is read
+# without the pin's own metal (rule M4.d, 0.144 um2). This reads Metal4
+# merged over the whole hierarchy of the top's GDS, where it stands in for
+# that rule on the top's own shapes.
+METAL_AREA_GDS ?= $(TOP_BUILD)/orfs/results/ihp-sg13g2/bhs_top/base/6_final.gds
+
+.PHONY: check-metal-area check-metal-area-bad
+check-metal-area:
+	$(call need,$(METAL_AREA_GDS))
+	$(CHECKS_PYTHON) scripts/metal_area_flat.py --gds $(METAL_AREA_GDS) --layer 50/0 --min-area 0.144 --name Metal4
+
+# A top Metal4 shape of 0.10 um2 with nothing below it must fail.
+check-metal-area-bad:
+	mkdir -p $(CHECKS_OUT)/metal_area_bad
+	$(CHECKS_PYTHON) -c "import klayout.db as db; ly = db.Layout(); ly.dbu = 0.001; top = ly.create_cell('bad'); \
+	    top.shapes(ly.layer(50, 0)).insert(db.Box(0, 0, 200, 500)); ly.write('$(CHECKS_OUT)/metal_area_bad/bad.gds')"
+	! $(CHECKS_PYTHON) scripts/metal_area_flat.py --gds $(CHECKS_OUT)/metal_area_bad/bad.gds --layer 50/0 --min-area 0.144 \
+	    --name Metal4 | tee $(CHECKS_OUT)/metal_area_bad/report.txt
+	grep -q "FAIL  1 of 1 polygons" $(CHECKS_OUT)/metal_area_bad/report.txt
+	@echo "metal area failed on a 0.10 um2 shape, as it must"
