@@ -133,6 +133,10 @@ The items below were closed on the working build of commit ``d81ca2b``.
 - Top spare cells: 222 in 16 clusters, 6 of them reach clusters of 7
   cells, 1.47% of the top's 15,063 other cells, with the farthest register
   403.3 um from a cluster against 450 um.
+- The release run of a clean checkout of ``d81ca2b`` gives SIGNOFF PASS on
+  both levels (31 passed each) and at the release bars, and the kit's extra
+  DRC rules (8,278 s) and the strict antenna deck pass on its top GDS
+  (``runs/release-3.2.rst``).
 - The post-route stage's stop on a net missing from the database is seen
   to fail (``make eco-route-bad``), and the CI placement step that failed
   at 3.1's tag runs with the functional constraints since ``32c55b6``.
@@ -171,8 +175,6 @@ The items below stay open or weaker at 3.2.
 - The top's synthesis reads the new partition timing view, so its netlist
   maps 8,190 cells against 8,129, proved equal by the sign-off equivalence
   check.
-- The kit's extra DRC rules and the strict antenna deck on the 3.2 top are
-  run by the release run, and their results are in its record.
 - Standing from earlier releases: the dwell mutant 19 holds only for core
   reset pulses longer than one ``pclk`` period, the sign-off command's
   platform Liberty is optimistic on the FIR paths, mutant 17 is caught

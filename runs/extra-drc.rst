@@ -9,6 +9,27 @@ extra-drc``, ``--only drc`` at 4 threads, its own output folder). The
 command splits the deck into the main rules (front end, back end, wells)
 and six parts of the extra rules, and runs them side by side.
 
+Release 3.2
+-----------
+
+The kit's extra rules (``make extra-drc``, 4 threads) ran on the top GDS of
+the release run, a clean checkout of commit d81ca2b (SHA-256 begins
+``2fdbe09a``), beside the rest of that run. The drc check passed after
+8,278 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8278 s
+           note: black boxes, not checked inside: bhs_port (passed in build/bhs_port/signoff/report.json)
+           note: density was not checked
+
+The raw report of part ``extra5`` holds four M4.d markers (minimum
+Metal4 area, 0.144 um2), one on the top's Metal4 stub at each partition's
+``map_entry[1]`` pin, cut at the partition's black-box edge to 0.133 um2.
+The command does not count them. Merged with the pin's own metal the
+polygon holds 0.145 um2, which ``make -f scripts/checks.mk
+check-metal-area`` reads on the whole hierarchy.
+
 Release 3.0
 -----------
 

@@ -678,10 +678,10 @@ check-extra-drc:
 # ------------------------------------------------------------------------
 
 # The sign-off command's extra rules judge the top with the partitions as
-# black boxes, so a top Metal4 stub that ends on a partition pin is read
-# without the pin's own metal (rule M4.d, 0.144 um2). This reads Metal4
-# merged over the whole hierarchy of the top's GDS, where it stands in for
-# that rule on the top's own shapes.
+# black boxes and leave out markers cut at their edge, so a top Metal4 stub
+# that ends on a partition pin is not judged with the pin's own metal (rule
+# M4.d, 0.144 um2). This reads Metal4 merged over the whole hierarchy of
+# the top's GDS for the polygons that hold a top shape.
 METAL_AREA_GDS ?= $(TOP_BUILD)/orfs/results/ihp-sg13g2/bhs_top/base/6_final.gds
 
 .PHONY: check-metal-area check-metal-area-bad

@@ -26,9 +26,11 @@ clocking, the [interface](doc/interface.rst) the ports and registers, the
 Release 3.2 (tag `v3.2`, commit `d81ca2b`) is the current release, a new layout
 of both levels on the 3.0 RTL (`ID` 0x4B480002) whose partition clock tree is
 laid by level from its placement ([clock record](runs/clock-3.2.rst)). The
-release run of a clean checkout is recorded in
-[runs/release-3.2.rst](runs/release-3.2.rst). The working build of the same
-sources gives SIGNOFF PASS on both levels, and every own check passes.
+release run of a clean checkout of that commit
+([runs/release-3.2.rst](runs/release-3.2.rst)) gives SIGNOFF PASS on both
+levels (31 passed each, lock run, at the release bars too), every own check
+passes and `make signoff` exits 0. The kit's extra DRC rules and the strict
+antenna deck pass on its top GDS, and `signoff/pending` is empty.
 
 Closed at 3.2:
 
@@ -48,8 +50,7 @@ Open or weaker at 3.2:
 - The partition's global routing ends 8 tracks over the adjusted capacity
   on 6 Metal4 edges, all with free tracks (3.1: none); the router ends clean.
 - The partition's clock network takes 0.48 mW more than in 3.1 (3.79 mW), and
-  hold buffers sit on the `cfg_rdata` outputs. The extra DRC and strict antenna
-  results of the 3.2 top are in the release record.
+  hold buffers sit on the `cfg_rdata` outputs.
 - Standing from earlier releases: dwell mutant 19 holds only for core reset
   pulses longer than one `pclk` period, the sign-off Liberty is optimistic on
   FIR paths, mutant 17 is caught only by the partition's testbench, unit miters
@@ -61,7 +62,7 @@ the partition flow's clock figures (a second placement by `make port-seed2`).
 
 | Target | Limit or goal | Partition `bhs_port` | Top `bhs_top` | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 passed | PASS, 30 passed | sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 passed | PASS, 31 passed | release |
 | Own checks | all pass | all pass | all pass | own checks |
 | Throughput (`FIGURE throughput_permille`) | 1000 | 1000 | 1000 | sign-off, test=workload |
 | Route latency (`FIGURE latency_cycles`), spread | <= 288, 0 cycles | 287, 0 | 287, 0 | sign-off, test=workload |
@@ -82,7 +83,7 @@ the partition flow's clock figures (a second placement by `make port-seed2`).
 | Spare cells, reach | 1 to 2% of standard cells, 280 um, 450 um | 252 in 14 clusters, 2.09%, open; 234.0 um | 222 in 16 clusters, 1.47%; 403.3 um | own checks |
 | Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 4,517,711 um2 | sign-off |
 | Standard cells, spares apart | estimate 17,000, 13,000 | 12,058 | 15,063 | own checks |
-| Kit's extra DRC rules, strict antenna deck | 0 | | see release record | release |
+| Kit's extra DRC rules, strict antenna deck | 0 | | PASS, 0 markers | release |
 
 ## Releases
 
@@ -92,7 +93,7 @@ lock folder beside the checkout. The releases are listed below.
 
 | Release | Tag | Commit | What `make signoff` builds | State |
 |---|---|---|---|---|
-| 3.2 | `v3.2` | `d81ca2b` | both levels from `rtl/`, the 3.0 RTL | release run recorded in [runs/release-3.2.rst](runs/release-3.2.rst) |
+| 3.2 | `v3.2` | `d81ca2b` | both levels from `rtl/`, the 3.0 RTL | signed off, both levels PASS, every own check, extra DRC rules and strict antenna deck clean ([record](runs/release-3.2.rst)); CI passed on the commit before the tag |
 | 3.1 | `v3.1` | `1731f64` | both levels from `rtl/`, the 3.0 RTL | signed off, both levels PASS, every own check ([record](runs/release-3.1.rst)). The commit's own CI placement step (`port-place`) fails, since it times the placed partition with the layout flow's constraints, whose free scan enable leaves every scan input unconstrained. Commit `32c55b6` mends it |
 | 3.0 | `v3.0` | `f7eb2db` | both levels from `rtl/` | both levels PASS, the clock check fails, so not signed off in full ([record](runs/release-3.0.rst)) |
 | 2.1 | `v2.1` | `a08022e` | the 2.0 base from `rtl/`, then the metal-only change of `eco/` | signed off, four configurations PASS ([record](runs/release-2.1.rst)) |
