@@ -682,19 +682,20 @@ check-extra-drc:
 # that ends on a partition pin is not judged with the pin's own metal (rule
 # M4.d, 0.144 um2). This reads Metal4 merged over the whole hierarchy of
 # the top's GDS for the polygons that hold a top shape.
-METAL_AREA_GDS ?= $(TOP_BUILD)/orfs/results/ihp-sg13g2/bhs_top/base/6_final.gds
+METAL_AREA_GDS  ?= $(TOP_BUILD)/orfs/results/ihp-sg13g2/bhs_top/base/6_final.gds
+METAL_AREA_RULE := --layer 50/0 --min-area 0.144 --name Metal4
 
 .PHONY: check-metal-area check-metal-area-bad
 check-metal-area:
 	$(call need,$(METAL_AREA_GDS))
-	$(CHECKS_PYTHON) scripts/metal_area_flat.py --gds $(METAL_AREA_GDS) --layer 50/0 --min-area 0.144 --name Metal4
+	$(CHECKS_PYTHON) scripts/metal_area_flat.py --gds $(METAL_AREA_GDS) $(METAL_AREA_RULE)
 
 # A top Metal4 shape of 0.10 um2 with nothing below it must fail.
 check-metal-area-bad:
 	mkdir -p $(CHECKS_OUT)/metal_area_bad
 	$(CHECKS_PYTHON) -c "import klayout.db as db; ly = db.Layout(); ly.dbu = 0.001; top = ly.create_cell('bad'); \
 	    top.shapes(ly.layer(50, 0)).insert(db.Box(0, 0, 200, 500)); ly.write('$(CHECKS_OUT)/metal_area_bad/bad.gds')"
-	! $(CHECKS_PYTHON) scripts/metal_area_flat.py --gds $(CHECKS_OUT)/metal_area_bad/bad.gds --layer 50/0 --min-area 0.144 \
-	    --name Metal4 | tee $(CHECKS_OUT)/metal_area_bad/report.txt
+	! $(CHECKS_PYTHON) scripts/metal_area_flat.py --gds $(CHECKS_OUT)/metal_area_bad/bad.gds $(METAL_AREA_RULE) \
+	    | tee $(CHECKS_OUT)/metal_area_bad/report.txt
 	grep -q "FAIL  1 of 1 polygons" $(CHECKS_OUT)/metal_area_bad/report.txt
 	@echo "metal area failed on a 0.10 um2 shape, as it must"
