@@ -77,11 +77,13 @@ need = @for file in $(1); do test -r $$file || { echo "missing $$file"; echo "CH
 .PHONY: check-spares check-spares-bad
 
 checks: check-scan-port check-scan-top check-shift-cut check-four-state check-flat-timing check-utilization \
-        check-clocks check-vdda check-targets check-spares check-metal-area unit-proofs mutant-proofs mutant-assumptions
+        check-clocks check-vdda check-targets check-spares check-metal-area unit-proofs mutant-proofs mutant-assumptions \
+        check-reset-crossing
 
 checks-bad: check-scan-bad check-shift-cut-bad check-four-state-bad check-flat-timing-bad check-utilization-bad check-clocks-bad \
             check-vdda-bad check-targets-bad check-spares-bad mutant-proofs-bad \
-            mutant-assumptions-bad clock-segments-bad bank-shift-hold-bad eco-route-bad check-metal-area-bad
+            mutant-assumptions-bad clock-segments-bad bank-shift-hold-bad eco-route-bad check-metal-area-bad \
+            check-reset-crossing-bad
 
 # ------------------------------------------------------------------------
 # Scan shift
@@ -699,3 +701,39 @@ check-metal-area-bad:
 	    | tee $(CHECKS_OUT)/metal_area_bad/report.txt
 	grep -q "FAIL  1 of 1 polygons" $(CHECKS_OUT)/metal_area_bad/report.txt
 	@echo "metal area failed on a 0.10 um2 shape, as it must"
+
+# ------------------------------------------------------------------------
+# Reset crossings on the RTL
+# ------------------------------------------------------------------------
+
+# The top's RTL flattened, with the kit's SRAMs and cells and the PHY as
+# black boxes, is held to three rules: SRAM pins change only at clock
+# edges, and neither reset alone reaches a register that it does not clear.
+RESET_CROSSING_OUT := build/reset_crossing
+RESET_CROSSING_KIT := --sram-verilog $(SRAM_DIR)/verilog --cell-verilog $(CELL_DIR)/verilog/sg13g2_stdcell.v
+
+# Checks the RTL below folder $(1), working in $(2).
+reset_crossing = $(CHECKS_PYTHON) scripts/reset_crossing.py --design designs/bhs_top.json --root $(1) \
+    --phy-stub $(1)/rtl/bhs_phy_stub.sv $(RESET_CROSSING_KIT) --work $(2)
+
+.PHONY: check-reset-crossing check-reset-crossing-bad
+check-reset-crossing:
+	mkdir -p $(RESET_CROSSING_OUT)
+	$(call reset_crossing,.,$(RESET_CROSSING_OUT)/rtl) | tee $(RESET_CROSSING_OUT)/report.txt
+
+# The bad copy fills the spare data bits of every slot buffer SRAM from
+# the read records, which the core reset clears asynchronously. Only a
+# report of that crossing, with exit status 1, passes.
+RESET_CROSSING_BAD := $(RESET_CROSSING_OUT)/bad
+
+check-reset-crossing-bad:
+	rm -rf $(RESET_CROSSING_BAD)
+	mkdir -p $(RESET_CROSSING_BAD)
+	cp -r rtl $(RESET_CROSSING_BAD)/
+	sed -i -E "s/(\.din +\(\{)8'd0,/\1read_valid,/" $(RESET_CROSSING_BAD)/rtl/bhs_slot_buffer.sv
+	grep -q "{read_valid, " $(RESET_CROSSING_BAD)/rtl/bhs_slot_buffer.sv
+	status=0; $(call reset_crossing,$(RESET_CROSSING_BAD),$(RESET_CROSSING_BAD)/work) \
+	    > $(RESET_CROSSING_BAD)/report.txt || status=$$?; cat $(RESET_CROSSING_BAD)/report.txt; test $$status -eq 1
+	grep -Eq "^R1 +u_port0\.u_buffer\.g_bank\[0\]\.u_sram\.u_sram/A_DIN +u_port0\.u_buffer\.read_valid +core reset$$" \
+	    $(RESET_CROSSING_BAD)/report.txt
+	@echo "reset crossing check failed on the cleared records at the SRAM data pins, as it must"

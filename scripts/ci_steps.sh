@@ -47,6 +47,7 @@ step vectors            make vectors-check
 step port-function      signoff_step signoff/bhs_port.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/port_function
 step top-function       signoff_step signoff/bhs_top.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/top_function
 step unit-proofs        make -j 4 -f scripts/checks.mk unit-proofs
+step reset-crossing     make -f scripts/checks.mk check-reset-crossing
 step port-place         make port-ci-place
 step port-equivalence   make port-ci-equivalence
 step port-floorplan     make port-ci-floorplan
