@@ -322,8 +322,9 @@ class Destination:
 # ------------------------------------------------------------------------
 
 class Hop:
-    def __init__(self, slots_left, bank, pointer):
+    def __init__(self, slots_left, earliest, bank, pointer):
         self.slots_left = slots_left
+        self.earliest = earliest
         self.bank = bank
         self.pointer = pointer
 
@@ -385,7 +386,7 @@ class BhsModel:
             self.active_bank ^= 1
             self.dwell_pointer = 0
             self.swap_pending = False
-        hop = Hop(slots_left, self.active_bank, self.dwell_pointer)
+        hop = Hop(slots_left, self.edge + 64, self.active_bank, self.dwell_pointer)
         self.dwell_pointer = (self.dwell_pointer + 1) % self.dwell_effective_count()
         return hop
 
@@ -400,12 +401,16 @@ class BhsModel:
                 writes.append((d, index, entries[8 * d + index]))
 
     def sequence(self, count, rise):
+        # A hop applies at the first count-0 launch at least 64 cycles after
+        # its strobe, also where the count realigns in between. slots_left
+        # counts the slots as they run on and only decides which strobes name
+        # the same target.
         hop = False
         if count == 0:
             for waiting in (self.pending_hop, self.held_hop):
                 if waiting is not None:
                     waiting.slots_left -= 1
-            if self.pending_hop is not None and self.pending_hop.slots_left == 0:
+            if self.pending_hop is not None and self.edge >= self.pending_hop.earliest:
                 hop = True
                 self.hop_edges.append(self.edge)
                 self.pending_hop = self.held_hop

@@ -59,19 +59,24 @@ def constant_values(levels):
     return values
 
 
-def run(model, cycles, values, strobes=(), rx_word=None, at_cycle=None):
+def run(model, cycles, values, strobes=(), rx_word=None, at_cycle=None, behind=None):
     """Drive in-step streams from cycle 0 (a slot start) and collect the pins.
 
     strobes holds (first, last) cycles of hop_strobe pulses. rx_word(cycle,
     sample) may alter the link word. at_cycle(cycle, model) runs before a cycle.
+    behind maps a port to the cycles by which its flags lag port 0.
     Returns (inputs, outputs), each a list per cycle of five sample words.
     """
     inputs = []
     outputs = []
+    behind = behind or {}
     for n in range(cycles):
         if at_cycle is not None:
             at_cycle(n, model)
-        words = [bhs.sample_word(*values(p, n), n % 8, n % 256 == 0) for p in range(5)]
+        words = []
+        for p in range(5):
+            position = n - behind.get(p, 0)
+            words.append(bhs.sample_word(*values(p, n), position % 8, position % 256 == 0))
         link = bhs.link_word(words[4])
         if rx_word is not None:
             link = rx_word(n, words[4])
@@ -643,6 +648,56 @@ def test_strobe_target_slot(q):
     for d in range(5):
         assert iq(outputs[target + 286][d]) == 0
         assert iq(outputs[target + 287][d]) == iq(inputs[target][d])
+
+
+@pytest.mark.parametrize("lead", [5, 13, 20, 40, 63, 64, 70])
+def test_hop_pending_while_the_reference_changes(lead):
+    # Port 1 runs 100 cycles behind port 0. SLOT_REF moves to port 1 once
+    # its slot start of cycle 356 has been launched, so the count wraps at
+    # 512 and realigns at 612. The strobe applies at the first count-0
+    # launch at least 64 cycles after it.
+    model = bhs.BhsModel()
+    sources = {d: (d + 1) % 4 for d in range(5)}
+    load_schedule(model, [{d: identity_map(d % 4) for d in range(5)},
+                          {d: identity_map(p) for d, p in sources.items()}])
+    realign = 612
+    target = realign if lead >= 64 else realign + 256
+
+    def move_reference(cycle, model):
+        if cycle == 370:
+            model.apb_write(bhs.ADDR_SLOT_REF, 1)
+
+    inputs, outputs = run(model, target + 287 + 260, random_values(lead),
+                          strobes=[(100, 100), (realign - lead, realign - lead)],
+                          at_cycle=move_reference, behind={1: 100})
+    assert model.hop_edges == [256 + 5, target + 5]
+    for m in range(realign + 287, target + 287 + 256):
+        for d in range(5):
+            source = sources[d] if m >= target + 287 else d % 4
+            assert iq(outputs[m][d]) == iq(inputs[m - 287][source])
+
+
+def test_strobe_before_the_first_slot_start_after_a_core_reset():
+    # The count runs free from the reset at cycle 250 and realigns at 256.
+    # A strobe at 251 applies at 512, with dwell 0 of bank 0.
+    model = bhs.BhsModel()
+    sources = {d: (d + 1) % 4 for d in range(5)}
+    entries = []
+    for d in range(5):
+        entries += identity_map(sources[d])
+    for w, word in enumerate(bhs.pack_dwell(entries)):
+        model.dwell[0][w] = word
+
+    def reset(cycle, model):
+        if cycle == 250:
+            model.reset()
+
+    inputs, outputs = run(model, 512 + 287 + 260, random_values(4), strobes=[(251, 251)], at_cycle=reset)
+    assert model.hop_edges == [512 + 5 - 250]
+    for m in range(512 + 287 - 20, 512 + 287 + 256):
+        for d in range(5):
+            expected = iq(inputs[m - 287][sources[d]]) if m >= 512 + 287 else 0
+            assert iq(outputs[m][d]) == expected
 
 
 def test_held_and_ignored_strobes():
