@@ -146,12 +146,15 @@ set acknowledge_sync [get_pins {u_regs.u_handshake.u_ack_sync.meta*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
-# Held address, data and strobes, stable while the request is high
+# Held address, data and strobes, loaded only at an access start with the
+# request and its acknowledge low, so stable while the request is high
 set held_access [get_cells {u_regs.u_handshake.hold_*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_access -to [get_clocks clk]
 set_false_path -hold -from $held_access -to [get_clocks clk]
 
-# Held read data and error, stable while the acknowledge is high
+# Held read data and error, without reset and written only with a new
+# acknowledge, so stable while the synchronized acknowledge is high, also
+# after a core reset
 set held_result [get_cells {u_regs.u_handshake.ack_rdata* u_regs.u_handshake.ack_err*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_result -to [get_clocks pclk]
 set_false_path -hold -from $held_result -to [get_clocks pclk]

@@ -28,6 +28,7 @@
     "top": "bhs_tb",
     "instance": "dut.u_port0",
     "files": [
+      "rtl/bhs_sync_clear.sv",
       "rtl/bhs_reset_sync.sv",
       "rtl/bhs_clock_mux.sv",
       "rtl/bhs_sram_256x64.sv",

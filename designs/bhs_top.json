@@ -2,6 +2,7 @@
   "top": "bhs_top",
   "files": [
     "rtl/bhs_sync.sv",
+    "rtl/bhs_sync_clear.sv",
     "rtl/bhs_reset_sync.sv",
     "rtl/bhs_clock_mux.sv",
     "rtl/bhs_clock_gate.sv",

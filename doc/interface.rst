@@ -247,6 +247,9 @@ Swap request and strobe                A request executed before a strobe is acc
                                        is used once more and then steps mod the count.
 ``SLOT_REF`` write                     The count realigns at the next slot start of the new reference. If
                                        the ports are in step, nothing changes.
+Count realigned while a hop is         The hop waits for the first count-0 launch at least 64 cycles after
+pending or held                        its strobe with its map loaded, and applies its whole map there. A
+                                       count 0 that comes sooner is passed over.
 ``COEF`` write during traffic          Each output word is computed with the coefficients of one cycle.
                                        Which word first uses the new value is free.
 ``GUARD`` or ``PHY_GUARD`` write       Used from the next write slot's first word.
@@ -283,9 +286,11 @@ Core reset alone, asserted               Outputs, bus and ``tx_data`` zero. Ever
                                          completes at once with ``apb_pslverr``. ``ID`` and ``CORE_STATE``
                                          answer normally. Inputs and ``hop_strobe`` are ignored.
 Core reset cuts off a register access    The APB transfer completes with ``apb_pslverr`` when the APB side
-                                         sees the reset. The access is never executed after the reset,
-                                         because the core flushes the stale request. It may have been
-                                         executed before the reset, which only the dwell SRAMs show.
+                                         sees the reset. A read whose result was already crossing to
+                                         ``pclk`` completes instead with the value read before the reset.
+                                         The access is never executed after the reset, because the core
+                                         flushes the stale request. It may have been executed before the
+                                         reset, which only the dwell SRAMs show.
 First cycle after a core reset alone     Until ``CORE_STATE[0]`` reads 0 a core access is refused at once.
                                          A core access whose setup phase is sampled at or before the second
                                          ``pclk`` rising edge after the core's first active edge is refused,

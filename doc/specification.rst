@@ -410,7 +410,17 @@ The target slot is thus the first to start at least 64 cycles after the
 strobe, 64 to 319 cycles after it at the pins. ``bus_hop`` is launched with
 its count-0 word, every destination swaps on that slot, and the new map
 appears at all five outputs in the same cycle, L cycles after the target
-slot's start. For an accepted strobe the sequencer does the steps below.
+slot's start.
+
+The table holds while the count runs on. The count realigns at a new
+``SLOT_REF`` reference's next slot start and at the reference port's first
+slot start after a core reset, and a count 0 can then come sooner than the
+table says. The sequencer therefore counts the 64 cycles itself: a hop is
+armed once 64 cycles have passed since the launch of its strobe's word and
+its map load has ended, and ``bus_hop`` goes with the first count-0 word
+launched while it is armed. A count 0 that a realignment brings earlier is
+passed over, and the hop applies whole at the next one. For an accepted
+strobe the sequencer does the steps below.
 
 1. At the acceptance, if a bank swap is pending, the dwell banks swap and the
    dwell pointer goes to 0. The hop records the active bank and the pointer
@@ -431,8 +441,11 @@ A hop is pending from its acceptance until its ``bus_hop`` launch. One further
 strobe is held while a hop is pending. At the pending hop's ``bus_hop`` launch
 the held hop becomes pending, and its dwell read and map load start no earlier
 than 4 cycles later, after every destination has swapped. A strobe whose
-target slot equals that of the pending or the held hop is ignored and counted
-in ``IGNORED_COUNT`` (16 bits, saturating). A third target is impossible: a
+target slot, judged from the count at its acceptance, equals that of the
+pending or the held hop is ignored and counted in ``IGNORED_COUNT`` (16 bits,
+saturating). A held hop counts its 64 cycles from its own strobe and is armed
+only after its load, so where a realignment brings the two targets into one
+slot, the held hop applies at the count 0 after the pending one. A third target is impossible: a
 pending hop's target lies at most one slot ahead of a new strobe, and a held
 hop takes the slot after it, so a third strobe always names one of the two and
 is ignored.
@@ -483,13 +496,34 @@ synchronizers. The partitions use the top's synchronized core reset directly.
 Where a reset pin rises between two edges of its domain's clock, the domain's
 registers first leave their reset values at the third rising edge after the
 rise, and at the first while ``test_mode`` is high. A reset asserted with no
-clock edge inside it still sets every register of its domain to its reset
-value. A core reset writes nothing into the slot buffer SRAMs, so a slot cut
-short after a reset reads, at the positions it did not write, the words
-written before it.
-The register access handshake keeps its held fields without reset, clears its
-request only while both resets are asserted, and flushes after every core
-reset, so an access cut off by a core reset is never executed afterwards. This
+clock edge inside it still sets every register of its domain that has a reset
+value, those with a synchronous reset at the two edges for which the
+synchronizer holds the reset after the pin rises.
+
+The SRAM pins change only at ``clk`` edges. Their registers have no
+asynchronous reset: the memory and write enables clear synchronously in a core
+reset, and address, data and mask have no reset. The registers that decide the
+pins have a synchronous reset or none (the sequencer's dwell read request and
+address, the active bank, the dwell request of the register access, the dwell
+arbiter's busy flag and each route's write stage). A core reset that falls just
+before an edge therefore lets an access launched at that edge go whole or stops
+it, and from the next edge the SRAMs are idle. A write launched before the
+reset may complete at the first edge after it, and otherwise a core reset
+writes nothing into the slot buffer SRAMs, so a slot cut short after a reset
+reads, at the positions it did not write, the words written before it. The
+read address of the slot buffer bank that is not written keeps its
+asynchronous reset, since a read changes no contents.
+
+The register access handshake keeps its held fields, its read data and its
+error flag without reset, clears its request only while both resets are
+asserted, and flushes after every core reset, so an access cut off by a core
+reset is never executed afterwards, and a read whose acknowledge was already
+on its way to ``pclk`` returns the value read before the reset. The APB side's
+access state and its two synchronizers reset synchronously, so the start of an
+access, which loads the held fields, changes only at ``pclk`` edges, and the
+request sets only while the APB reset is high. An APB reset that falls just
+before an edge then lets that access start whole or not at all. The
+project's reset crossing check (section 15) holds the RTL to these rules. This
 holds where each low pulse of ``rst_n`` lasts longer than one ``pclk``
 period. A shorter pulse can make the handshake acknowledge one request twice,
 and the next dwell access then ends with an error but is still executed

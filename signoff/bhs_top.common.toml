@@ -66,12 +66,12 @@ reason = "the dwell half select follows the held address in every cycle, and the
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_handshake.hold_*"]
-reason = "held address, data and strobes, stable while the synchronized request is high"
+reason = "held address, data and strobes, loaded only by an access start that changes at pclk edges and needs the request and its acknowledge low, so stable while the synchronized request is high, in either reset too"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_handshake.ack_rdata*", "u_regs.u_handshake.ack_err"]
-reason = "held read data and error, stable while the synchronized acknowledge is high"
+reason = "held read data and error with no reset, written only with an acknowledge that follows a low synchronized acknowledge, so stable while it is high, also after a core reset, whose flush acknowledges no earlier than 48 ns after the reset asserts, when the old acknowledge has left the two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

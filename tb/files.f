@@ -1,4 +1,5 @@
 rtl/bhs_sync.sv
+rtl/bhs_sync_clear.sv
 rtl/bhs_reset_sync.sv
 rtl/bhs_clock_mux.sv
 rtl/bhs_clock_gate.sv

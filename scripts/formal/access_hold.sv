@@ -135,6 +135,16 @@ module access_hold #(
     assume (width_kept);
   end
 
+  // Registers with a synchronous reset take it at the two edges for which
+  // the synchronizer holds the reset after a short pulse. Test mode passes
+  // the pin straight through, so the width rule is proved in functional
+  // mode.
+  always_comb begin
+    if (RESET_RISES > 0) begin
+      assume (!test_mode);
+    end
+  end
+
   // ===================================================================
   // Write flag of the granted access
   // ===================================================================
@@ -148,8 +158,12 @@ module access_hold #(
     end
   end
 
+  // The busy flag clears synchronously, at the first clk edge of a core
+  // reset. Up to that edge an APB side left running by both resets may
+  // start a new access, while the cleared enables already keep the SRAMs
+  // idle, so the flag is compared only out of core reset.
   always_comb begin
-    if (u_top.u_dwell_mem.reg_busy) begin
+    if (started && u_top.core_rst_n && u_top.u_dwell_mem.reg_busy) begin
       held_write: assert (u_top.dwell_write == granted_write);
     end
   end

@@ -81,6 +81,8 @@ module dwell_miter (
   // ===================================================================
   // Start in reset
   // ===================================================================
+  // The pin registers and the busy flag clear synchronously, so both
+  // copies agree from the first edge on, and nothing is compared before.
 
   logic started = 1'b0;
 
@@ -96,7 +98,7 @@ module dwell_miter (
 
   // The register file holds exec_write from the start of an access to
   // its completion, so reg_write stays as it was at the grant while the
-  // access is busy.
+  // access is busy out of reset.
   logic granted_write;
 
   always_ff @(posedge clk) begin
@@ -106,7 +108,7 @@ module dwell_miter (
   end
 
   always_comb begin
-    if (u_gold.reg_busy) begin
+    if (rst_n && u_gold.reg_busy) begin
       assume (reg_write == granted_write);
     end
   end
@@ -116,14 +118,16 @@ module dwell_miter (
   // ===================================================================
 
   always_comb begin
-    out_seq_valid: assert (gold_seq_valid == mutant_seq_valid);
-    out_reg_done:  assert (gold_reg_done == mutant_reg_done);
-    out_reg_err:   assert (gold_reg_err == mutant_reg_err);
-    if (gold_seq_valid) begin
-      out_seq_data: assert (gold_seq_data == mutant_seq_data);
-    end
-    if (gold_reg_done && !reg_write) begin
-      out_reg_rdata: assert (gold_reg_rdata == mutant_reg_rdata);
+    if (started) begin
+      out_seq_valid: assert (gold_seq_valid == mutant_seq_valid);
+      out_reg_done:  assert (gold_reg_done == mutant_reg_done);
+      out_reg_err:   assert (gold_reg_err == mutant_reg_err);
+      if (gold_seq_valid) begin
+        out_seq_data: assert (gold_seq_data == mutant_seq_data);
+      end
+      if (gold_reg_done && !reg_write) begin
+        out_reg_rdata: assert (gold_reg_rdata == mutant_reg_rdata);
+      end
     end
   end
 
@@ -136,28 +140,35 @@ module dwell_miter (
 
 `ifndef OUTPUTS_ONLY
   always_comb begin
-    same_pins: assert (u_gold.pin_men == u_mutant.pin_men && u_gold.pin_wen == u_mutant.pin_wen
-                       && u_gold.pin_ren == u_mutant.pin_ren && u_gold.pin_addr == u_mutant.pin_addr
-                       && u_gold.pin_din == u_mutant.pin_din && u_gold.pin_bm == u_mutant.pin_bm);
-    same_flags: assert (u_gold.pin_seq == u_mutant.pin_seq && u_gold.pin_reg == u_mutant.pin_reg
-                        && u_gold.pin_bank == u_mutant.pin_bank && u_gold.pin_high == u_mutant.pin_high
-                        && u_gold.read_seq == u_mutant.read_seq && u_gold.read_reg == u_mutant.read_reg
-                        && u_gold.read_bank == u_mutant.read_bank && u_gold.read_high == u_mutant.read_high
-                        && u_gold.data_seq == u_mutant.data_seq && u_gold.data_reg == u_mutant.data_reg
-                        && u_gold.data_bank == u_mutant.data_bank && u_gold.data_high == u_mutant.data_high);
-    same_access: assert (u_gold.reg_busy == u_mutant.reg_busy && u_gold.write_done == u_mutant.write_done
-                         && u_gold.refused == u_mutant.refused);
-    if ((u_gold.read_seq || u_gold.read_reg) && !u_gold.read_bank) begin
-      same_read_0: assert (u_gold.bank_dout[0] == u_mutant.bank_dout[0]);
-    end
-    if ((u_gold.read_seq || u_gold.read_reg) && u_gold.read_bank) begin
-      same_read_1: assert (u_gold.bank_dout[1] == u_mutant.bank_dout[1]);
-    end
-    if ((u_gold.data_seq || u_gold.data_reg) && !u_gold.data_bank) begin
-      same_data_0: assert (u_gold.bank_q[0] == u_mutant.bank_q[0]);
-    end
-    if ((u_gold.data_seq || u_gold.data_reg) && u_gold.data_bank) begin
-      same_data_1: assert (u_gold.bank_q[1] == u_mutant.bank_q[1]);
+    if (started) begin
+      same_pins: assert (u_gold.pin_men == u_mutant.pin_men && u_gold.pin_wen == u_mutant.pin_wen
+                         && u_gold.pin_ren == u_mutant.pin_ren);
+      if (u_gold.pin_men != 2'b00) begin
+        same_address: assert (u_gold.pin_addr == u_mutant.pin_addr);
+      end
+      if (u_gold.pin_wen) begin
+        same_write: assert (u_gold.pin_din == u_mutant.pin_din && u_gold.pin_bm == u_mutant.pin_bm);
+      end
+      same_flags: assert (u_gold.pin_seq == u_mutant.pin_seq && u_gold.pin_reg == u_mutant.pin_reg
+                          && u_gold.pin_bank == u_mutant.pin_bank && u_gold.pin_high == u_mutant.pin_high
+                          && u_gold.read_seq == u_mutant.read_seq && u_gold.read_reg == u_mutant.read_reg
+                          && u_gold.read_bank == u_mutant.read_bank && u_gold.read_high == u_mutant.read_high
+                          && u_gold.data_seq == u_mutant.data_seq && u_gold.data_reg == u_mutant.data_reg
+                          && u_gold.data_bank == u_mutant.data_bank && u_gold.data_high == u_mutant.data_high);
+      same_access: assert (u_gold.reg_busy == u_mutant.reg_busy && u_gold.write_done == u_mutant.write_done
+                           && u_gold.refused == u_mutant.refused);
+      if ((u_gold.read_seq || u_gold.read_reg) && !u_gold.read_bank) begin
+        same_read_0: assert (u_gold.bank_dout[0] == u_mutant.bank_dout[0]);
+      end
+      if ((u_gold.read_seq || u_gold.read_reg) && u_gold.read_bank) begin
+        same_read_1: assert (u_gold.bank_dout[1] == u_mutant.bank_dout[1]);
+      end
+      if ((u_gold.data_seq || u_gold.data_reg) && !u_gold.data_bank) begin
+        same_data_0: assert (u_gold.bank_q[0] == u_mutant.bank_q[0]);
+      end
+      if ((u_gold.data_seq || u_gold.data_reg) && u_gold.data_bank) begin
+        same_data_1: assert (u_gold.bank_q[1] == u_mutant.bank_q[1]);
+      end
     end
   end
 `endif
