@@ -11,7 +11,7 @@ BUILD      ?= $(ROOT)/build/bench
 SEED       ?= 1
 PERIOD_NS  ?= 7.14
 JOBS       ?= 4
-RUNS       ?= workload hops maps resets dwell phy_rx fir vectors
+RUNS       ?= workload hops maps resets load_reset dwell phy_rx fir vectors ties saturation lock_lost
 
 # ------------------------------------------------------------------------
 # Kit models
