@@ -48,6 +48,7 @@ all:
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) poppy || status=1; \
 	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) verilator || status=1; \
+	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) extra || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------------
@@ -100,5 +101,52 @@ verilator-runs: verilator-build
 	@cd $(ROOT) && for run in $(RUNS); do \
 	    $(VERILATOR_OBJ)/Vbhs_tb +verilator+seed+$(SEED) +verilator+rand+reset+2 \
 	        +test=$$run +seed=$(SEED) +period_ns=$(PERIOD_NS) > $(BUILD)/verilator/$$run.log 2>&1; \
+	    echo "ran   verilator $$run (exit $$?)"; \
+	done
+
+# ------------------------------------------------------------------------
+# Reset and realignment bench, in both simulators
+# ------------------------------------------------------------------------
+
+# A bench of its own beside the locked one, run by sign-off as an extra
+# bench of the top.
+EXTRA_TOP  := bhs_reset_hop_tb
+EXTRA_RUNS ?= cut_reads realign reset_realign
+EXTRA_OBJ  := $(BUILD)/extra/verilator/obj
+
+.PHONY: extra extra-poppy extra-verilator extra-poppy-runs extra-verilator-runs
+
+extra:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) extra-poppy || status=1; \
+	$(MAKE) --no-print-directory -f $(lastword $(MAKEFILE_LIST)) extra-verilator || status=1; \
+	exit $$status
+
+extra-poppy extra-verilator: RUNS = $(EXTRA_RUNS)
+
+extra-poppy: extra-poppy-runs
+	$(call judge,$(BUILD)/extra/poppy,poppy)
+
+extra-poppy-runs:
+	@mkdir -p $(BUILD)/extra/poppy
+	@cd $(ROOT) && for run in $(EXTRA_RUNS); do \
+	    poppy sim -DFUNCTIONAL $(KIT_MODELS) -f tb/files.f tb/bhs_reset_hop_tb.sv --top $(EXTRA_TOP) \
+	        --seed $(SEED) +test=$$run +period_ns=$(PERIOD_NS) > $(BUILD)/extra/poppy/$$run.log 2>&1; \
+	    echo "ran   poppy $$run (exit $$?)"; \
+	done
+
+extra-verilator: extra-verilator-runs
+	$(call judge,$(BUILD)/extra/verilator,verilator)
+
+extra-verilator-runs:
+	@mkdir -p $(BUILD)/extra/verilator
+	cd $(ROOT) && verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-TIMESCALEMOD -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique --top-module $(EXTRA_TOP) -Mdir $(EXTRA_OBJ) \
+	    $(KIT_MODELS) -f tb/files.f tb/bhs_reset_hop_tb.sv > $(BUILD)/extra/verilator/build.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/extra/verilator/build.log; exit 1; }
+	@cd $(ROOT) && for run in $(EXTRA_RUNS); do \
+	    $(EXTRA_OBJ)/V$(EXTRA_TOP) +verilator+seed+$(SEED) +verilator+rand+reset+2 \
+	        +test=$$run +period_ns=$(PERIOD_NS) > $(BUILD)/extra/verilator/$$run.log 2>&1; \
 	    echo "ran   verilator $$run (exit $$?)"; \
 	done
