@@ -48,6 +48,7 @@ step port-function      signoff_step signoff/bhs_port.toml --only lock,design,be
 step top-function       signoff_step signoff/bhs_top.toml --only lock,design,bench,coverage${CI_MUTANTS:-,mutants} -j 8 --out build/ci/top_function
 step unit-proofs        make -j 4 -f scripts/checks.mk unit-proofs
 step reset-crossing     make -f scripts/checks.mk check-reset-crossing
+step reset-hop-bench    make -f tools/sim.mk extra
 step port-place         make port-ci-place
 step port-equivalence   make port-ci-equivalence
 step port-floorplan     make port-ci-floorplan

@@ -111,6 +111,17 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # ------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------
+
+# Register reads cut by a core reset, and hops pending while the slot
+# count realigns, after a SLOT_REF write and after a core reset.
+[[extra_bench]]
+top      = "bhs_reset_hop_tb"
+files    = ["tb/bhs_tb_pkg.sv", "tb/bhs_apb_master.sv", "tb/bhs_reset_hop_tb.sv"]
+plusargs = ["+test=cut_reads", "+test=realign", "+test=reset_realign"]
+
+# ------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------
 

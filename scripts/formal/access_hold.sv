@@ -7,7 +7,8 @@ module access_hold #(
   parameter bit NOMINAL     = 1'b0,
   parameter int CLK_EDGES   = 2,
   parameter int RESET_RISES = 0,
-  parameter bit FUNCTIONAL  = 1'b0
+  parameter bit FUNCTIONAL  = 1'b0,
+  parameter bit LEMMA       = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -162,6 +163,15 @@ module access_hold #(
   // reset. Up to that edge an APB side left running by both resets may
   // start a new access, while the cleared enables already keep the SRAMs
   // idle, so the flag is compared only out of core reset.
+  // The proof also states that a busy access still holds its request and
+  // has no acknowledge, which the engine then proves with it. The short
+  // reset counterexample breaks that first, so only the proof carries it.
+  always_comb begin
+    if (LEMMA && started && u_top.core_rst_n && u_top.u_dwell_mem.reg_busy) begin
+      busy_request: assert (u_top.u_regs.u_handshake.req && !u_top.u_regs.u_handshake.ack);
+    end
+  end
+
   always_comb begin
     if (started && u_top.core_rst_n && u_top.u_dwell_mem.reg_busy) begin
       held_write: assert (u_top.dwell_write == granted_write);
