@@ -2,18 +2,18 @@ name,figure,value
 bhs_port,bench_latency_cycles,287
 bhs_port,bench_latency_spread_cycles,0
 bhs_port,bench_throughput_permille,1000
-bhs_port,cell_area_um2,244284
+bhs_port,cell_area_um2,242807
 bhs_port,core_area_um2,604202
 bhs_port,die_area_um2,617553
 bhs_port,excepted_endpoints,0
 bhs_port,exceptions,4
-bhs_port,hold_slack_ns,0.078129
+bhs_port,hold_slack_ns,0.074936
 bhs_port,period_ns,7.14
-bhs_port,power_mw,20.2088
-bhs_port,setup_slack_ns,0.269058
-bhs_port,synth_cells,9890
-bhs_port,timed_endpoints,13476
-bhs_port,wire_length_um,599658
+bhs_port,power_mw,20.2846
+bhs_port,setup_slack_ns,0.278165
+bhs_port,synth_cells,9832
+bhs_port,timed_endpoints,13344
+bhs_port,wire_length_um,621690
 bhs_port_metal_eco,bench_latency_cycles,287
 bhs_port_metal_eco,bench_latency_spread_cycles,0
 bhs_port_metal_eco,bench_throughput_permille,1000
@@ -32,19 +32,19 @@ bhs_port_metal_eco,wire_length_um,492532
 bhs_top,bench_latency_cycles,287
 bhs_top,bench_latency_spread_cycles,0
 bhs_top,bench_throughput_permille,1000
-bhs_top,cell_area_um2,324810
+bhs_top,cell_area_um2,331817
 bhs_top,core_area_um2,4.39105e+06
 bhs_top,die_area_um2,4.51771e+06
 bhs_top,excepted_endpoints,1302
 bhs_top,exceptions,37
-bhs_top,hold_slack_ns,0.046223
+bhs_top,hold_slack_ns,0.06406
 bhs_top,max_delays_ns,7.14
 bhs_top,period_ns,7.14
-bhs_top,power_mw,129.234
-bhs_top,setup_slack_ns,0.642292
-bhs_top,synth_cells,8190
-bhs_top,timed_endpoints,17793
-bhs_top,wire_length_um,1.96612e+06
+bhs_top,power_mw,129.733
+bhs_top,setup_slack_ns,0.795731
+bhs_top,synth_cells,8281
+bhs_top,timed_endpoints,17580
+bhs_top,wire_length_um,2.01872e+06
 bhs_top_metal_eco,bench_latency_cycles,287
 bhs_top_metal_eco,bench_latency_spread_cycles,0
 bhs_top_metal_eco,bench_throughput_permille,1000
