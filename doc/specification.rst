@@ -1083,9 +1083,16 @@ every output against a reference model. Its runs are ``test=workload``,
 ``test=ties``. The workload run drives traffic and hops on all five
 inputs and prints the lowest output throughput in samples per thousand cycles
 (1000 required), the longest route latency (at most 288) and the spread of
-route latencies over the 25 routes (0 required). A scan shift simulation
-passes a pattern through every chain of both levels, the reset synchronizers
-included.
+route latencies over the 25 routes (0 required). A second bench,
+``bhs_reset_hop_tb``, cuts register reads by a core reset
+(``test=cut_reads``) and strobes a hop while the count realigns after a
+``SLOT_REF`` write and after a core reset (``test=realign``,
+``test=reset_realign``). A scan shift simulation passes a pattern through
+every chain of both levels, the reset synchronizers included. The reset
+crossing check reads the RTL flattened and holds it to three rules: the SRAM
+pins and the registers that decide them change only at clock edges, and
+neither reset alone reaches a register that it does not clear, synchronizer
+first stages and the reset nets aside.
 
 16 Change record
 ================
@@ -1129,6 +1136,12 @@ Release    Change                                               Reason
            spare mix (section 13.2), the top flow's die input   of its cells
            offset 0.13 ns, and ``cfg_rdata`` outputs sized
            for 0.12 pF in the partition flow
+3.3        new layout of both levels from a mended RTL, ``ID``  a read cut by a core reset returned 0
+           still 0x4B480002: result fields of the handshake     without error, a hop pending at a
+           without reset, hops armed 64 cycles after their      realignment swapped early with a
+           strobe with their map loaded (section 10), APB       partial or lost map, and an APB or
+           access state and SRAM pin registers with             core reset just before an edge could
+           synchronous resets (section 11)                      start a mixed access or SRAM write
 =========  ===================================================  ======================================
 
 Release 1.1 keeps the latency, throughput, register map and ports of 1.0, and
@@ -1149,4 +1162,8 @@ share one netlist, and the partition's abstract is that of 2.1. Release
 power grid, limits and abstract shapes of 3.0. Only the clock structure
 and what follows from it (clock cell placement, hold repair, routing,
 spare clusters placed again) change, and the four partitions still share
-one netlist.
+one netlist. Release 3.3 keeps the ports, pins, register map, latency,
+throughput, scan structure, outline, floorplan, power grid, clock structure
+and limits of 3.2, and the function of 3.2 wherever the slot count does not
+realign while a hop is pending and no reset cuts an access. The four
+partitions still share one netlist.

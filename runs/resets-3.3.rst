@@ -1,0 +1,130 @@
+==========
+resets-3.3
+==========
+
+Release 3.3 mends four functional faults of the 3.2 RTL (commit
+``c6a7ffe``): two seen in simulation, a register read cut by a core reset
+and a hop pending while the slot count realigns, and two reset crossings
+that a zero-delay simulation cannot show, an APB reset as a core access
+starts and a core reset during an SRAM write. Each was traced to its cause
+in the RTL, given a test that fails on ``c6a7ffe``, and mended at the cause
+in commit ``cd5ad88``. Both levels were then laid out again from the RTL
+with the 3.2 flow, floorplan and clock structure.
+
+1 Faults and causes
+-------------------
+
+The faults are listed below with the input that shows each.
+
+=====  ==================================  ===========================================================
+Fault  Seen                                Cause
+=====  ==================================  ===========================================================
+1      A read cut by a core reset 85 to    The core reset cleared ``ack_rdata`` and ``ack_err``
+       125 ns after its setup completes    together with ``ack``, while the acknowledge was still in
+       with data 0 and no error            the pclk synchronizer and ``core_up`` still high, and the
+                                           APB side took them as the result
+2      A strobe 1 to 63 cycles before a    The target was counted in count-0 launches, so a count 0
+       realigned slot start swaps at that  that a ``SLOT_REF`` or post-reset realignment brought
+       slot, with the old, a mixed or the  early launched ``bus_hop`` at once, whether the map load
+       new map                             had ended or not
+3      An APB reset inside the setup       ``start``, the load enable of the held fields and the set
+       window of an access start can       of ``req``, was made of registers that the APB reset
+       leave a request with a mixed        clears asynchronously
+       access
+4      A core reset inside the setup       The dwell SRAM pins came from registers that the core reset
+       window of a dwell write can write   clears asynchronously, bit by bit, and the slot buffer
+       a word at a mixed address           pins from route registers of the same kind
+=====  ==================================  ===========================================================
+
+2 Tests and checks on the faulty RTL
+------------------------------------
+
+Faults 1 and 2 are tested by a bench of their own, ``tb/bhs_reset_hop_tb.sv``,
+because the top's bench is locked. It is an extra bench of the top's
+sign-off, a CI step and part of ``make bench`` (``make -f tools/sim.mk
+extra``). Its runs fail on the RTL of ``c6a7ffe`` in both simulators, with
+the first errors below.
+
+==================  ======  ==================================================================
+Run                 Errors  First error on ``c6a7ffe``
+==================  ======  ==================================================================
+``cut_reads``       28      ``PHY_GUARD: read cut 60.5 ns after its setup returned 0x00000000
+                            without pslverr, 0x0000001a held``
+``realign``         14      ``lead 5, after its hop: port 0 MAP holds 0 entries of the expected
+                            map, 8 of the other``
+``reset_realign``   12      lead 5 loses the dwell, lead 12 gets 5 of 8 entries
+==================  ======  ==================================================================
+
+The cut reads that failed lay 60.5 to 119 ns after the setup edge, on all
+four registers of the sweep (114 reads, 1.5 ns apart). In ``realign`` leads
+of 5 and 13 cycles lose the dwell or mix 4 entries of each, and leads of 20,
+40 and 63 swap one slot early.
+
+Faults 3 and 4 are held by the reset crossing check
+(``scripts/reset_crossing.py``, ``make -f scripts/checks.mk
+check-reset-crossing``). It reads the RTL flattened by Yosys and holds it to
+three rules: the SRAM pins and the registers that decide them change only at
+clock edges (R1), and an APB reset alone (R2) or a core reset alone (R3)
+reaches no register that it does not clear, synchronizer first stages and
+the reset nets aside. On the RTL of ``c6a7ffe`` it fails::
+
+    RESET CROSSING FAIL  168 violations (R1 146, R2 20, R3 2), 0 unused exceptions
+    R2  u_regs.u_handshake.hold_write  u_regs.core_wait         APB reset
+    R2  u_regs.u_handshake.req         u_regs.core_wait         APB reset
+    R3  u_regs.prdata                  u_regs.u_handshake.ack_rdata  core reset
+
+R1 lists the dwell SRAM pin registers with their sources (sequencer request
+and address, active bank, dwell request, arbiter busy) and the five slot
+buffers' write registers with their stage. Without the two listed exceptions
+(the read address of the slot buffer bank that is not written) the count is
+183. ``check-reset-crossing-bad`` fails, as it must, on slot buffer data pins
+fed from the cleared read records.
+
+3 Mend
+------
+
+The RTL changes of ``cd5ad88`` are listed below.
+
+=====  ============================  ===============================================================
+Fault  Unit                          Change
+=====  ============================  ===============================================================
+1      ``bhs_cdc_handshake``         ``ack_rdata`` and ``ack_err`` have no reset and are written only
+                                     with an acknowledge, the flush sets synchronously
+2      ``bhs_hop_ctrl``              each record counts 64 cycles from its strobe (gap of 62 at the
+                                     acceptance), and the pending hop is armed once the gap is 0 and
+                                     its map load has ended; held strobes are judged from the gap
+3      ``bhs_apb_regs``,             access state and both APB-side synchronizers reset synchronously
+       ``bhs_sync_clear``            (new ``bhs_sync_clear``), the request sets only while the APB
+                                     reset is high
+4      ``bhs_dwell_mem``,            SRAM pin enables clear synchronously, address, data and mask
+       ``bhs_hop_ctrl``,             have no reset, and the registers that decide them reset
+       ``bhs_apb_regs``,             synchronously; the route's write stage is loaded every cycle and
+       ``bhs_route``                 its bank clears from a one-cycle-late copy of the reset
+=====  ============================  ===============================================================
+
+A first version gave the route's read position a synchronous reset too. The
+locked bench's ``resets`` run then saw subbands 6 and 7 in ``out_data`` 22
+and 23 edges after a core reset, where it expects zero words. The cause was
+not traced further. The read position keeps its asynchronous reset under the
+R1 exception, since it addresses only the bank that is read.
+
+The proof harnesses follow the synchronous resets. The dwell miter compares
+from the first edge and compares address and data only while they are
+enabled. The access hold proof (mutant 19's assumption) checks its property
+out of core reset and in functional mode, since test mode passes the reset
+pin straight through, and it carries a lemma, that a busy dwell access still
+holds its request and no acknowledge. With the lemma ``pdr`` proves it in
+about a minute; without it the engine was still open after 40 minutes.
+
+4 The locked testbench
+----------------------
+
+The locked bench's ``load_reset`` run fails on the mended RTL (1,447 errors,
+first ``PHY_MAP[0] after a load cut 10 cycles after its strobe: expected
+0x38, seen 0x0``). It strobes 5 cycles after a core reset release, before
+the reference's first slot start, and expects that hop to apply at that slot
+start with the reset maps, that is, with the dwell lost, which is fault 2.
+The requirements give the first slot boundary at least 64 cycles after the
+strobe. The run stands in ``tb/pending``, and with it the top's coverage,
+mutant and netlist simulation checks, which do not run while one run of the
+bench fails.
