@@ -16,6 +16,8 @@ folder beside the checkout, and each release run has its record in
 =======  ========  ===========  ============================================  ==========
 Release  Tag       Commit       Built as                                      ``ID``
 =======  ========  ===========  ============================================  ==========
+3.3      ``v3.3``  ``434c0f8``  new layout of both levels from the mended     0x4B480002
+                                RTL, reset and realignment faults
 3.2      ``v3.2``  ``d81ca2b``  new layout of both levels from the 3.0 RTL,   0x4B480002
                                 partition clock tree laid by level
 3.1      ``v3.1``  ``1731f64``  new layout of both levels from the 3.0 RTL,   0x4B480002
@@ -29,7 +31,65 @@ Release  Tag       Commit       Built as                                      ``
 1.0      ``v1.0``  ``57ef7b5``  first layout of both levels                   0x4B480001
 =======  ========  ===========  ============================================  ==========
 
-2 Release 3.2
+2 Release 3.3
+=============
+
+Release 3.3 is a new layout of both levels from an RTL that mends four
+functional faults of 3.2 at resets and slot realignment, with the flow,
+floorplan, pins and clock structure of 3.2. Its release commit is
+``434c0f8``. The faults, their tests and the mend are recorded in
+``runs/resets-3.3.rst``, whose section 5 holds the figures of the working
+build of that commit.
+
+2.1 Changes
+-----------
+
+The ports, pins, register map (``ID`` 0x4B480002), latency, throughput,
+scan structure, outline, floorplan, power grid and limits are those of 3.2.
+The changes are listed below.
+
+- A register read cut by a core reset returns the value read before the
+  reset where its acknowledge was already crossing to ``pclk``, or ends with
+  ``apb_pslverr``: the handshake's read data and error have no reset.
+- A hop is armed 64 cycles after its strobe with its map loaded, and applies
+  whole at the first count-0 launch while armed, so a realigned count never
+  brings it early (specification section 10).
+- The APB side's access state and both of its synchronizers reset
+  synchronously, and the request sets only while the APB reset is high.
+- The SRAM pins and the registers that decide them change only at clock
+  edges: enables clear synchronously, addresses and data have no reset.
+- Tests: the bench ``tb/bhs_reset_hop_tb.sv`` (extra bench of the top's
+  sign-off, a CI step) and the reset crossing check, both failing on the
+  3.2 RTL. The top's locked bench is unchanged, and its ``load_reset`` run,
+  which expects the old hop rule, stands in ``tb/pending``.
+
+2.2 Closed at 3.3
+-----------------
+
+The items below were closed on the working build of ``434c0f8``.
+
+- The four faults, each with a test or check that fails on the 3.2 RTL and
+  passes now.
+- The partition gives SIGNOFF PASS (30 passed) and every own check passes,
+  the access hold proof again among them.
+
+2.3 Open or weaker at 3.3
+-------------------------
+
+The items below are open.
+
+- The top gives SIGNOFF OPEN: the locked ``load_reset`` run fails on the
+  mended hop rule, and coverage, mutants and netlist simulation do not run
+  while it fails. Without that run they pass on a copy of the project
+  (``runs/resets-3.3.rst`` section 5), with control survivor 104 unanswered.
+- Insertion delay 2.431 ns, within the 2.5 ns limit and over the 2.40 ns goal
+  of 3.2, at the top's PHY transmit ring.
+- Global routing ends 6 tracks over the adjusted capacity on 5 partition
+  edges and 1 track on one top edge, all with free tracks.
+- The kit's extra DRC rules and the strict antenna deck were not run on the
+  3.3 top.
+
+3 Release 3.2
 =============
 
 Release 3.2 is a new layout of both levels from the RTL of release 3.0, in
@@ -41,7 +101,7 @@ that commit is recorded in ``runs/release-3.2.rst``, and the clock work is
 build of the same sources: ``signoff run --record`` on both levels, the own
 checks of ``scripts/checks.mk`` and the partition flow's clock figures.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The RTL, testbench, limits, floorplan, power grid, pins, outline and
@@ -76,7 +136,7 @@ are listed below.
   (with a bad-input twin), and ``make views-compare`` compares with the 3.1
   views kept in ``views/release-3.1``.
 
-2.2 Figures against release 3.1
+3.2 Figures against release 3.1
 -------------------------------
 
 The main figures of both releases are compared below. The partition's
@@ -106,7 +166,7 @@ Sign-off                                                PASS both levels,     PA
                                                         passes
 ======================================================  ====================  ==============================
 
-2.3 Closed at 3.2
+3.3 Closed at 3.2
 -----------------
 
 The items below were closed on the working build of commit ``d81ca2b``.
@@ -144,7 +204,7 @@ The items below were closed on the working build of commit ``d81ca2b``.
   3.1, and every timing arc is compared with 3.1 (``make views-compare``,
   integration notes section 1).
 
-2.4 Open or weaker at 3.2
+3.4 Open or weaker at 3.2
 -------------------------
 
 The items below stay open or weaker at 3.2.
@@ -181,7 +241,7 @@ The items below stay open or weaker at 3.2.
   only by the partition's own testbench, the unit miters hold the test
   enable at 0, and metal density is left to chip integration.
 
-3 Release 3.1
+4 Release 3.1
 =============
 
 Release 3.1 is a new layout of both levels from the RTL of release 3.0, and
@@ -189,7 +249,7 @@ closes the clock insertion delay that 3.0 missed. Its release commit is
 ``1731f64``, tag ``v3.1``. The release run of a clean checkout of that commit
 is ``runs/release-3.1.rst``, and the clock work is ``runs/clock-3.1.rst``.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Only the clock structure and what follows from it changed:
@@ -211,7 +271,7 @@ Only the clock structure and what follows from it changed:
   paths. Every die input gets 0.16 ns of flow-only minimum input delay. The
   post-route stage reroutes the nets that the router leaves with a violation.
 
-3.2 Figures against release 3.0
+4.2 Figures against release 3.0
 -------------------------------
 
 The main figures of both releases are compared below.
@@ -230,7 +290,7 @@ Sign-off                                                PASS both levels,     PA
                                                                               ``signoff/pending`` empty
 ======================================================  ====================  ==============================
 
-3.3 Closed at 3.1
+4.3 Closed at 3.1
 -----------------
 
 The items below were closed on the build of commit ``1731f64``, whose DEFs
@@ -256,7 +316,7 @@ and netlists the release run of the same commit repeats.
   with their covering runs (design review, section 8).
 - Strict antenna deck: no marker on the 3.1 top (``runs/antenna-strict.rst``).
 
-3.4 Open or weaker at 3.1
+4.4 Open or weaker at 3.1
 -------------------------
 
 The items below stay open or weaker at 3.1.
@@ -292,7 +352,7 @@ The items below stay open or weaker at 3.1.
   measured straight across the SRAMs, and metal density is left to chip
   integration.
 
-4 Release 3.0
+5 Release 3.0
 =============
 
 Release 3.0 is a power recovery release on a new base of both levels, built
@@ -304,7 +364,7 @@ signoff`` exits 2. The miss stood in ``signoff/pending`` as
 ``clock_insertion``, with its figure and cause, until release 3.1 closed it
 (commit ``80faff1`` removed the row).
 
-4.1 Changes
+5.1 Changes
 -----------
 
 ``rtl/`` holds the 2.1 change in place, and then the power changes below.
@@ -333,7 +393,7 @@ miter with every input free but the test enable (``make -f
 scripts/checks.mk unit-proofs``), and each miter fails on one planted
 difference.
 
-4.2 Power
+5.2 Power
 ---------
 
 The power figures below are the sign-off command's, on the workload run of
@@ -347,7 +407,7 @@ Level                                              Release 2.1  Target          
 ``bhs_top`` own cells (derived)                    40.37 mW     at most 35.6 mW   34.68 mW
 =================================================  ===========  ================  ==================
 
-4.3 Closed at 3.0
+5.3 Closed at 3.0
 -----------------
 
 The items below were closed on the build of commit ``f7eb2db``, whose DEFs
@@ -389,7 +449,7 @@ and netlists the release run of the same commit repeats byte for byte
 - Release 2.1 extras: the kit's extra DRC rules and the strict antenna deck
   pass on the 2.1 top rebuilt from ``a08022e``.
 
-4.4 Open or weaker at 3.0
+5.4 Open or weaker at 3.0
 -------------------------
 
 The items below stayed open or weaker at 3.0.
@@ -415,7 +475,7 @@ The items below stayed open or weaker at 3.0.
   spare reach is measured straight across the SRAMs, and metal density is
   left to chip integration.
 
-4.5 Targets and figures
+5.5 Targets and figures
 -----------------------
 
 The table below gives the targets against the figures of release 3.0, from
@@ -454,7 +514,7 @@ Outline                                     4.75 to 5.25:1, at    825.12 x 748.4
 Standard cells, spares apart                                      12,020 and 234 spares       15,544 and 306 spares
 ==========================================  ====================  ==========================  ============================
 
-5 Release 2.1
+6 Release 2.1
 =============
 
 Release 2.1 is tagged ``v2.1`` at commit ``a08022e``. It adds two sticky
@@ -471,7 +531,7 @@ applies the metal-only change. The kit's extra DRC rules and the strict
 antenna deck passed on the 2.1 top of that build (``runs/extra-drc.rst``,
 ``runs/antenna-strict.rst``).
 
-5.1 Closed at 2.1
+6.1 Closed at 2.1
 -----------------
 
 The items below were closed in the release run of ``a08022e``
@@ -523,11 +583,11 @@ The items below were closed in the release run of ``a08022e``
   the logic that drives it, and the new mutant 26 of 2.1 is proved
   equivalent (``runs/mutant-proofs.rst``).
 
-5.2 Open or weaker at 2.1
+6.2 Open or weaker at 2.1
 -------------------------
 
 The items below stayed open or weaker at 2.1. Those still standing are
-repeated for 3.0 in section 4.4.
+repeated for 3.0 in section 5.4.
 
 - Dwell mutant 19: the assumption of its proof is false for a core reset
   pulse shorter than one ``pclk`` period. Such a pulse can make the access
@@ -554,13 +614,13 @@ repeated for 3.0 in section 4.4.
 - The spare reach is measured straight, across the SRAMs.
 - Metal density is left to chip integration.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table below gives the figures of release 2.1 from the release run of
 commit ``a08022e`` (``runs/release-2.1.rst`` and ``runs/signoff.csv``), and
 the metal-only change's own figures. Its targets are those of the 2.0 table
-in section 6.1, whose other figures 2.1 keeps.
+in section 7.1, whose other figures 2.1 keeps.
 
 ========================================  ================  ==========================  ==========================
 Figure                                    Limit or goal     Partition ``bhs_port``      Top ``bhs_top``
@@ -584,7 +644,7 @@ Mutants caught, all and control           85%, 70%          100%, 100%          
                                                                                         100%
 ========================================  ================  ==========================  ==========================
 
-5.4 Spares used
+6.4 Spares used
 ---------------
 
 The pictures show the spare clusters (blue), the spares that 2.1 takes
@@ -598,7 +658,7 @@ first and at the top below it (``make spare-pictures`` at commit
 .. image:: images/bhs_top_spares_2.1.png
    :width: 100%
 
-6 Release 2.0
+7 Release 2.0
 =============
 
 Release 2.0 is a new base of both levels with the function of release 1.1
@@ -621,7 +681,7 @@ no marker there (``runs/antenna-strict.rst``).
 
 At 2.0 the worst flat setup path was the FIR accumulator (+0.064 ns on the
 flow's extraction, +0.072 ns on the sign-off's). The open items of 2.0 that
-still stood at 2.1 are listed in section 5.2.
+still stood at 2.1 are listed in section 6.2.
 
 The block is smaller than the requirements' estimate of about 81,000 cells:
 about 11,190 standard cells a partition and 14,880 at the top, fill, decap
@@ -630,7 +690,7 @@ and antenna diodes apart, about 59,650 in all, and 1,134 spare cells besides
 because TAPS = 7 gives a route latency of 295 cycles against the limit of
 288 (specification 1).
 
-6.1 Targets and figures
+7.1 Targets and figures
 -----------------------
 
 The table below gives the targets against the measured results of release
@@ -685,7 +745,7 @@ Standard cells, spares apart                               estimate 17,000 /   1
                                                            13,000
 =========================================================  ==================  ======================  ========================  ====================
 
-7 Releases 1.1 and 1.0
+8 Releases 1.1 and 1.0
 ======================
 
 Release 1.1 (``7566b2b``) is release 1.0 with a functional ECO that makes

@@ -128,3 +128,60 @@ The requirements give the first slot boundary at least 64 cycles after the
 strobe. The run stands in ``tb/pending``, and with it the top's coverage,
 mutant and netlist simulation checks, which do not run while one run of the
 bench fails.
+
+5 Layout and sign-off
+---------------------
+
+Both levels were laid out again with ``make port`` and ``make top`` at 8
+threads, with the flow, floorplan, pins and clock structure of 3.2. The
+figures below come from the working build of ``434c0f8`` (layout inputs as
+at ``ab8802e``), with ``signoff run --record`` on both levels and the own
+checks of ``scripts/checks.mk``.
+
+=========================================  =======================  =======================
+Figure                                     Release 3.2              Release 3.3
+=========================================  =======================  =======================
+Sign-off, partition / top                  PASS / PASS              PASS / OPEN (4 open)
+Level setup, partition / top               +0.269 / +0.642 ns       +0.278 / +0.796 ns
+Level hold, partition / top                +0.078 / +0.046 ns       +0.075 / +0.064 ns
+Flat setup, slow / flat hold, fast         +0.042 / +0.019 ns       +0.202 / +0.020 ns
+Insertion delay (goal 2.40, limit 2.5 ns)  2.259 ns                 2.431 ns
+Port-register skew                         141 ps                   117 ps
+Partition latest register / port mean      0.850 / 0.626 ns         0.868 / 0.628 ns
+Workload power, partition / top            20.21 / 129.23 mW        20.29 / 129.73 mW
+Wire length, partition / top               599,660 um / 1.966 m     621,690 um / 2.019 m
+Spare cells, partition / top               252, 2.09% / 222, 1.47%  252, 2.10% / 236, 1.50%
+Global route over capacity, partition      8 tracks, 6 edges        6 tracks, 5 edges
+Global route over capacity, top            none                     1 track, 1 edge
+=========================================  =======================  =======================
+
+The partition gives SIGNOFF PASS (30 passed). The top gives SIGNOFF OPEN
+(26 passed; open bench, coverage, mutants and gatesim under ``tb/pending``,
+section 4). Every own check passes, among them scan shift on both levels,
+the shift cut, four-state, flat timing with every partition budget, the
+clock check, utilization 53.8% (54.4% with spares), the spare check, the
+Metal4 area check, the unit and mutant proofs, the access hold proof and the
+reset crossing check.
+
+The insertion delay rose by 0.172 ns at the top's PHY transmit ring
+(``u_phy_tx.g_word[7].value[3]``). The top's balance reads that gate group
+at a mean of 2.134 ns and its latest register at 2.410 ns with no pad, so
+the spread lies under the ring's own gates in this placement. It stays under
+the 2.5 ns limit, and the 2.40 ns goal of 3.2 is missed. No change was tried.
+
+The top's checks that ``load_reset`` keeps from running were run once on a
+copy of the project whose ``designs/bhs_top.json`` leaves that run out and
+whose ``tb/pending`` is empty, with the new bench as an extra bench and the
+same build::
+
+    signoff run signoff/bhs_top.toml --only design,bench,coverage,mutants,gatesim -j 6
+
+It gives ``SIGNOFF PARTIAL`` with the five checks passed: bench 15 of 15,
+coverage 100% of lines and 99.4% of branches, gatesim 22 of 22, mutants
+93.3% of all (survivors 20, the dwell bank 1 read enable held high, and 28,
+one bit of the saturation compare, which the own mutant proofs answer as 19
+and 27 of 3.2) and 95.0% in control logic (survivor 104,
+``u_hop_ctrl.map_load`` never reset). Survivor 104 is not answered: a hop
+now swaps only once its own load has rewritten all eight pending entries, so
+a load left running through a reset is not seen at the top's outputs, and
+no test or proof of that was made.

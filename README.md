@@ -11,79 +11,102 @@ route map of all five outputs at the same slot. The block has two levels: four
 instances of one hardened partition `bhs_port` and the top `bhs_top` with the
 PHY macro `u_phy` and twelve SRAMs.
 
-<img src="doc/images/bhs_top_routed.png" width="700" alt="Routed top level of release 3.2, build of commit d81ca2b">
+<img src="doc/images/bhs_top_routed.png" width="700" alt="Routed top level of release 3.3, working build of commit 434c0f8">
 
-The picture shows the routed top of release 3.2 (commit `d81ca2b`), with the
-four partitions in a row under the bus strip and the PHY in the north-east. The
-[specification](doc/specification.rst) holds the design with its floorplan and
-clocking, the [interface](doc/interface.rst) the ports and registers, the
-[integration notes](doc/integration.rst) what chip integration needs, the
-[design review](doc/design_review.rst) its findings, and
-[releases](doc/releases.rst) what each release changed and measured.
+The picture shows the routed top of release 3.3 (working build of commit
+`434c0f8`), with the four partitions in a row under the bus strip and the PHY
+in the north-east. The [specification](doc/specification.rst) holds the design
+with its floorplan and clocking, the [interface](doc/interface.rst) the ports
+and registers, the [integration notes](doc/integration.rst) what chip
+integration needs, the [design review](doc/design_review.rst) its findings,
+and [releases](doc/releases.rst) what each release changed and measured.
 
-## Status of release 3.2
+## Status of release 3.3
 
-Release 3.2 (tag `v3.2`, commit `d81ca2b`) is the current release, a new layout
-of both levels on the 3.0 RTL (`ID` 0x4B480002) whose partition clock tree is
-laid by level from its placement ([clock record](runs/clock-3.2.rst)). The
-release run of a clean checkout of that commit
-([runs/release-3.2.rst](runs/release-3.2.rst)) gives SIGNOFF PASS on both
-levels (31 passed each, lock run, at the release bars too), every own check
-passes and `make signoff` exits 0. The kit's extra DRC rules and the strict
-antenna deck pass on its top GDS, and `signoff/pending` is empty.
+Release 3.3 (commit `434c0f8`) is a new layout of both levels from a mended
+RTL (`ID` still 0x4B480002) with the flow, floorplan and clock structure of
+3.2. It mends four faults at resets and slot realignment
+([run record](runs/resets-3.3.rst)): a register read cut by a core reset
+returned 0 without an error, a hop pending when the slot count realigned
+swapped early with a partial or lost map, and an APB or core reset just
+before an edge could start a mixed register access or a mixed SRAM write.
+The partition gives SIGNOFF PASS and the top SIGNOFF OPEN: the top's four
+open items stand in `tb/pending` because the locked testbench's `load_reset`
+run expects the lost map of the old hop rule (below). The top is therefore
+not signed off in full.
 
-Closed at 3.2:
+Closed at 3.3:
 
-- The clock insertion delay is 2.259 ns against the 2.40 ns goal and the 2.5 ns
-  limit (3.1: 2.439 ns). The partition's latest register is 0.850 ns behind its
-  `clk` pin on the release placement and 0.872 ns on a second one (flow
-  figures), and its port registers' mean is 0.626 ns.
-- The top holds 222 spare cells, 1.47% of its other cells, reach rule kept. The
-  post-route stage's stop on a net missing from the database is seen to fail,
-  and the CI placement step that failed at 3.1's tag is mended in `32c55b6`.
+- Each fault has a test that fails on the 3.2 RTL (`c6a7ffe`) and passes now:
+  the runs `cut_reads`, `realign` and `reset_realign` of the bench
+  `tb/bhs_reset_hop_tb.sv` (28, 14 and 12 errors on `c6a7ffe`), and the reset
+  crossing check `make -f scripts/checks.mk check-reset-crossing` (168
+  violations on `c6a7ffe`, none now, two listed exceptions for the read
+  address of the slot buffer bank that is not written). Both run in CI.
+- A hop is armed 64 cycles after its strobe with its map loaded, so it
+  applies whole at the first slot boundary at least 64 cycles after the
+  strobe, also where the count realigns (specification section 10).
+- The handshake's read data and error have no reset, the APB side's access
+  state resets synchronously, and every SRAM pin and the registers that
+  decide it change only at clock edges (specification section 11). The
+  crossing entries and constraints of the held fields and results state
+  reasons that hold in either reset.
+- The access hold proof behind mutant 20 (19 in 3.2) is proved again with a
+  lemma, in functional mode.
 
-Open or weaker at 3.2:
+Open or weaker at 3.3:
 
-- The partition's 252 spare cells are 2.09% of its other cells, over the plan's
-  2%, while the spare check passes. Gated and ungated registers match only in
-  part (banks 0.19 ns after the port mean, slow corner).
-- The partition's global routing ends 8 tracks over the adjusted capacity
-  on 6 Metal4 edges, all with free tracks (3.1: none); the router ends clean.
-- The partition's clock network takes 0.48 mW more than in 3.1 (3.79 mW), and
-  hold buffers sit on the `cfg_rdata` outputs.
-- Standing from earlier releases: dwell mutant 19 holds only for core reset
+- The locked `load_reset` run of `tb/bhs_tb.sv` strobes 5 cycles after a core
+  reset release and expects the hop at the reference's first slot start with
+  the reset maps, which is the lost dwell of the old rule. It fails on the
+  mended RTL (1,447 errors), and the top's bench, coverage, mutant and
+  netlist simulation checks stand in `tb/pending`, since the last three do
+  not run while one run fails. Run on a copy whose bench leaves that one run
+  out, with the new bench as an extra bench, they pass: coverage 100% of
+  lines and 99.4% of branches, mutants 93.3% (survivors 20 and 28, which the
+  own proofs answer) and 95.0% in control logic (survivor 104,
+  `u_hop_ctrl.map_load` never reset, not answered), and all 22 netlist
+  simulation items ([run record](runs/resets-3.3.rst) section 5).
+- The clock insertion delay is 2.431 ns, within the 2.5 ns limit but over
+  the 2.40 ns goal of 3.2 (2.259 ns), at the top's PHY transmit ring, whose
+  gate group spreads 0.28 ns under its gates in this placement.
+- The partition's 252 spare cells are 2.10% of its other cells, over the
+  plan's 2%, while the spare check passes. Global routing ends 6 tracks over
+  the adjusted capacity on 5 Metal4 edges in the partition and 1 track on one
+  edge at the top, all with free tracks; both routers end clean.
+- The kit's extra DRC rules and the strict antenna deck were not run on the
+  3.3 top, and `make port-seed2` was not run again.
+- Standing from earlier releases: the access hold proof needs core reset
   pulses longer than one `pclk` period, the sign-off Liberty is optimistic on
-  FIR paths, mutant 17 is caught only by the partition's testbench, unit miters
-  hold the test enable at 0, and metal density is left to the chip.
+  FIR paths, mutant 17 is caught only by the partition's testbench, unit
+  miters hold the test enable at 0, and metal density is left to the chip.
 
-Each target below has its run on the working build of `d81ca2b`: the
-[sign-off](runs/signoff.csv) runs (`signoff run --record`), the own checks or
-the partition flow's clock figures (a second placement by `make port-seed2`).
+Each target below has its run on the working build of `434c0f8`: the
+[sign-off](runs/signoff.csv) runs (`signoff run --record`), the own checks of
+`scripts/checks.mk` or the partition flow's clock figures.
 
 | Target | Limit or goal | Partition `bhs_port` | Top `bhs_top` | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 31 passed | PASS, 31 passed | release |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 passed | OPEN, 26 passed, 4 open | sign-off |
 | Own checks | all pass | all pass | all pass | own checks |
 | Throughput (`FIGURE throughput_permille`) | 1000 | 1000 | 1000 | sign-off, test=workload |
 | Route latency (`FIGURE latency_cycles`), spread | <= 288, 0 cycles | 287, 0 | 287, 0 | sign-off, test=workload |
-| Clock period, slow corner | 7.14 ns | met, setup +0.269 ns | met, setup +0.642 ns | sign-off |
-| Hold, all corners and modes | >= 0 ns | +0.078 ns | +0.046 ns | sign-off |
-| Flat timing, budgets of specification 6 | >= 0 ns | setup +0.042 ns slow | hold +0.019 ns fast, budgets met | own checks |
-| Clock insertion delay, specification 11.2 | 2.40 ns goal, 2.5 ns limit | | 2.259 ns | own checks |
-| Port-register skew | 300 ps | | 141 ps | own checks |
-| Partition latest register behind `clk`, two placements | 1.00 ns, within 0.04 ns | 0.850 and 0.872 ns | | flow, `port-seed2` |
-| Partition port registers' mean behind `clk` | 0.87 ns | 0.626 ns | | flow |
-| Power, workload (goal) | 22.5 mW, 140.0 mW | 20.21 mW | 129.23 mW | sign-off |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.4% | sign-off |
-| Mutants caught, all and control | 85%, 70% | 100%, 95.0% | 93.3% (19 and 27 proved), 100% | sign-off, own checks |
-| Static IR drop, VDD and VSS | 1.0% / 2.0%, 3% summed | 0.137%, 0.099% | 0.303%, 0.441%; VDD sum 0.440% | sign-off |
-| Static IR drop, VDDA at 40 mA (estimate) | 2.0% | | 0.027% | sign-off |
-| Global route overflow, router violations | 0 | 8 tracks on 6 Metal4 edges, open; 0 | 0, 0 | flow |
-| Partition utilization, placed | at most 55% | 53.9%, 54.6% with spares | | own checks |
-| Spare cells, reach | 1 to 2% of standard cells, 280 um, 450 um | 252 in 14 clusters, 2.09%, open; 234.0 um | 222 in 16 clusters, 1.47%; 403.3 um | own checks |
+| Clock period, slow corner | 7.14 ns | met, setup +0.278 ns | met, setup +0.796 ns | sign-off |
+| Hold, all corners and modes | >= 0 ns | +0.075 ns | +0.064 ns | sign-off |
+| Flat timing, budgets of specification 6 | >= 0 ns | setup +0.202 ns slow | hold +0.020 ns fast, budgets met | own checks |
+| Clock insertion delay, specification 11.2 | 2.40 ns goal, 2.5 ns limit | | 2.431 ns, goal missed | own checks |
+| Port-register skew | 300 ps | | 117 ps | own checks |
+| Partition latest register behind `clk` | 1.00 ns | 0.868 ns | | flow |
+| Partition port registers' mean behind `clk` | 0.87 ns | 0.628 ns | | flow |
+| Power, workload (goal) | 22.5 mW, 140.0 mW | 20.29 mW | 129.73 mW | sign-off |
+| Coverage, lines and branches | 90% | 100%, 100% | open; 100%, 99.4% without `load_reset` | sign-off |
+| Mutants caught, all and control | 85%, 70% | 100%, 95.0% (survivor 107 answered by the own proofs) | open; 93.3%, 95.0% without `load_reset` | sign-off |
+| Static IR drop, VDD and VSS, worst | 1.0% / 2.0%, 3% summed | 0.159% | 0.443% | sign-off |
+| Global route overflow, router violations | 0 | 6 tracks on 5 Metal4 edges, open; 0 | 1 track on 1 edge, open; 0 | flow |
+| Partition utilization, placed | at most 55% | 53.8%, 54.4% with spares | | own checks |
+| Spare cells, reach | 1 to 2% of standard cells, 280 um, 450 um | 252 in 14 clusters, 2.10%, open; 234.8 um | 236 in 18 clusters, 1.50%; 363.0 um | own checks |
 | Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 4,517,711 um2 | sign-off |
-| Standard cells, spares apart | estimate 17,000, 13,000 | 12,058 | 15,063 | own checks |
-| Kit's extra DRC rules, strict antenna deck | 0 | | PASS, 0 markers | release |
+| Reset crossings | none | none | none, 2 listed exceptions | own checks |
 
 ## Releases
 
@@ -110,10 +133,11 @@ The test command, which CI runs through `.ci/run`, is
 It runs the reference model checks, a parse of the documents, a comparison of
 the committed vectors with a fresh run of their generator, the sign-off
 command's lock, design, bench, coverage and mutant checks on both levels, the
-unit equivalence proofs against release 2.1, the partition flow through global
-placement with its floorplan and spare cell checks and an equivalence proof of
-its netlist, and the early sign-off of both levels. It ends with a line such
-as `11 passed, 0 failed`. Other entry points:
+unit equivalence proofs against release 2.1, the reset crossing check, the
+reset and realignment bench in both simulators, the partition flow through
+global placement with its floorplan and spare cell checks and an equivalence
+proof of its netlist, and the early sign-off of both levels. It ends with a
+line such as `13 passed, 0 failed`. Other entry points:
 
 | Command | What it does |
 |---|---|
@@ -129,6 +153,10 @@ as `11 passed, 0 failed`. Other entry points:
 | `make antenna-strict` | the kit's antenna deck with diffusion counted layer by layer, on the top's GDS |
 | `make eco` | the functional ECO of the patches in `eco/` on the routed build, its views, the top's GDS and the equivalence proof (`eco/README.rst`); it stops at once while `eco/` holds no patch |
 
+Release 3.3 is a new layout and uses no ECO stage. The functional ECO stage
+and the metal-only stage stay in the tree, outside `make signoff` and CI, and
+run as they were built at `v1.1` (`7566b2b`) and `v2.1` (`a08022e`).
+
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools named with
 their versions in [tools/README.rst](tools/README.rst), together with
@@ -140,14 +168,14 @@ the IHP SG13G2 kit and Python 3 with pytest and docutils.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbenches of the top and the partition, the PHY simulation model, and the tie-rule faults |
+| `tb/` | self-checking testbenches of the top and the partition (locked), the reset and realignment bench, the PHY simulation model, the tie-rule faults and the open items (`tb/pending`) |
 | `model/` | Python reference model and the vector generator |
 | `tests/` | model checks; `tests/cases/` holds generated vectors |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings, floorplan generation, layout and spare cell scripts, and the functional and metal-only ECO stages |
 | `views/` | PHY abstract and timing views with their generator, and the hand-off views of releases 2.1, 3.0 and 3.1 (`make views-compare` reads 3.1's) |
 | `eco/` | how the functional and metal-only stages apply a patch; no patch is pending |
-| `signoff/` | sign-off configurations, locked limits and open items |
+| `signoff/` | sign-off configurations and locked limits, those of the 160 MHz grade included |
 | `scripts/` | the project's own checks, unit and mutant proofs (`scripts/formal`, with the 2.1 units in `release_2.1`) and the CI script |
 | `doc/` | specification, interface, integration notes, design review and releases |
 | `runs/` | table of runs and records of the runs that decided something |
