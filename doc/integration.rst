@@ -290,7 +290,10 @@ reports lock in ``PORT_STATUS[8]`` once the sister chip's stream is in step,
 and from release 2.1 ``PORT_STATUS[9]`` holds any later loss of lock until
 software clears it.
 In shift mode ``test_mode`` feeds ``clk`` to the receive domain and passes the
-reset pins straight through the synchronizers. The registers with a
+reset pins straight through the synchronizers. From release 3.3 the
+partition's ``rst_n`` pin also has setup and hold checks on its falling edge
+against ``clk``, which the top meets from its own synchronizer, and the
+top's views have no new arc. The registers with a
 synchronous reset (specification section 11) then clear only at clock edges
 inside a reset pulse, so a test pattern that relies on them resets with the
 clock running.

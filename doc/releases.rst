@@ -70,8 +70,9 @@ The items below were closed on the working build of ``434c0f8``.
 
 - The four faults, each with a test or check that fails on the 3.2 RTL and
   passes now.
-- The partition gives SIGNOFF PASS (30 passed) and every own check passes,
-  the access hold proof again among them.
+- The partition gives SIGNOFF PASS (30 passed; 31 in the release run of a
+  clean checkout, ``runs/release-3.3.rst``) and every own check passes, the
+  access hold proof again among them.
 
 2.3 Open or weaker at 3.3
 -------------------------
@@ -86,8 +87,8 @@ The items below are open.
   of 3.2, at the top's PHY transmit ring.
 - Global routing ends 6 tracks over the adjusted capacity on 5 partition
   edges and 1 track on one top edge, all with free tracks.
-- The kit's extra DRC rules and the strict antenna deck were not run on the
-  3.3 top.
+- The kit's extra DRC rules were not run on the 3.3 top. The strict antenna
+  deck passes on its release GDS.
 
 3 Release 3.2
 =============

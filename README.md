@@ -23,17 +23,20 @@ and [releases](doc/releases.rst) what each release changed and measured.
 
 ## Status of release 3.3
 
-Release 3.3 (commit `434c0f8`) is a new layout of both levels from a mended
+Release 3.3 (tag `v3.3`, commit `434c0f8`) is a new layout of both levels from a mended
 RTL (`ID` still 0x4B480002) with the flow, floorplan and clock structure of
 3.2. It mends four faults at resets and slot realignment
 ([run record](runs/resets-3.3.rst)): a register read cut by a core reset
 returned 0 without an error, a hop pending when the slot count realigned
 swapped early with a partial or lost map, and an APB or core reset just
 before an edge could start a mixed register access or a mixed SRAM write.
-The partition gives SIGNOFF PASS and the top SIGNOFF OPEN: the top's four
-open items stand in `tb/pending` because the locked testbench's `load_reset`
-run expects the lost map of the old hop rule (below). The top is therefore
-not signed off in full.
+The release run of a clean checkout of that commit
+([runs/release-3.3.rst](runs/release-3.3.rst)) gives SIGNOFF PASS on the
+partition (31 passed, also at the release bars) and SIGNOFF OPEN on the top
+(27 passed), every own check passes and `make signoff` exits 0. The top's
+four open items stand in `tb/pending` because the locked testbench's
+`load_reset` run expects the lost map of the old hop rule (below), so the top
+fails the release bars and is not signed off in full.
 
 Closed at 3.3:
 
@@ -74,8 +77,9 @@ Open or weaker at 3.3:
   plan's 2%, while the spare check passes. Global routing ends 6 tracks over
   the adjusted capacity on 5 Metal4 edges in the partition and 1 track on one
   edge at the top, all with free tracks; both routers end clean.
-- The kit's extra DRC rules and the strict antenna deck were not run on the
-  3.3 top, and `make port-seed2` was not run again.
+- The kit's extra DRC rules were not run on the 3.3 top, and `make port-seed2`
+  was not run again. The strict antenna deck passes on the release top GDS
+  (0 markers).
 - Standing from earlier releases: the access hold proof needs core reset
   pulses longer than one `pclk` period, the sign-off Liberty is optimistic on
   FIR paths, mutant 17 is caught only by the partition's testbench, unit
@@ -116,6 +120,7 @@ lock folder beside the checkout. The releases are listed below.
 
 | Release | Tag | Commit | What `make signoff` builds | State |
 |---|---|---|---|---|
+| 3.3 | `v3.3` | `434c0f8` | both levels from `rtl/`, the mended RTL | partition PASS at sign-off and release bars; top SIGNOFF OPEN with four items in `tb/pending` and FAIL at the release bars, so not signed off; every own check passes ([record](runs/release-3.3.rst)) |
 | 3.2 | `v3.2` | `d81ca2b` | both levels from `rtl/`, the 3.0 RTL | signed off, both levels PASS, every own check, extra DRC rules and strict antenna deck clean ([record](runs/release-3.2.rst)); CI passed on the commit before the tag |
 | 3.1 | `v3.1` | `1731f64` | both levels from `rtl/`, the 3.0 RTL | signed off, both levels PASS, every own check ([record](runs/release-3.1.rst)). The commit's own CI placement step (`port-place`) fails, since it times the placed partition with the layout flow's constraints, whose free scan enable leaves every scan input unconstrained. Commit `32c55b6` mends it |
 | 3.0 | `v3.0` | `f7eb2db` | both levels from `rtl/` | both levels PASS, the clock check fails, so not signed off in full ([record](runs/release-3.0.rst)) |
