@@ -185,3 +185,17 @@ and 27 of 3.2) and 95.0% in control logic (survivor 104,
 now swaps only once its own load has rewritten all eight pending entries, so
 a load left running through a reset is not seen at the top's outputs, and
 no test or proof of that was made.
+
+6 Not checked
+-------------
+
+The reset crossing check is structural and looks one register deep. It
+does not follow a mixed value further back, takes the reset nets themselves
+as allowed in a register's input, so a synchronous reset on an SRAM address
+would pass it, and does not cover the receive domain against the core reset
+or test mode. Whether the enables that the core reset clears at their input
+can only fall was argued in specification section 11, not checked. No
+simulation with delays puts a reset inside a setup window. The new bench
+cuts reads at one phase of ``pclk`` against ``clk``, and port 4 stays
+unlocked in it, so ``PHY_MAP`` is read but PHY data is not checked.
+

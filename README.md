@@ -75,7 +75,7 @@ Open or weaker at 3.3:
   gate group spreads 0.28 ns under its gates in this placement.
 - The partition's 252 spare cells are 2.10% of its other cells, over the
   plan's 2%, while the spare check passes. Global routing ends 6 tracks over
-  the adjusted capacity on 5 Metal4 edges in the partition and 1 track on one
+  the adjusted capacity on 5 edges in the partition and 1 track on one
   edge at the top, all with free tracks; both routers end clean.
 - The kit's extra DRC rules were not run on the 3.3 top, and `make port-seed2`
   was not run again. The strict antenna deck passes on the release top GDS
