@@ -264,7 +264,8 @@ Its phase is free.
 Clock       Period      Requirement
 ==========  ==========  =========================================================
 ``clk``     7.14 ns     core clock, also drives ``u_phy/tx_clk`` inside the block
-``pclk``    20 ns       APB clock, asynchronous to ``clk``
+``pclk``    20 ns       APB clock, asynchronous to ``clk``, may stop between
+                        transfers while ``rst_n`` is high
 ``rx_clk``  7.14 ns     from ``u_phy``, frequency-locked to ``clk``, any phase
 shift       40 ns       ``clk`` and ``pclk`` in scan shift, ``scan_en`` and
                         ``test_mode`` high
@@ -278,13 +279,13 @@ holds for ``pclk``.
 ``rst_n`` resets the core and receive domains, and ``presetn`` the APB domain
 alone. Both may be asserted at any time and in any order, asynchronously, and
 are released through synchronizers inside the block. Each low pulse of
-``rst_n`` must last longer than one ``pclk`` period (20 ns), so that the APB
-side sees every core reset. A shorter pulse during a dwell access can make
-the access handshake acknowledge one request twice, and the next dwell
-access then ends at once with ``apb_pslverr`` while the core still executes
-it (``runs/mutant-proofs.rst`` section 6.1). After ``rst_n`` is
-released, software must poll ``CORE_STATE`` until bit 0 reads 0 before it
-reaches a core register. It then writes the dwell schedule and routes by a
+``rst_n`` must last longer than one ``pclk`` period (20 ns) with ``pclk``
+running, so that the APB side sees every core reset. A shorter pulse during
+a dwell access can make the access handshake acknowledge one request twice,
+and the next dwell access then ends at once with ``apb_pslverr`` while the
+core still executes it (``runs/mutant-proofs.rst`` section 6.1). After
+``rst_n`` is released, software must poll ``CORE_STATE`` until bit 0 reads
+0 before it reaches a core register. It then writes the dwell schedule and routes by a
 first hop, because every output is muted until then. The PHY receive path
 reports lock in ``PORT_STATUS[8]`` once the sister chip's stream is in step,
 and from release 2.1 ``PORT_STATUS[9]`` holds any later loss of lock until

@@ -117,8 +117,11 @@ words, ``apb_pprot`` is ignored, and ``apb_pstrb`` is used only on writes.
 the core domain and is reached through the register access handshake, so its
 access has wait states whose number is not specified. The accesses below are
 refused with ``apb_pslverr`` high, read data 0 and no change. The first four
-complete with no wait state, like ``ID`` and ``CORE_STATE``, and the last two
-after the handshake.
+complete with no wait state, like ``ID`` and ``CORE_STATE``, except in the
+first cycles after an APB reset of section 8, and the last two after the
+handshake. An access that falls under one of the first four and one of the
+last two is refused at once, for example a write with a partial
+``apb_pstrb`` to ``DWELL_INDEX``, ``PHY_MAP`` or a partition ``MAP``.
 
 * an unmapped address, or a write to ``ID`` or ``CORE_STATE``
 * an address with ``apb_paddr[1:0]`` other than 0, read or write
@@ -128,8 +131,8 @@ after the handshake.
 * a write to the active dwell bank
 
 The dwell windows take ``apb_pstrb`` as a byte mask, so a write with a partial
-or zero mask is legal there. Writes to the undefined partition registers of
-section 6 are ignored without error.
+or zero mask is legal there. Only writes with ``apb_pstrb`` 4'hF to the
+undefined partition registers of section 6 are ignored without error.
 
 5 APB register map
 ==================
@@ -191,6 +194,8 @@ t + 2   a write takes effect, a read loads ``cfg_rdata``
 t + 3   top samples ``cfg_rdata``, which holds the last read value until the next read
 ======  =======================================================================
 
+Accesses may follow each other in consecutive cycles, each with this timing.
+
 The partition registers are 16 bits wide and are listed below. The APB
 address of register x of partition d is 0x2000 + 0x200d + 4x, and APB bits
 [15:0] carry it. Addresses not listed read 0 and ignore writes.
@@ -244,7 +249,7 @@ Swap request and strobe                A request executed before a strobe is acc
                                        strobe. ``BANK[1]`` reads 1 until taken, a second request adds
                                        nothing, and writing 0 never cancels it.
 ``DWELL_COUNT`` write                  Used from the next acceptance. A pointer at or above the new count
-                                       is used once more and then steps mod the count.
+                                       is used once more and then returns to 0.
 ``SLOT_REF`` write                     The count realigns at the next slot start of the new reference. If
                                        the ports are in step, nothing changes.
 Count realigned while a hop is         The hop waits for the first count-0 launch at least 64 cycles after
@@ -268,7 +273,7 @@ Register write with partial            Refused at once with ``apb_pslverr``, not
 ``apb_pstrb``                          windows ``apb_pstrb`` is the byte mask instead.
 Unmapped or unaligned address          Refused at once with ``apb_pslverr``, read data 0, nothing changes.
 Write to ``ID`` or ``CORE_STATE``      Refused at once with ``apb_pslverr``, nothing changes.
-Write to ``DWELL_INDEX``,              Refused with ``apb_pslverr`` after the handshake, nothing changes.
+Full-strobe write to ``DWELL_INDEX``,  Refused with ``apb_pslverr`` after the handshake, nothing changes.
 ``PHY_MAP`` or a partition ``MAP``
 =====================================  =====================================================================
 
@@ -308,13 +313,20 @@ APB reset alone, asserted                No transfer is accepted, and ``apb_prea
                                          ``apb_prdata`` are low. The core keeps switching with its
                                          configuration. A core access whose request was already set is
                                          executed exactly once with its held address and data.
-First cycle after an APB reset alone     ``ID`` and ``CORE_STATE`` answer at once. A core access waits with
+First cycle after an APB reset alone     A transfer is taken up at the fifth ``pclk`` rising edge after
+                                         ``presetn`` rises at the earliest (the third while ``test_mode`` is
+                                         high). One whose setup phase is sampled earlier waits with
+                                         ``apb_pready`` low and is judged at that edge. From then on ``ID``
+                                         and ``CORE_STATE`` answer at once. A core access waits with
                                          ``apb_pready`` low until an old handshake has finished, then
                                          executes normally.
 Both resets asserted                     The handshake request is cleared, and the core behaves as in a
                                          core reset. No APB transfer is accepted.
-First cycle after both resets            ``CORE_STATE[0]`` may still read 1, and core accesses are then
-                                         refused at once. Software polls ``CORE_STATE`` until it reads 0.
+First cycle after both resets            Transfers are taken up as after an APB reset alone. A core access
+                                         is then judged by the rules after a core reset alone, with the
+                                         edge that takes it up in place of its setup edge, so while
+                                         ``CORE_STATE[0]`` reads 1 it is refused at once. Software polls
+                                         ``CORE_STATE`` until it reads 0.
 Request flop powering up high            Flushed by the core without being executed.
 Receive reset (with the core reset)      The receive path is unlocked and port 4 is zero on the bus until it
                                          locks again after the release. If ``rx_clk`` does not run, the

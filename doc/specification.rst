@@ -230,7 +230,9 @@ of output subband o, with the source port in [5:3] and the source subband in
 A partition has no pin that tells its index, so every destination resets both
 maps to all unrouted (entry o = {3'd7, o}), and every output is muted until
 the first hop. ``map_load`` high for one cycle writes ``map_entry`` into
-pending entry ``map_index``.
+pending entry ``map_index``. A load captured by the bus capture register
+together with the ``bus_hop`` word, or later, writes the next hop's pending
+map, and one captured earlier writes this hop's.
 
 In each cycle the bus brings input subband s. Output subband o is valid when
 it is routed and no lower routed o' has the same source subband. When some
@@ -276,7 +278,9 @@ guard flag      rerouted_read[o] and k < min(guard, 32), k = r div 8
 
 After a core reset valid_read is zero for the first read slot. The first write
 slot after the reset is partial and is never valid, so valid_read stays zero
-until a slot has been written whole.
+until a slot has been written whole. The write bank resets to bank 0 and
+switches at every slot start, so the first slot that starts after a core reset
+is written into bank 1.
 
 8 FIR
 =====
@@ -388,8 +392,9 @@ applied where the sample leaves the FIR or ``bhs_phy_tx``, aligned with the
 centre tap, because a mute at the filter input would let the newer taps leak
 into the guarded outputs. The guard register of a destination stores 0 to 63,
 values above 32 act as 32, and it resets to 0. Each write slot takes the
-value present at its first word. Port 4 words are zero on the bus while the
-receive path is unlocked.
+value held just before edge n + 7 of its first word (route stage 1 in
+section 3), so a write that takes effect at that edge applies from the next
+slot. Port 4 words are zero on the bus while the receive path is unlocked.
 
 10 Beam hops
 ============
@@ -397,7 +402,8 @@ receive path is unlocked.
 ``hop_strobe`` is registered at its pin. A rise seen at pin cycle T is aligned
 by the same four register stages as the north ports, so it meets the word of
 pin cycle T at the launch register, and its slot position q is the count
-launched with that word. The target slot is chosen as below.
+launched with that word. A rise at pin cycle T is accepted at ``clk`` edge
+T + 6. The target slot is chosen as below.
 
 ===============  ================================  =====================================
 q                Target slot                       Target start after the strobe (pins)
