@@ -451,10 +451,10 @@ target slot, judged from the count at its acceptance, equals that of the
 pending or the held hop is ignored and counted in ``IGNORED_COUNT`` (16 bits,
 saturating). A held hop counts its 64 cycles from its own strobe and is armed
 only after its load, so where a realignment brings the two targets into one
-slot, the held hop applies at the count 0 after the pending one. A third target is impossible: a
-pending hop's target lies at most one slot ahead of a new strobe, and a held
-hop takes the slot after it, so a third strobe always names one of the two and
-is ignored.
+slot, the held hop applies at the count 0 after the pending one. A third
+target is impossible: a pending hop's target lies at most one slot ahead of a
+new strobe, and a held hop takes the slot after it, so a third strobe always
+names one of the two and is ignored.
 
 Software writes the shadow dwell bank over APB and requests a swap. The swap
 is taken by the next accepted strobe, held or not, whose hop reads dwell 0 of
@@ -531,7 +531,7 @@ request sets only while the APB reset is high. An APB reset that falls just
 before an edge then lets that access start whole or not at all. The
 project's reset crossing check (section 15) holds the RTL to these rules. This
 holds where each low pulse of ``rst_n`` lasts longer than one ``pclk``
-period. A shorter pulse can make the handshake acknowledge one request twice,
+period with ``pclk`` running. A shorter pulse can make the handshake acknowledge one request twice,
 and the next dwell access then ends with an error but is still executed
 (``runs/mutant-proofs.rst`` section 6.1), so the integration notes ask for
 the longer pulse. The outcome of every access during or just after a reset
