@@ -70,6 +70,11 @@ Open or weaker at 3.3:
   own proofs answer) and 95.0% in control logic (survivor 104,
   `u_hop_ctrl.map_load` never reset, not answered), and all 22 netlist
   simulation items ([run record](runs/resets-3.3.rst) section 5).
+- A count 0 that a realignment brings in the cycle after a `bus_hop` launch
+  launches `bus_hop` again, and a held hop is then lost, neither applied nor
+  counted (specification section 10). It was seen in a simulation outside the
+  repository with port 1's slot start 1 cycle after port 0's; no bench of the
+  repository has that case, and the RTL is unchanged.
 - The clock insertion delay is 2.431 ns, within the 2.5 ns limit but over
   the 2.40 ns goal of 3.2 (2.259 ns), at the top's PHY transmit ring, whose
   gate group spreads 0.28 ns under its gates in this placement.
