@@ -13,26 +13,28 @@ with ``make signoff``, ``make release`` and ``make views``, with the lock
 folder beside the checkout, and each release run has its record in
 ``runs/``. The releases are listed below.
 
-=======  ========  ===========  ============================================  ==========
-Release  Tag       Commit       Built as                                      ``ID``
-=======  ========  ===========  ============================================  ==========
-3.3      ``v3.3``  ``434c0f8``  new layout of both levels from the mended     0x4B480002
-                                RTL, reset and realignment faults
-3.2      ``v3.2``  ``d81ca2b``  new layout of both levels from the 3.0 RTL,   0x4B480002
-                                partition clock tree laid by level
-3.1      ``v3.1``  ``1731f64``  new layout of both levels from the 3.0 RTL,   0x4B480002
-                                clock structure changed
-3.0      ``v3.0``  ``f7eb2db``  new base of both levels, power changes in     0x4B480002
-                                the RTL
-2.1      ``v2.1``  ``a08022e``  metal-only change on the routed 2.0 base      0x4B480002
-2.0      ``v2.0``  ``4636e0b``  new base of both levels with spare cells,     0x4B480001
-                                function of 1.1
-1.1      ``v1.1``  ``7566b2b``  functional ECO on the routed 1.0 databases    0x4B480001
-1.0      ``v1.0``  ``57ef7b5``  first layout of both levels                   0x4B480001
-=======  ========  ===========  ============================================  ==========
+=======  ==========  ===========  ============================================  ==========
+Release  Tag         Commit       Built as                                      ``ID``
+=======  ==========  ===========  ============================================  ==========
+3.3.1    ``v3.3.1``  ``68262db``  the layout of 3.3, signed off with the top's  0x4B480002
+                                  locked testbench as it now stands
+3.3      ``v3.3``    ``434c0f8``  new layout of both levels from the mended     0x4B480002
+                                  RTL, reset and realignment faults
+3.2      ``v3.2``    ``d81ca2b``  new layout of both levels from the 3.0 RTL,   0x4B480002
+                                  partition clock tree laid by level
+3.1      ``v3.1``    ``1731f64``  new layout of both levels from the 3.0 RTL,   0x4B480002
+                                  clock structure changed
+3.0      ``v3.0``    ``f7eb2db``  new base of both levels, power changes in     0x4B480002
+                                  the RTL
+2.1      ``v2.1``    ``a08022e``  metal-only change on the routed 2.0 base      0x4B480002
+2.0      ``v2.0``    ``4636e0b``  new base of both levels with spare cells,     0x4B480001
+                                  function of 1.1
+1.1      ``v1.1``    ``7566b2b``  functional ECO on the routed 1.0 databases    0x4B480001
+1.0      ``v1.0``    ``57ef7b5``  first layout of both levels                   0x4B480001
+=======  ==========  ===========  ============================================  ==========
 
-2 Release 3.3
-=============
+2 Releases 3.3 and 3.3.1
+========================
 
 Release 3.3 is a new layout of both levels from an RTL that mends four
 functional faults of 3.2 at resets and slot realignment, with the flow,
@@ -89,6 +91,21 @@ The items below are open.
   edges and 1 track on one top edge, all with free tracks.
 - The kit's extra DRC rules were not run on the 3.3 top. The strict antenna
   deck passes on its release GDS.
+
+2.4 Release 3.3.1
+-----------------
+
+Release 3.3.1, commit ``68262db``, is the RTL, constraints, flow and layout
+of 3.3 with the top's locked testbench ``tb/bhs_tb.sv`` as the lock now
+holds it and an empty ``tb/pending``. Its release run
+(``runs/release-3.3.1.rst``) rebuilt DEFs and netlists of both levels equal
+to those of ``434c0f8`` byte for byte and gives SIGNOFF PASS on both levels,
+31 passed each, also at the release bars, with every own check passing. The
+top's bench passes all 12 runs, coverage is 100% of lines and 99.4% of
+branches, mutants are caught at 93.3% (survivors 20 and 28, answered by the
+own proofs) and 95.0% in control logic (survivor 104 unanswered), and the
+netlist simulation passes 24 of 24. The open items of 3.3 other than the
+top's verdict stand.
 
 3 Release 3.2
 =============

@@ -88,3 +88,5 @@ clock-3.2-top,signoff,0.642,0.00,0.046,0,0,4517711,15063
 clock-3.2-port-seed2,5_4_eco,0.241,0.00,0.094,5,0,,
 resets-3.3-port,signoff,0.278,0.00,0.075,6,0,617553,12016
 resets-3.3-top,signoff,0.796,0.00,0.064,1,0,4517711,15709
+release-3.3.1-port,signoff,0.278,0.00,0.075,6,0,617553,12016
+release-3.3.1-top,signoff,0.796,0.00,0.064,1,0,4517711,15709

@@ -11,35 +11,37 @@ route map of all five outputs at the same slot. The block has two levels: four
 instances of one hardened partition `bhs_port` and the top `bhs_top` with the
 PHY macro `u_phy` and twelve SRAMs.
 
-<img src="doc/images/bhs_top_routed.png" width="700" alt="Routed top level of release 3.3, working build of commit 434c0f8">
+<img src="doc/images/bhs_top_routed.png" width="700" alt="Routed top level of release 3.3.1, working build of commit 434c0f8">
 
-The picture shows the routed top of release 3.3 (working build of commit
-`434c0f8`), with the four partitions in a row under the bus strip and the PHY
-in the north-east. The [specification](doc/specification.rst) holds the design
-with its floorplan and clocking, the [interface](doc/interface.rst) the ports
-and registers, the [integration notes](doc/integration.rst) what chip
-integration needs, the [design review](doc/design_review.rst) its findings,
-and [releases](doc/releases.rst) what each release changed and measured.
+The picture shows the routed top of release 3.3.1, whose layout is that of 3.3
+(working build of commit `434c0f8`), with the four partitions in a row under
+the bus strip and the PHY in the north-east. The
+[specification](doc/specification.rst) holds the design with its floorplan and
+clocking, the [interface](doc/interface.rst) the ports and registers, the
+[integration notes](doc/integration.rst) what chip integration needs, the
+[design review](doc/design_review.rst) its findings, and
+[releases](doc/releases.rst) what each release changed and measured.
 
-## Status of release 3.3
+## Status of release 3.3.1
 
-Release 3.3 (tag `v3.3`, commit `434c0f8`) is a new layout of both levels from a mended
-RTL (`ID` still 0x4B480002) with the flow, floorplan and clock structure of
-3.2. It mends four faults at resets and slot realignment
-([run record](runs/resets-3.3.rst)): a register read cut by a core reset
-returned 0 without an error, a hop pending when the slot count realigned
-swapped early with a partial or lost map, and an APB or core reset just
-before an edge could start a mixed register access or a mixed SRAM write.
-The release run of a clean checkout of that commit
-([runs/release-3.3.rst](runs/release-3.3.rst)) gives SIGNOFF PASS on the
-partition (31 passed, also at the release bars) and SIGNOFF OPEN on the top
-(27 passed), every own check passes and `make signoff` exits 0. The top's
-four open items stand in `tb/pending` because the locked testbench's
-`load_reset` run expects the lost map of the old hop rule (below), so the top
-fails the release bars and is not signed off in full.
+Release 3.3.1 (tag `v3.3.1`, commit `68262db`) is the layout of release 3.3
+(commit `434c0f8`) signed off with the top's locked testbench as it now
+stands. Its RTL (`ID` 0x4B480002), constraints and flow are those of 3.3,
+and the release run of a clean checkout of `68262db`
+([runs/release-3.3.1.rst](runs/release-3.3.1.rst)) rebuilt DEFs and
+netlists equal to those of `434c0f8` byte for byte. It gives SIGNOFF PASS on
+both levels (31 passed each, and at the release bars), every own check
+passes, and `tb/pending` is empty. Release 3.3 mends four faults at resets
+and slot realignment ([run record](runs/resets-3.3.rst)): a register read cut
+by a core reset returned 0 without an error, a hop pending when the slot
+count realigned swapped early with a partial or lost map, and an APB or core
+reset just before an edge could start a mixed register access or a mixed
+SRAM write.
 
-Closed at 3.3:
+Closed at 3.3.1:
 
+- Both levels are signed off: the top's bench (12 runs), coverage, mutants
+  and netlist simulation pass on the locked testbench.
 - Each fault has a test that fails on the 3.2 RTL (`c6a7ffe`) and passes now:
   the runs `cut_reads`, `realign` and `reset_realign` of the bench
   `tb/bhs_reset_hop_tb.sv` (28, 14 and 12 errors on `c6a7ffe`), and the reset
@@ -54,27 +56,20 @@ Closed at 3.3:
   decide it change only at clock edges (specification section 11). The
   crossing entries and constraints of the held fields and results state
   reasons that hold in either reset.
-- The access hold proof behind mutant 20 (19 in 3.2) is proved again with a
+- The access hold proof behind mutant 20 (19 in 3.2) is proved with a
   lemma, in functional mode.
 
-Open or weaker at 3.3:
+Open or weaker at 3.3.1:
 
-- The locked `load_reset` run of `tb/bhs_tb.sv` strobes 5 cycles after a core
-  reset release and expects the hop at the reference's first slot start with
-  the reset maps, which is the lost dwell of the old rule. It fails on the
-  mended RTL (1,447 errors), and the top's bench, coverage, mutant and
-  netlist simulation checks stand in `tb/pending`, since the last three do
-  not run while one run fails. Run on a copy whose bench leaves that one run
-  out, with the new bench as an extra bench, they pass: coverage 100% of
-  lines and 99.4% of branches, mutants 93.3% (survivors 20 and 28, which the
-  own proofs answer) and 95.0% in control logic (survivor 104,
-  `u_hop_ctrl.map_load` never reset, not answered), and all 22 netlist
-  simulation items ([run record](runs/resets-3.3.rst) section 5).
 - A count 0 that a realignment brings in the cycle after a `bus_hop` launch
   launches `bus_hop` again, and a held hop is then lost, neither applied nor
   counted (specification section 10). It was seen in a simulation outside the
   repository with port 1's slot start 1 cycle after port 0's; no bench of the
   repository has that case, and the RTL is unchanged.
+- Top mutant 104 (`u_hop_ctrl.map_load` never reset) survives and no test or
+  proof answers it. The survivors 20 and 28 of the top and 107 of the
+  partition are answered by the own proofs
+  ([mutant proofs](runs/mutant-proofs.rst)).
 - The clock insertion delay is 2.431 ns, within the 2.5 ns limit but over
   the 2.40 ns goal of 3.2 (2.259 ns), at the top's PHY transmit ring, whose
   gate group spreads 0.28 ns under its gates in this placement.
@@ -86,17 +81,18 @@ Open or weaker at 3.3:
   was not run again. The strict antenna deck passes on the release top GDS
   (0 markers).
 - Standing from earlier releases: the access hold proof needs core reset
-  pulses longer than one `pclk` period, the sign-off Liberty is optimistic on
-  FIR paths, mutant 17 is caught only by the partition's testbench, unit
-  miters hold the test enable at 0, and metal density is left to the chip.
+  pulses with `pclk` running, the sign-off Liberty is optimistic on FIR paths,
+  the partition's mutant 17 is caught only by its own testbench, unit miters
+  hold the test enable at 0, and metal density is left to the chip.
 
-Each target below has its run on the working build of `434c0f8`: the
-[sign-off](runs/signoff.csv) runs (`signoff run --record`), the own checks of
-`scripts/checks.mk` or the partition flow's clock figures.
+Each target below has its run in the release run of `68262db`: the sign-off
+runs of `make signoff`, the own checks of `scripts/checks.mk` and the
+partition flow's clock figures. The timing, power and size figures equal
+those of the [sign-off record](runs/signoff.csv) of the same layout.
 
 | Target | Limit or goal | Partition `bhs_port` | Top `bhs_top` | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 passed | OPEN, 26 passed, 4 open | sign-off |
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 passed | PASS, 31 passed | sign-off |
 | Own checks | all pass | all pass | all pass | own checks |
 | Throughput (`FIGURE throughput_permille`) | 1000 | 1000 | 1000 | sign-off, test=workload |
 | Route latency (`FIGURE latency_cycles`), spread | <= 288, 0 cycles | 287, 0 | 287, 0 | sign-off, test=workload |
@@ -108,8 +104,9 @@ Each target below has its run on the working build of `434c0f8`: the
 | Partition latest register behind `clk` | 1.00 ns | 0.868 ns | | flow |
 | Partition port registers' mean behind `clk` | 0.87 ns | 0.628 ns | | flow |
 | Power, workload (goal) | 22.5 mW, 140.0 mW | 20.29 mW | 129.73 mW | sign-off |
-| Coverage, lines and branches | 90% | 100%, 100% | open; 100%, 99.4% without `load_reset` | sign-off |
-| Mutants caught, all and control | 85%, 70% | 100%, 95.0% (survivor 107 answered by the own proofs) | open; 93.3%, 95.0% without `load_reset` | sign-off |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.4% | sign-off |
+| Mutants caught, all and control | 85%, 70% | 100% (96.7% by the own bench alone), 95.0% (survivor 107) | 93.3% (survivors 20, 28), 95.0% (survivor 104) | sign-off |
+| Netlist simulation | all runs pass | 22 of 22 | 24 of 24 | sign-off |
 | Static IR drop, VDD and VSS, worst | 1.0% / 2.0%, 3% summed | 0.159% | 0.443% | sign-off |
 | Global route overflow, router violations | 0 | 6 tracks on 5 Metal4 edges, open; 0 | 1 track on 1 edge, open; 0 | flow |
 | Partition utilization, placed | at most 55% | 53.8%, 54.4% with spares | | own checks |
@@ -125,6 +122,7 @@ lock folder beside the checkout. The releases are listed below.
 
 | Release | Tag | Commit | What `make signoff` builds | State |
 |---|---|---|---|---|
+| 3.3.1 | `v3.3.1` | `68262db` | both levels from `rtl/`, the RTL and layout of 3.3, with the top's locked testbench as it now stands | signed off, both levels PASS at sign-off and release bars, every own check ([record](runs/release-3.3.1.rst)) |
 | 3.3 | `v3.3` | `434c0f8` | both levels from `rtl/`, the mended RTL | partition PASS at sign-off and release bars; top SIGNOFF OPEN with four items in `tb/pending` and FAIL at the release bars, so not signed off; every own check passes ([record](runs/release-3.3.rst)) |
 | 3.2 | `v3.2` | `d81ca2b` | both levels from `rtl/`, the 3.0 RTL | signed off, both levels PASS, every own check, extra DRC rules and strict antenna deck clean ([record](runs/release-3.2.rst)); CI passed on the commit before the tag |
 | 3.1 | `v3.1` | `1731f64` | both levels from `rtl/`, the 3.0 RTL | signed off, both levels PASS, every own check ([record](runs/release-3.1.rst)). The commit's own CI placement step (`port-place`) fails, since it times the placed partition with the layout flow's constraints, whose free scan enable leaves every scan input unconstrained. Commit `32c55b6` mends it |
@@ -163,9 +161,10 @@ line such as `13 passed, 0 failed`. Other entry points:
 | `make antenna-strict` | the kit's antenna deck with diffusion counted layer by layer, on the top's GDS |
 | `make eco` | the functional ECO of the patches in `eco/` on the routed build, its views, the top's GDS and the equivalence proof (`eco/README.rst`); it stops at once while `eco/` holds no patch |
 
-Release 3.3 is a new layout and uses no ECO stage. The functional ECO stage
-and the metal-only stage stay in the tree, outside `make signoff` and CI, and
-run as they were built at `v1.1` (`7566b2b`) and `v2.1` (`a08022e`).
+Release 3.3.1 has the new layout of 3.3 and uses no ECO stage. The functional
+ECO stage and the metal-only stage stay in the tree, outside `make signoff`
+and CI, and run as they were built at `v1.1` (`7566b2b`) and `v2.1`
+(`a08022e`).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools named with
