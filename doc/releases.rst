@@ -105,7 +105,10 @@ top's bench passes all 12 runs, coverage is 100% of lines and 99.4% of
 branches, mutants are caught at 93.3% (survivors 20 and 28, answered by the
 own proofs) and 95.0% in control logic (survivor 104 unanswered), and the
 netlist simulation passes 24 of 24. The open items of 3.3 other than the
-top's verdict stand.
+top's verdict stand. A fault of both releases was found later: a count 0
+that a realignment brings in the cycle after a ``bus_hop`` launch launches
+``bus_hop`` again, and a held hop is then lost (specification section 10).
+It is open.
 
 3 Release 3.2
 =============
