@@ -280,23 +280,23 @@ holds for ``pclk``.
 alone. Both may be asserted at any time and in any order, asynchronously, and
 are released through synchronizers inside the block. Each low pulse of
 ``rst_n`` must last longer than one ``pclk`` period (20 ns) with ``pclk``
-running, so that the APB side sees every core reset. A shorter pulse during
-a dwell access can make the access handshake acknowledge one request twice,
-and the next dwell access then ends at once with ``apb_pslverr`` while the
-core still executes it (``runs/mutant-proofs.rst`` section 6.1). After
-``rst_n`` is released, software must poll ``CORE_STATE`` until bit 0 reads
-0 before it reaches a core register. It then writes the dwell schedule and
-routes by a first hop, because every output is muted until then. The PHY receive path
+running, so that the APB side sees every core reset. A shorter pulse during a
+dwell access can make the access handshake acknowledge one request twice, and
+the next dwell access then ends at once with ``apb_pslverr`` while the core
+still executes it (``runs/mutant-proofs.rst`` section 6.1). After ``rst_n`` is
+released, software must poll ``CORE_STATE`` until bit 0 reads 0 before it
+reaches a core register. It then writes the dwell schedule and routes by a
+first hop, because every output is muted until then. The PHY receive path
 reports lock in ``PORT_STATUS[8]`` once the sister chip's stream is in step,
 and from release 2.1 ``PORT_STATUS[9]`` holds any later loss of lock until
-software clears it.
-In shift mode ``test_mode`` feeds ``clk`` to the receive domain and passes the
-reset pins straight through the synchronizers. From release 3.3 the
-partition's ``rst_n`` pin also has setup and hold checks on its falling edge
-against ``clk``, which the top meets from its own synchronizer, and the
-top's views have no new arc. The registers with a synchronous reset
-(specification section 11) then clear only at clock edges inside a reset
-pulse, so a test pattern that relies on them resets with the clock running.
+software clears it. In shift mode ``test_mode`` feeds ``clk`` to the receive
+domain and passes the reset pins straight through the synchronizers. From
+release 3.3 the partition's ``rst_n`` pin also has setup and hold checks on
+its falling edge against ``clk``, which the top meets from its own
+synchronizer, and the top's views have no new arc. The registers with a
+synchronous reset (specification section 11) then clear only at clock edges
+inside a reset pulse, so a test pattern that relies on them resets with the
+clock running.
 
 6 Slot timing between the chips
 ===============================

@@ -534,14 +534,14 @@ on its way to ``pclk`` returns the value read before the reset. The APB side's
 access state and its two synchronizers reset synchronously, so the start of an
 access, which loads the held fields, changes only at ``pclk`` edges, and the
 request sets only while the APB reset is high. An APB reset that falls just
-before an edge then lets that access start whole or not at all. The
-project's reset crossing check (section 15) holds the RTL to these rules. This
-holds where each low pulse of ``rst_n`` lasts longer than one ``pclk``
-period with ``pclk`` running. A shorter pulse can make the handshake acknowledge one request twice,
-and the next dwell access then ends with an error but is still executed
-(``runs/mutant-proofs.rst`` section 6.1), so the integration notes ask for
-the longer pulse. The outcome of every access during or just after a reset
-is given in the interface document.
+before an edge then lets that access start whole or not at all. The project's
+reset crossing check (section 15) holds the RTL to these rules. This holds
+where each low pulse of ``rst_n`` lasts longer than one ``pclk`` period with
+``pclk`` running. A shorter pulse can make the handshake acknowledge one
+request twice, and the next dwell access then ends with an error but is still
+executed (``runs/mutant-proofs.rst`` section 6.1), so the integration notes
+ask for the longer pulse. The outcome of every access during or just after a
+reset is given in the interface document.
 
 11.1 Core clock trunk
 ---------------------
