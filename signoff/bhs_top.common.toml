@@ -115,11 +115,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # ------------------------------------------------------------------------
 
 # Register reads cut by a core reset, and hops pending while the slot
-# count realigns, after a SLOT_REF write and after a core reset.
+# count realigns, after a SLOT_REF write, after a core reset and in the
+# cycle after a bus_hop launch.
 [[extra_bench]]
 top      = "bhs_reset_hop_tb"
 files    = ["tb/bhs_tb_pkg.sv", "tb/bhs_apb_master.sv", "tb/bhs_reset_hop_tb.sv"]
-plusargs = ["+test=cut_reads", "+test=realign", "+test=reset_realign"]
+plusargs = ["+test=cut_reads", "+test=realign", "+test=reset_realign", "+test=realign_launch"]
 
 # ------------------------------------------------------------------------
 # Power

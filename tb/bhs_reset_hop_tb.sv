@@ -137,17 +137,19 @@ module bhs_reset_hop_tb;
   // ===================================================================
   // Stimulus
   // ===================================================================
-  // Port 1 runs 100 cycles behind port 0 in every run. The word of pin
-  // cycle n changes 0.2 ns after clk edge n. The PHY receives zero words,
+  // Port 1 runs 100 cycles behind port 0, and one cycle behind it in
+  // realign_launch. The word of pin cycle n changes 0.2 ns after clk edge
+  // n and reaches the bus at edge n + 5. The PHY receives zero words,
   // whose check bits are wrong, so port 4 stays unlocked and zero.
 
-  localparam int PORT1_LAG     = 100;
   localparam int STROBE_CYCLES = 4;
+  localparam int BUS_DELAY     = 5;
 
+  int          port1_lag;
   longint      strobe_from;
 
   function automatic longint lag(int port);
-    return (port == 1) ? PORT1_LAG : 0;
+    return (port == 1) ? port1_lag : 0;
   endfunction
 
   function automatic logic [27:0] north_word(int port, longint n);
@@ -158,6 +160,7 @@ module bhs_reset_hop_tb;
 
   initial begin
     hop_strobe  = 1'b0;
+    port1_lag   = 100;
     strobe_from = -1;
     for (int p = 0; p < 4; p++)
       in_data[p] = 28'd0;
@@ -200,6 +203,40 @@ module bhs_reset_hop_tb;
   always @(posedge pclk)
     if (apb_psel && !apb_penable)
       setup_seen_ns = $realtime;
+
+  // bus_hop launches, read inside the top
+  // A hop needs its map loaded, at least 20 cycles after the previous
+  // launch, so bus_hop high in two consecutive cycles is always an error.
+  // The net is reached by name, which only an RTL simulation can do.
+  longint      hop_launches [$];
+  int          hop_total;
+  int          hop_repeats;
+  logic        hop_before;
+  bit          reset_seen;
+
+  initial begin
+    hop_total   = 0;
+    hop_repeats = 0;
+    hop_before  = 1'b0;
+    reset_seen  = 1'b0;
+  end
+
+  // Registers may start at random values, so the monitor waits for the
+  // first core reset.
+  always @(negedge rst_n)
+    reset_seen = 1'b1;
+
+  always @(negedge clk) begin
+    if (reset_seen && dut.bus_hop === 1'b1) begin
+      hop_launches.push_back(cyc);
+      hop_total++;
+      if (hop_before === 1'b1) begin
+        hop_repeats++;
+        fail($sformatf("bus_hop high at edges %0d and %0d", cyc - 1, cyc));
+      end
+    end
+    hop_before = dut.bus_hop;
+  end
 
   // ===================================================================
   // Helpers
@@ -509,6 +546,142 @@ module bhs_reset_hop_tb;
   endtask
 
   // ===================================================================
+  // Realign after a launch
+  // ===================================================================
+  // Port 1 runs one cycle behind port 0. SLOT_REF is written with 1 just
+  // after a slot start Y of port 1, so port 0's next slot start P = Y + 255
+  // still launches a count 0, at edge X = P + 5, and port 1's realigns
+  // the count to 0 again at X + 1. A strobe at P - 86 makes the hop of
+  // X. A second strobe `lead` cycles before P (63 down to -3) can only
+  // take the count 0 of P + 257, because P + 1 comes less than 64 cycles
+  // after it or before its map is loaded. Its hop applies at X + 257 with
+  // the next dwell. At a lead of 64 it targets P, the target of the hop
+  // of X, and it is ignored and counted. Each case starts from a core
+  // reset, after which the hop before Y takes dwell 0 of bank 1.
+
+  localparam int FIRST_LEAD = 86;
+
+  function automatic string from_launch(longint at, longint launch);
+    if (at < launch)
+      return $sformatf(" X - %0d", launch - at);
+    return $sformatf(" X + %0d", at - launch);
+  endfunction
+
+  task automatic realign_launch_case(bit second, int lead, int destination);
+    string       what;
+    logic [31:0] status;
+    logic [31:0] index;
+    longint      first;
+    longint      reference_start;
+    longint      wrap;
+    longint      launch;
+    longint      expected [$];
+    bit          ignored;
+    bit          differ;
+    int          errors_before;
+    int          last_step;
+    string       seen;
+    string       wanted;
+
+    ignored   = second && (lead == 64);
+    last_step = (second && !ignored) ? 2 : 1;
+    if (!second)
+      what = "lone hop";
+    else if (lead == 0)
+      what = "second strobe at P";
+    else
+      what = $sformatf("second strobe at P %s %0d", (lead > 0) ? "-" : "+", (lead > 0) ? lead : -lead);
+
+    // core reset, SLOT_REF back to 0
+    errors_before = errors;
+    rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    release_core_reset();
+    wait_core_up(what);
+    reg_write(ADDR_DWELL_COUNT, 32'd8);
+    reg_write(ADDR_BANK, 32'h2);
+
+    // hop before Y, q = 128
+    first = next_slot_start(0, cyc + 4) + 128;
+    strobe_at(first);
+    wait_until(next_slot_start(0, first) + 16);
+    check_map(destination, 0, -1, $sformatf("%s, hop before Y", what));
+    reg_read(ADDR_HOP_STATUS, status);
+    if (status[17:0] !== 18'd0)
+      fail($sformatf("%s: HOP_STATUS reads 0x%05h before Y, 0 expected", what, status[17:0]));
+
+    // realignment and strobes
+    hop_launches.delete();
+    reference_start = next_slot_start(1, cyc + 4);
+    wrap            = reference_start + SLOT_CYCLES - 1;
+    launch          = wrap + BUS_DELAY;
+    wait_until(reference_start + 8);
+    reg_write(ADDR_SLOT_REF, 32'd1);
+    strobe_at(wrap - FIRST_LEAD);
+    if (second) begin
+      wait_until(wrap - FIRST_LEAD + STROBE_CYCLES);
+      strobe_at(wrap - lead);
+    end
+
+    // between the launches
+    // The read starts after X + 4, where a strobe at P + 3 is accepted.
+    wait_until(launch + 8);
+    reg_read(ADDR_HOP_STATUS, status);
+    if (status[16] !== (second && !ignored) || status[17] !== 1'b0
+        || status[15:0] !== 16'(ignored))
+      fail($sformatf("%s: HOP_STATUS reads 0x%05h after the launch at X, 0x%05h expected",
+                     what, status[17:0], {1'b0, second && !ignored, 16'(ignored)}));
+    check_map(destination, 1, 0, $sformatf("%s, between the hops", what));
+    if (cyc >= launch + SLOT_CYCLES + 1)
+      fail($sformatf("%s: map read between the hops ran past X + 257", what));
+
+    // after X + 257
+    wait_until(launch + SLOT_CYCLES + 1 + 16);
+    check_all_maps(last_step, 3 - last_step, $sformatf("%s, after X + 257", what));
+    reg_read(ADDR_HOP_STATUS, status);
+    if (status[17:0] !== {2'b00, 16'(ignored)})
+      fail($sformatf("%s: HOP_STATUS reads 0x%05h after X + 257, 0x%05h expected",
+                     what, status[17:0], 16'(ignored)));
+    reg_read(ADDR_DWELL_INDEX, index);
+    if (index[5:0] !== 6'(last_step + 1))
+      fail($sformatf("%s: DWELL_INDEX reads %0d, %0d expected", what, index[5:0], last_step + 1));
+
+    // launches from X on
+    expected.push_back(launch);
+    if (last_step == 2)
+      expected.push_back(launch + SLOT_CYCLES + 1);
+    differ = (hop_launches.size() != expected.size());
+    seen   = "";
+    wanted = "";
+    foreach (hop_launches[i]) begin
+      seen = {seen, from_launch(hop_launches[i], launch)};
+      if (i < expected.size() && hop_launches[i] != expected[i])
+        differ = 1'b1;
+    end
+    foreach (expected[i])
+      wanted = {wanted, from_launch(expected[i], launch)};
+    if (differ)
+      fail($sformatf("%s: bus_hop at%s up to%s, at%s expected",
+                     what, seen, from_launch(cyc, launch), wanted));
+    $display("%s: bus_hop at%s, %0d errors", what, seen, errors - errors_before);
+  endtask
+
+  task automatic run_realign_launch();
+    int leads [9];
+    leads     = '{2, 63, 40, 20, 1, 0, -1, -3, 64};
+    port1_lag = 1;
+    start_up();
+
+    // eight dwells, each apart from every other in every entry
+    for (int k = 0; k < 8; k++)
+      write_dwell(1, k, k);
+
+    foreach (leads[i])
+      realign_launch_case(1'b1, leads[i], i % 5);
+    realign_launch_case(1'b0, 0, 4);
+  endtask
+
+  // ===================================================================
   // Run
   // ===================================================================
   // Both resets start released and then assert, so that every
@@ -522,13 +695,16 @@ module bhs_reset_hop_tb;
     rst_n   = 1'b0;
     presetn = 1'b0;
     case (test_name)
-      "cut_reads":     run_cut_reads();
-      "realign":       run_realign();
-      "reset_realign": run_reset_realign();
-      default:         fail($sformatf("unknown test '%s'", test_name));
+      "cut_reads":      run_cut_reads();
+      "realign":        run_realign();
+      "reset_realign":  run_reset_realign();
+      "realign_launch": run_realign_launch();
+      default:          fail($sformatf("unknown test '%s'", test_name));
     endcase
     if (u_apb.timeouts != 0)
       fail($sformatf("%0d APB transfers timed out", u_apb.timeouts));
+    $display("bus_hop launched %0d times, %0d of them in the cycle after another",
+             hop_total, hop_repeats);
     if (errors == 0)
       $display("BENCH PASS");
     else
