@@ -111,7 +111,7 @@ verilator-runs: verilator-build
 # A bench of its own beside the locked one, run by sign-off as an extra
 # bench of the top.
 EXTRA_TOP  := bhs_reset_hop_tb
-EXTRA_RUNS ?= cut_reads realign reset_realign
+EXTRA_RUNS ?= cut_reads realign reset_realign realign_launch
 EXTRA_OBJ  := $(BUILD)/extra/verilator/obj
 
 .PHONY: extra extra-poppy extra-verilator extra-poppy-runs extra-verilator-runs
