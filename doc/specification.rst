@@ -448,19 +448,15 @@ strobe is held while a hop is pending. At the pending hop's ``bus_hop`` launch
 the held hop becomes pending, and its dwell read and map load start no earlier
 than 4 cycles later, after every destination has swapped. Its map load ends in
 time for a count-0 launch 20 or more cycles after that ``bus_hop`` launch, and
-a count 0 that a realignment brings 2 to 19 cycles after it is passed over. A
-count 0 that a realignment brings in the next cycle launches ``bus_hop`` again
-for the hop that has just gone, and the held hop is lost: it is neither
-applied nor counted in ``IGNORED_COUNT``, and its dwell is skipped, since the
-pointer moved on at its acceptance. A strobe whose target slot, judged from
-the count at its acceptance, equals that of the pending or the held hop is
-ignored and counted in ``IGNORED_COUNT`` (16 bits, saturating). A held hop
-counts its 64 cycles from its own strobe and is armed only after its load, so
-where a realignment brings the two targets into one slot, the held hop applies
-at the count 0 after the pending one. A third target is impossible: a pending
-hop's target lies at most one slot ahead of a new strobe, and a held hop takes
-the slot after it, so a third strobe always names one of the two and is
-ignored.
+a count 0 that a realignment brings 1 to 19 cycles after it is passed over. A
+strobe whose target slot, judged from the count at its acceptance, equals that
+of the pending or the held hop is ignored and counted in ``IGNORED_COUNT`` (16
+bits, saturating). A held hop counts its 64 cycles from its own strobe and is
+armed only after its load, so where a realignment brings the two targets into
+one slot, the held hop applies at the count 0 after the pending one. A third
+target is impossible: a pending hop's target lies at most one slot ahead of a
+new strobe, and a held hop takes the slot after it, so a third strobe always
+names one of the two and is ignored.
 
 Software writes the shadow dwell bank over APB and requests a swap. The swap
 is taken by the next accepted strobe, held or not, whose hop reads dwell 0 of
