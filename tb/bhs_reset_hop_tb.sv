@@ -207,7 +207,9 @@ module bhs_reset_hop_tb;
   // bus_hop launches, read inside the top
   // A hop needs its map loaded, at least 20 cycles after the previous
   // launch, so bus_hop high in two consecutive cycles is always an error.
-  // The net is reached by name, which only an RTL simulation can do.
+  // The net is reached by name, which only the RTL does and the sign-off
+  // runs of a bench must not do, so the monitor and the launch lists are
+  // built only with HOP_PROBE defined.
   longint      hop_launches [$];
   int          hop_total;
   int          hop_repeats;
@@ -226,6 +228,7 @@ module bhs_reset_hop_tb;
   always @(negedge rst_n)
     reset_seen = 1'b1;
 
+`ifdef HOP_PROBE
   always @(negedge clk) begin
     if (reset_seen && dut.bus_hop === 1'b1) begin
       hop_launches.push_back(cyc);
@@ -237,6 +240,7 @@ module bhs_reset_hop_tb;
     end
     hop_before = dut.bus_hop;
   end
+`endif
 
   // ===================================================================
   // Helpers
@@ -647,6 +651,7 @@ module bhs_reset_hop_tb;
       fail($sformatf("%s: DWELL_INDEX reads %0d, %0d expected", what, index[5:0], last_step + 1));
 
     // launches from X on
+`ifdef HOP_PROBE
     expected.push_back(launch);
     if (last_step == 2)
       expected.push_back(launch + SLOT_CYCLES + 1);
@@ -664,6 +669,9 @@ module bhs_reset_hop_tb;
       fail($sformatf("%s: bus_hop at%s up to%s, at%s expected",
                      what, seen, from_launch(cyc, launch), wanted));
     $display("%s: bus_hop at%s, %0d errors", what, seen, errors - errors_before);
+`else
+    $display("%s: bus_hop not probed, %0d errors", what, errors - errors_before);
+`endif
   endtask
 
   task automatic run_realign_launch();
@@ -703,8 +711,12 @@ module bhs_reset_hop_tb;
     endcase
     if (u_apb.timeouts != 0)
       fail($sformatf("%0d APB transfers timed out", u_apb.timeouts));
+`ifdef HOP_PROBE
     $display("bus_hop launched %0d times, %0d of them in the cycle after another",
              hop_total, hop_repeats);
+`else
+    $display("bus_hop not probed: HOP_PROBE is not defined");
+`endif
     if (errors == 0)
       $display("BENCH PASS");
     else
