@@ -109,7 +109,8 @@ verilator-runs: verilator-build
 # ------------------------------------------------------------------------
 
 # A bench of its own beside the locked one, run by sign-off as an extra
-# bench of the top.
+# bench of the top. HOP_PROBE builds its bus_hop monitor, which reads a
+# net inside the top and is left out of the sign-off runs.
 EXTRA_TOP  := bhs_reset_hop_tb
 EXTRA_RUNS ?= cut_reads realign reset_realign realign_launch
 EXTRA_OBJ  := $(BUILD)/extra/verilator/obj
@@ -130,7 +131,7 @@ extra-poppy: extra-poppy-runs
 extra-poppy-runs:
 	@mkdir -p $(BUILD)/extra/poppy
 	@cd $(ROOT) && for run in $(EXTRA_RUNS); do \
-	    poppy sim -DFUNCTIONAL $(KIT_MODELS) -f tb/files.f tb/bhs_reset_hop_tb.sv --top $(EXTRA_TOP) \
+	    poppy sim -DFUNCTIONAL -DHOP_PROBE $(KIT_MODELS) -f tb/files.f tb/bhs_reset_hop_tb.sv --top $(EXTRA_TOP) \
 	        --seed $(SEED) +test=$$run +period_ns=$(PERIOD_NS) > $(BUILD)/extra/poppy/$$run.log 2>&1; \
 	    echo "ran   poppy $$run (exit $$?)"; \
 	done
@@ -141,7 +142,7 @@ extra-verilator: extra-verilator-runs
 extra-verilator-runs:
 	@mkdir -p $(BUILD)/extra/verilator
 	cd $(ROOT) && verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	    -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-TIMESCALEMOD -DFUNCTIONAL \
+	    -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-TIMESCALEMOD -DFUNCTIONAL -DHOP_PROBE \
 	    --x-initial unique --x-assign unique --top-module $(EXTRA_TOP) -Mdir $(EXTRA_OBJ) \
 	    $(KIT_MODELS) -f tb/files.f tb/bhs_reset_hop_tb.sv > $(BUILD)/extra/verilator/build.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/extra/verilator/build.log; exit 1; }
