@@ -32,19 +32,19 @@ bhs_port_metal_eco,wire_length_um,492532
 bhs_top,bench_latency_cycles,287
 bhs_top,bench_latency_spread_cycles,0
 bhs_top,bench_throughput_permille,1000
-bhs_top,cell_area_um2,331817
+bhs_top,cell_area_um2,328983
 bhs_top,core_area_um2,4.39105e+06
 bhs_top,die_area_um2,4.51771e+06
 bhs_top,excepted_endpoints,1302
 bhs_top,exceptions,37
-bhs_top,hold_slack_ns,0.06406
+bhs_top,hold_slack_ns,0.059456
 bhs_top,max_delays_ns,7.14
 bhs_top,period_ns,7.14
-bhs_top,power_mw,129.733
-bhs_top,setup_slack_ns,0.795731
-bhs_top,synth_cells,8281
-bhs_top,timed_endpoints,17580
-bhs_top,wire_length_um,2.01872e+06
+bhs_top,power_mw,130
+bhs_top,setup_slack_ns,0.482806
+bhs_top,synth_cells,8307
+bhs_top,timed_endpoints,17583
+bhs_top,wire_length_um,2.00945e+06
 bhs_top_metal_eco,bench_latency_cycles,287
 bhs_top_metal_eco,bench_latency_spread_cycles,0
 bhs_top_metal_eco,bench_throughput_permille,1000
