@@ -165,9 +165,31 @@ in ``build/views/shifts_3.1``) show the following:
 The chip's timing should be run again on the 3.2 views, with the die
 input and ``out*_data`` arcs above read against the chip's own margins.
 
+Release 3.4 is a new layout of the top from an RTL whose hop sequencer no
+longer launches ``bus_hop`` a second time where the slot count realigns in
+the cycle after a launch (specification section 10). The partition's RTL
+and layout are those of 3.3, and its LEF and timing views equal those of
+3.3.1 byte for byte. Pins and their order, the outline, supplies, register
+map, ``ID``, latency and scan ports and procedure stay. The top's GDS,
+netlist, SPEF and timing views are new. Compared with the top's views of
+the 3.3.1 release run, they show the following:
+
+- Abstract: size, pins, pin shapes and obstructions are equal line for
+  line; 1,922 antenna lines differ.
+- Arcs: every view has the same 349 pins and 691 arcs; 1,542 of 1,990
+  tables moved by more than 5 ps at the slow corner. The largest moves are
+  on ``rst_n`` (setup requirement up by 2.11 ns to 3.06 ns at the slow
+  corner) and on single die inputs of the new placement, such as
+  ``in3_data[24]`` (setup down by 2.02 ns, hold requirement up by 1.85 ns
+  to 1.68 ns) and ``in2_data[1]`` (setup down by 1.53 ns).
+
+The chip's timing should be run again on the 3.4 views of the top, with
+the ``rst_n`` and die input arcs read against the chip's own margins.
+
 Software tells the releases apart by ``ID``, whose value in each release is
 listed below. Releases 1.0, 1.1 and 2.0 cannot be told apart this way, nor
-can 2.1, 3.0, 3.1 and 3.2, which have the same function.
+can 2.1, 3.0, 3.1 and 3.2, which have the same function, nor 3.3, 3.3.1 and
+3.4, whose hop sequencers differ where the slot count realigns.
 
 =========  ============
 Release    ``ID``
@@ -179,15 +201,19 @@ Release    ``ID``
 3.0        0x4B480002
 3.1        0x4B480002
 3.2        0x4B480002
+3.3        0x4B480002
+3.3.1      0x4B480002
+3.4        0x4B480002
 =========  ============
 
 The tables marked as generated in these notes (outline, pins, supplies,
 PHY placement, all report figures and the drop map) are written by
 ``scripts/integration_reports.py`` from the final run and refreshed with
 ``make views integration-doc``. These tables, and not any figure typed
-elsewhere, give the block as built. They now come from the 3.2 build of
-both levels (``runs/release-3.2.rst``), and the figures of releases 3.1,
-3.0, 2.1 and 2.0 stand in ``runs/release-3.1.rst``,
+elsewhere, give the block as built. They now come from the 3.4 release run
+of both levels (``runs/release-3.4.rst``), and the figures of releases 3.3,
+3.2, 3.1, 3.0, 2.1 and 2.0 stand in ``runs/resets-3.3.rst``,
+``runs/release-3.2.rst``, ``runs/release-3.1.rst``,
 ``runs/release-3.0.rst``, ``runs/release-2.1.rst`` and
 ``runs/release-2.0.rst``.
 

@@ -1084,23 +1084,24 @@ Level                          Release 2.1   Target 3.0    Release 3.0
 15 Test
 =======
 
-The self-checking testbench is written from this specification and checks
-every output against a reference model. Its runs are ``test=workload``,
+The self-checking testbench is written from this specification and checks every
+output against a reference model. Its runs are ``test=workload``,
 ``test=hops``, ``test=maps``, ``test=resets``, ``test=load_reset``,
 ``test=dwell``, ``test=phy_rx``, ``test=fir``, ``test=vectors`` and
-``test=ties``. The workload run drives traffic and hops on all five
-inputs and prints the lowest output throughput in samples per thousand cycles
-(1000 required), the longest route latency (at most 288) and the spread of
-route latencies over the 25 routes (0 required). A second bench,
-``bhs_reset_hop_tb``, cuts register reads by a core reset
-(``test=cut_reads``) and strobes a hop while the count realigns after a
-``SLOT_REF`` write and after a core reset (``test=realign``,
-``test=reset_realign``). A scan shift simulation passes a pattern through
-every chain of both levels, the reset synchronizers included. The reset
-crossing check reads the RTL flattened and holds it to three rules: the SRAM
-pins and the registers that decide them change only at clock edges, and
-neither reset alone reaches a register that it does not clear, synchronizer
-first stages and the reset nets aside.
+``test=ties``. The workload run drives traffic and hops on all five inputs and
+prints the lowest output throughput in samples per thousand cycles (1000
+required), the longest route latency (at most 288) and the spread of route
+latencies over the 25 routes (0 required). A second bench,
+``bhs_reset_hop_tb``, cuts register reads by a core reset (``test=cut_reads``)
+and strobes a hop while the count realigns after a ``SLOT_REF`` write and after
+a core reset (``test=realign``, ``test=reset_realign``) and in the cycle after
+a ``bus_hop`` launch (``test=realign_launch``), where a held hop must apply
+whole one slot later and ``bus_hop`` must not be launched twice. A scan shift
+simulation passes a pattern through every chain of both levels, the reset
+synchronizers included. The reset crossing check reads the RTL flattened and
+holds it to three rules: the SRAM pins and the registers that decide them
+change only at clock edges, and neither reset alone reaches a register that it
+does not clear, synchronizer first stages and the reset nets aside.
 
 16 Change record
 ================
@@ -1150,6 +1151,11 @@ Release    Change                                               Reason
            strobe with their map loaded (section 10), APB       partial or lost map, and an APB or
            access state and SRAM pin registers with             core reset just before an edge could
            synchronous resets (section 11)                      start a mixed access or SRAM write
+3.4        new layout of the top from the RTL of 3.3 with one   a count 0 that a realignment brought
+           mend, ``ID`` still 0x4B480002: a pending hop is not  in the cycle after a ``bus_hop``
+           armed in the cycle after its ``bus_hop`` launch      launch launched ``bus_hop`` again,
+           (section 10); the partition is that of 3.3           and a hop pending from the first
+                                                                launch was lost
 =========  ===================================================  ======================================
 
 Release 1.1 keeps the latency, throughput, register map and ports of 1.0, and
@@ -1174,4 +1180,8 @@ one netlist. Release 3.3 keeps the ports, pins, register map, latency,
 throughput, scan structure, outline, floorplan, power grid, clock structure
 and limits of 3.2, and the function of 3.2 wherever the slot count does not
 realign while a hop is pending and no reset cuts an access. The four
-partitions still share one netlist.
+partitions still share one netlist. Release 3.4 keeps the ports, pins,
+register map, latency, throughput, scan structure, outline, floorplan, power
+grid, clock structure and limits of 3.3, and its function wherever no count 0
+comes in the cycle after a ``bus_hop`` launch. Only the top is laid out again,
+and the partition's layout is that of 3.3.
