@@ -16,6 +16,8 @@ folder beside the checkout, and each release run has its record in
 =======  ==========  ===========  ============================================  ==========
 Release  Tag         Commit       Built as                                      ``ID``
 =======  ==========  ===========  ============================================  ==========
+3.4      ``v3.4``    ``085955f``  new layout of the top from the mended hop     0x4B480002
+                                  sequencer, partition as in 3.3
 3.3.1    ``v3.3.1``  ``68262db``  the layout of 3.3, signed off with the top's  0x4B480002
                                   locked testbench as it now stands
 3.3      ``v3.3``    ``434c0f8``  new layout of both levels from the mended     0x4B480002
@@ -33,7 +35,83 @@ Release  Tag         Commit       Built as                                      
 1.0      ``v1.0``    ``57ef7b5``  first layout of both levels                   0x4B480001
 =======  ==========  ===========  ============================================  ==========
 
-2 Releases 3.3 and 3.3.1
+2 Release 3.4
+=============
+
+Release 3.4 is a new layout of the top from an RTL that mends one fault of
+the hop sequencer of 3.3 and 3.3.1, with the flow, floorplan, pins and clock
+structure of 3.3. The partition's RTL is unchanged, and its layout is rebuilt
+byte for byte as in 3.3. The release commit is ``085955f``, tag ``v3.4``.
+The fault, its test, the mend and the release run are recorded in
+``runs/release-3.4.rst``, and the figures of this section come from the
+release run.
+
+2.1 Changes
+-----------
+
+The ports, pins, register map (``ID`` 0x4B480002), latency, throughput,
+scan structure, outline, floorplan, power grid, clock structure and limits
+are those of 3.3. The changes are listed below.
+
+- A pending hop is not armed while its own ``bus_hop`` is high. Its record
+  leaves at the edge after the launch, and until now a count 0 that a
+  realignment brought in that cycle launched ``bus_hop`` a second time, which
+  dropped a hop that had become pending at the first launch, held or newly
+  strobed. Such a count 0 is now passed over like one 2 to 19 cycles after
+  the launch (specification section 10).
+- Test: the run ``realign_launch`` of ``tb/bhs_reset_hop_tb.sv``, which
+  fails on the 3.3.1 RTL, with a monitor in every run of that bench that
+  fails ``bus_hop`` in two consecutive cycles. The monitor reads a net
+  inside the top and is built only for ``make bench`` and CI.
+- The top is laid out again. Its worst setup path is now the register read
+  data from the handshake's acknowledge to ``finish_rdata``.
+
+2.2 Figures against release 3.3
+-------------------------------
+
+==========================================  ======================  ======================
+Figure                                      Release 3.3 and 3.3.1   Release 3.4
+==========================================  ======================  ======================
+Top setup / hold                            +0.796 / +0.064 ns      +0.483 / +0.059 ns
+Flat setup, slow / flat hold, fast          +0.202 / +0.020 ns      +0.201 / +0.028 ns
+Insertion delay (goal 2.40, limit 2.5 ns)   2.431 ns                2.255 ns
+Port-register skew                          117 ps                  101 ps
+Top workload power                          129.73 mW               130.00 mW
+Top synthesized cells, wire length          8,281, 2.019 m          8,307, 2.009 m
+Top spare cells                             236, 1.50%, 363.0 um    247, 1.58%, 405.1 um
+Top static IR drop, worst                   0.443%                  0.441%
+Global route over capacity, top             1 track, 1 edge         19 tracks, 19 edges
+==========================================  ======================  ======================
+
+The partition's figures are those of 3.3: setup +0.278 ns, hold +0.075 ns,
+20.29 mW, spares 252 (2.10%), and 6 tracks over the adjusted capacity on 5
+Metal4 edges.
+
+2.3 Closed at 3.4
+-----------------
+
+- The fault above, with a test that fails on the 3.3.1 RTL and passes now.
+- Both levels give SIGNOFF PASS, 31 passed each, also at the release bars,
+  and every own check passes.
+- The insertion delay is under the 2.40 ns goal again.
+
+2.4 Open or weaker at 3.4
+-------------------------
+
+- Where a realignment brings a count 0 1 to 19 cycles after a ``bus_hop``
+  launch, a held hop whose 64 cycles have passed still waits one slot more
+  for its map load. The interface allows it; the requirement's first slot
+  boundary at least 64 cycles after the strobe does not. The reference
+  model does not wait for the load.
+- Global routing of the top ends 19 tracks over the adjusted capacity on 19
+  edges of the bus strip, all with free tracks, and the router ends clean.
+- Top control mutant 104 survives, unanswered.
+- The kit's extra DRC rules were not run on the 3.4 top, and
+  ``make port-seed2`` was not run again. The strict antenna deck passes on
+  the 3.4 top GDS (0 markers).
+- ``ID`` reads 0x4B480002 as in 3.3 and 3.3.1.
+
+3 Releases 3.3 and 3.3.1
 ========================
 
 Release 3.3 is a new layout of both levels from an RTL that mends four
@@ -43,7 +121,7 @@ floorplan, pins and clock structure of 3.2. Its release commit is
 ``runs/resets-3.3.rst``, whose section 5 holds the figures of the working
 build of that commit.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The ports, pins, register map (``ID`` 0x4B480002), latency, throughput,
@@ -65,7 +143,7 @@ The changes are listed below.
   3.2 RTL. The top's locked bench is unchanged, and its ``load_reset`` run,
   which expects the old hop rule, stands in ``tb/pending``.
 
-2.2 Closed at 3.3
+3.2 Closed at 3.3
 -----------------
 
 The items below were closed on the working build of ``434c0f8``.
@@ -76,7 +154,7 @@ The items below were closed on the working build of ``434c0f8``.
   clean checkout, ``runs/release-3.3.rst``) and every own check passes, the
   access hold proof again among them.
 
-2.3 Open or weaker at 3.3
+3.3 Open or weaker at 3.3
 -------------------------
 
 The items below are open.
@@ -92,7 +170,7 @@ The items below are open.
 - The kit's extra DRC rules were not run on the 3.3 top. The strict antenna
   deck passes on its release GDS.
 
-2.4 Release 3.3.1
+3.4 Release 3.3.1
 -----------------
 
 Release 3.3.1, commit ``68262db``, is the RTL, constraints, flow and layout
@@ -107,10 +185,10 @@ own proofs) and 95.0% in control logic (survivor 104 unanswered), and the
 netlist simulation passes 24 of 24. The open items of 3.3 other than the
 top's verdict stand. A fault of both releases was found later: a count 0
 that a realignment brings in the cycle after a ``bus_hop`` launch launches
-``bus_hop`` again, and a held hop is then lost (specification section 10).
-It is open.
+``bus_hop`` again, and a held hop is then lost. Release 3.4 mends it
+(section 2).
 
-3 Release 3.2
+4 Release 3.2
 =============
 
 Release 3.2 is a new layout of both levels from the RTL of release 3.0, in
@@ -122,7 +200,7 @@ that commit is recorded in ``runs/release-3.2.rst``, and the clock work is
 build of the same sources: ``signoff run --record`` on both levels, the own
 checks of ``scripts/checks.mk`` and the partition flow's clock figures.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The RTL, testbench, limits, floorplan, power grid, pins, outline and
@@ -157,7 +235,7 @@ are listed below.
   (with a bad-input twin), and ``make views-compare`` compares with the 3.1
   views kept in ``views/release-3.1``.
 
-3.2 Figures against release 3.1
+4.2 Figures against release 3.1
 -------------------------------
 
 The main figures of both releases are compared below. The partition's
@@ -187,7 +265,7 @@ Sign-off                                                PASS both levels,     PA
                                                         passes
 ======================================================  ====================  ==============================
 
-3.3 Closed at 3.2
+4.3 Closed at 3.2
 -----------------
 
 The items below were closed on the working build of commit ``d81ca2b``.
@@ -225,7 +303,7 @@ The items below were closed on the working build of commit ``d81ca2b``.
   3.1, and every timing arc is compared with 3.1 (``make views-compare``,
   integration notes section 1).
 
-3.4 Open or weaker at 3.2
+4.4 Open or weaker at 3.2
 -------------------------
 
 The items below stay open or weaker at 3.2.
@@ -262,7 +340,7 @@ The items below stay open or weaker at 3.2.
   only by the partition's own testbench, the unit miters hold the test
   enable at 0, and metal density is left to chip integration.
 
-4 Release 3.1
+5 Release 3.1
 =============
 
 Release 3.1 is a new layout of both levels from the RTL of release 3.0, and
@@ -270,7 +348,7 @@ closes the clock insertion delay that 3.0 missed. Its release commit is
 ``1731f64``, tag ``v3.1``. The release run of a clean checkout of that commit
 is ``runs/release-3.1.rst``, and the clock work is ``runs/clock-3.1.rst``.
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Only the clock structure and what follows from it changed:
@@ -292,7 +370,7 @@ Only the clock structure and what follows from it changed:
   paths. Every die input gets 0.16 ns of flow-only minimum input delay. The
   post-route stage reroutes the nets that the router leaves with a violation.
 
-4.2 Figures against release 3.0
+5.2 Figures against release 3.0
 -------------------------------
 
 The main figures of both releases are compared below.
@@ -311,7 +389,7 @@ Sign-off                                                PASS both levels,     PA
                                                                               ``signoff/pending`` empty
 ======================================================  ====================  ==============================
 
-4.3 Closed at 3.1
+5.3 Closed at 3.1
 -----------------
 
 The items below were closed on the build of commit ``1731f64``, whose DEFs
@@ -337,7 +415,7 @@ and netlists the release run of the same commit repeats.
   with their covering runs (design review, section 8).
 - Strict antenna deck: no marker on the 3.1 top (``runs/antenna-strict.rst``).
 
-4.4 Open or weaker at 3.1
+5.4 Open or weaker at 3.1
 -------------------------
 
 The items below stay open or weaker at 3.1.
@@ -373,7 +451,7 @@ The items below stay open or weaker at 3.1.
   measured straight across the SRAMs, and metal density is left to chip
   integration.
 
-5 Release 3.0
+6 Release 3.0
 =============
 
 Release 3.0 is a power recovery release on a new base of both levels, built
@@ -385,7 +463,7 @@ signoff`` exits 2. The miss stood in ``signoff/pending`` as
 ``clock_insertion``, with its figure and cause, until release 3.1 closed it
 (commit ``80faff1`` removed the row).
 
-5.1 Changes
+6.1 Changes
 -----------
 
 ``rtl/`` holds the 2.1 change in place, and then the power changes below.
@@ -414,7 +492,7 @@ miter with every input free but the test enable (``make -f
 scripts/checks.mk unit-proofs``), and each miter fails on one planted
 difference.
 
-5.2 Power
+6.2 Power
 ---------
 
 The power figures below are the sign-off command's, on the workload run of
@@ -428,7 +506,7 @@ Level                                              Release 2.1  Target          
 ``bhs_top`` own cells (derived)                    40.37 mW     at most 35.6 mW   34.68 mW
 =================================================  ===========  ================  ==================
 
-5.3 Closed at 3.0
+6.3 Closed at 3.0
 -----------------
 
 The items below were closed on the build of commit ``f7eb2db``, whose DEFs
@@ -470,7 +548,7 @@ and netlists the release run of the same commit repeats byte for byte
 - Release 2.1 extras: the kit's extra DRC rules and the strict antenna deck
   pass on the 2.1 top rebuilt from ``a08022e``.
 
-5.4 Open or weaker at 3.0
+6.4 Open or weaker at 3.0
 -------------------------
 
 The items below stayed open or weaker at 3.0.
@@ -496,7 +574,7 @@ The items below stayed open or weaker at 3.0.
   spare reach is measured straight across the SRAMs, and metal density is
   left to chip integration.
 
-5.5 Targets and figures
+6.5 Targets and figures
 -----------------------
 
 The table below gives the targets against the figures of release 3.0, from
@@ -535,7 +613,7 @@ Outline                                     4.75 to 5.25:1, at    825.12 x 748.4
 Standard cells, spares apart                                      12,020 and 234 spares       15,544 and 306 spares
 ==========================================  ====================  ==========================  ============================
 
-6 Release 2.1
+7 Release 2.1
 =============
 
 Release 2.1 is tagged ``v2.1`` at commit ``a08022e``. It adds two sticky
@@ -552,7 +630,7 @@ applies the metal-only change. The kit's extra DRC rules and the strict
 antenna deck passed on the 2.1 top of that build (``runs/extra-drc.rst``,
 ``runs/antenna-strict.rst``).
 
-6.1 Closed at 2.1
+7.1 Closed at 2.1
 -----------------
 
 The items below were closed in the release run of ``a08022e``
@@ -604,11 +682,11 @@ The items below were closed in the release run of ``a08022e``
   the logic that drives it, and the new mutant 26 of 2.1 is proved
   equivalent (``runs/mutant-proofs.rst``).
 
-6.2 Open or weaker at 2.1
+7.2 Open or weaker at 2.1
 -------------------------
 
 The items below stayed open or weaker at 2.1. Those still standing are
-repeated for 3.0 in section 5.4.
+repeated for 3.0 in section 6.4.
 
 - Dwell mutant 19: the assumption of its proof is false for a core reset
   pulse shorter than one ``pclk`` period. Such a pulse can make the access
@@ -635,13 +713,13 @@ repeated for 3.0 in section 5.4.
 - The spare reach is measured straight, across the SRAMs.
 - Metal density is left to chip integration.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The table below gives the figures of release 2.1 from the release run of
 commit ``a08022e`` (``runs/release-2.1.rst`` and ``runs/signoff.csv``), and
 the metal-only change's own figures. Its targets are those of the 2.0 table
-in section 7.1, whose other figures 2.1 keeps.
+in section 8.1, whose other figures 2.1 keeps.
 
 ========================================  ================  ==========================  ==========================
 Figure                                    Limit or goal     Partition ``bhs_port``      Top ``bhs_top``
@@ -665,7 +743,7 @@ Mutants caught, all and control           85%, 70%          100%, 100%          
                                                                                         100%
 ========================================  ================  ==========================  ==========================
 
-6.4 Spares used
+7.4 Spares used
 ---------------
 
 The pictures show the spare clusters (blue), the spares that 2.1 takes
@@ -679,7 +757,7 @@ first and at the top below it (``make spare-pictures`` at commit
 .. image:: images/bhs_top_spares_2.1.png
    :width: 100%
 
-7 Release 2.0
+8 Release 2.0
 =============
 
 Release 2.0 is a new base of both levels with the function of release 1.1
@@ -702,7 +780,7 @@ no marker there (``runs/antenna-strict.rst``).
 
 At 2.0 the worst flat setup path was the FIR accumulator (+0.064 ns on the
 flow's extraction, +0.072 ns on the sign-off's). The open items of 2.0 that
-still stood at 2.1 are listed in section 6.2.
+still stood at 2.1 are listed in section 7.2.
 
 The block is smaller than the requirements' estimate of about 81,000 cells:
 about 11,190 standard cells a partition and 14,880 at the top, fill, decap
@@ -711,7 +789,7 @@ and antenna diodes apart, about 59,650 in all, and 1,134 spare cells besides
 because TAPS = 7 gives a route latency of 295 cycles against the limit of
 288 (specification 1).
 
-7.1 Targets and figures
+8.1 Targets and figures
 -----------------------
 
 The table below gives the targets against the measured results of release
@@ -766,7 +844,7 @@ Standard cells, spares apart                               estimate 17,000 /   1
                                                            13,000
 =========================================================  ==================  ======================  ========================  ====================
 
-8 Releases 1.1 and 1.0
+9 Releases 1.1 and 1.0
 ======================
 
 Release 1.1 (``7566b2b``) is release 1.0 with a functional ECO that makes

@@ -90,3 +90,5 @@ resets-3.3-port,signoff,0.278,0.00,0.075,6,0,617553,12016
 resets-3.3-top,signoff,0.796,0.00,0.064,1,0,4517711,15709
 release-3.3.1-port,signoff,0.278,0.00,0.075,6,0,617553,12016
 release-3.3.1-top,signoff,0.796,0.00,0.064,1,0,4517711,15709
+release-3.4-port,signoff,0.278,0.00,0.075,6,0,617553,12016
+release-3.4-top,signoff,0.483,0.00,0.059,19,0,4517711,15640

@@ -11,81 +11,86 @@ route map of all five outputs at the same slot. The block has two levels: four
 instances of one hardened partition `bhs_port` and the top `bhs_top` with the
 PHY macro `u_phy` and twelve SRAMs.
 
-<img src="doc/images/bhs_top_routed.png" width="700" alt="Routed top level of release 3.3.1, working build of commit 434c0f8">
+<img src="doc/images/bhs_top_routed.png" width="700" alt="Routed top level of release 3.4, working build of commit b078d22">
 
-The picture shows the routed top of release 3.3.1, whose layout is that of 3.3
-(working build of commit `434c0f8`), with the four partitions in a row under
-the bus strip and the PHY in the north-east. The
+The picture shows the routed top of release 3.4 (working build of commit
+`b078d22`, whose layout the release run of `085955f` rebuilt), with the four
+partitions in a row under the bus strip and the PHY in the north-east. The
 [specification](doc/specification.rst) holds the design with its floorplan and
 clocking, the [interface](doc/interface.rst) the ports and registers, the
 [integration notes](doc/integration.rst) what chip integration needs, the
 [design review](doc/design_review.rst) its findings, and
 [releases](doc/releases.rst) what each release changed and measured.
 
-## Status of release 3.3.1
+## Status of release 3.4
 
-Release 3.3.1 (tag `v3.3.1`, commit `68262db`) is the layout of release 3.3
-(commit `434c0f8`) signed off with the top's locked testbench as it now
-stands. Its RTL (`ID` 0x4B480002), constraints and flow are those of 3.3,
-and the release run of a clean checkout of `68262db`
-([runs/release-3.3.1.rst](runs/release-3.3.1.rst)) rebuilt DEFs and
-netlists equal to those of `434c0f8` byte for byte. It gives SIGNOFF PASS on
-both levels (31 passed each, and at the release bars), every own check
-passes, and `tb/pending` is empty. Release 3.3 mends four faults at resets
-and slot realignment ([run record](runs/resets-3.3.rst)): a register read cut
-by a core reset returned 0 without an error, a hop pending when the slot
-count realigned swapped early with a partial or lost map, and an APB or core
-reset just before an edge could start a mixed register access or a mixed
-SRAM write.
+Release 3.4 (tag `v3.4`, commit `085955f`) mends one fault of the hop
+sequencer of releases 3.3 and 3.3.1. A pending hop stayed armed in the cycle
+after its `bus_hop` launch, so a count 0 that a realignment brought in that
+cycle launched `bus_hop` again, and the second launch dropped a hop that had
+become pending at the first, held or newly strobed: it was neither applied
+nor counted, and its dwell was skipped. The top is laid out again from the
+mended RTL (`ID` still 0x4B480002) with the flow, floorplan, pins and clock
+structure of 3.3, and the partition is rebuilt byte for byte as in 3.3. The
+release run of a clean checkout of `085955f`
+([runs/release-3.4.rst](runs/release-3.4.rst)) gives SIGNOFF PASS on both
+levels (31 passed each, and at the release bars), every own check passes,
+and `tb/pending` is empty.
 
-Closed at 3.3.1:
+Closed at 3.4:
 
-- Both levels are signed off: the top's bench (12 runs), coverage, mutants
-  and netlist simulation pass on the locked testbench.
-- Each fault has a test that fails on the 3.2 RTL (`c6a7ffe`) and passes now:
-  the runs `cut_reads`, `realign` and `reset_realign` of the bench
-  `tb/bhs_reset_hop_tb.sv` (28, 14 and 12 errors on `c6a7ffe`), and the reset
-  crossing check `make -f scripts/checks.mk check-reset-crossing` (168
-  violations on `c6a7ffe`, none now, two listed exceptions for the read
-  address of the slot buffer bank that is not written). Both run in CI.
-- A hop is armed 64 cycles after its strobe with its map loaded, so it
-  applies whole at the first slot boundary at least 64 cycles after the
-  strobe, also where the count realigns (specification section 10).
-- The handshake's read data and error have no reset, the APB side's access
-  state resets synchronously, and every SRAM pin and the registers that
-  decide it change only at clock edges (specification section 11). The
-  crossing entries and constraints of the held fields and results state
-  reasons that hold in either reset.
-- The access hold proof behind mutant 20 (19 in 3.2) is proved with a
-  lemma, in functional mode.
+- A hop is no longer armed while its own `bus_hop` is high, so `bus_hop` is
+  launched once for each hop, and a count 0 that a realignment brings 1 to
+  19 cycles after a launch is passed over (specification section 10). The run
+  `realign_launch` of `tb/bhs_reset_hop_tb.sv` fails on the RTL of 3.3.1
+  (`e785a6c`, 56 errors in both simulators) and passes now; it is a CI step
+  and part of the top's sign-off.
+- Both levels are signed off with the top's locked bench (12 runs) and the
+  reset and realignment bench (4 runs), coverage, mutants and netlist
+  simulation.
+- The clock insertion delay is 2.255 ns, under the 2.40 ns goal of 3.2
+  (2.431 ns at 3.3).
+- Release 3.3's mends stand: a read cut by a core reset, a hop pending at a
+  realignment, and resets just before an edge
+  ([run record](runs/resets-3.3.rst)), each with its test or check.
 
-Open or weaker at 3.3.1:
+Open or weaker at 3.4:
 
-- A count 0 that a realignment brings in the cycle after a `bus_hop` launch
-  launches `bus_hop` again, and a held hop is then lost, neither applied nor
-  counted (specification section 10). It was seen in a simulation outside the
-  repository with port 1's slot start 1 cycle after port 0's; no bench of the
-  repository has that case, and the RTL is unchanged.
+- A held hop waits for its map load, which ends in time for a count-0
+  launch 20 or more cycles after the `bus_hop` launch before it. Where a
+  realignment brings a count 0 1 to 19 cycles after that launch and at least
+  64 cycles after the held strobe, the hop takes the count 0 one slot later.
+  The interface allows this ("with its map loaded"); the requirement's first
+  slot boundary at least 64 cycles after the strobe does not.
+- The reference model (`model/`) applies a hop at the first slot start at
+  least 64 cycles after its strobe and does not wait for the map load, so it
+  differs from the RTL in the case above. Its checks realign the count only
+  with one hop pending, where the two agree.
+- The `bus_hop` monitor of the reset and realignment bench reads a net
+  inside the top, so it is built only for `make bench` and CI (`HOP_PROBE`).
+  The sign-off runs of that bench, its mutants among them, check the hops
+  through the registers alone, which do not show the second launch of a
+  lone hop.
 - Top mutant 104 (`u_hop_ctrl.map_load` never reset) survives and no test or
   proof answers it. The survivors 20 and 28 of the top and 107 of the
   partition are answered by the own proofs
   ([mutant proofs](runs/mutant-proofs.rst)).
-- The clock insertion delay is 2.431 ns, within the 2.5 ns limit but over
-  the 2.40 ns goal of 3.2 (2.259 ns), at the top's PHY transmit ring, whose
-  gate group spreads 0.28 ns under its gates in this placement.
+- Global routing of the new top ends 19 tracks over the adjusted capacity on
+  19 edges in the bus strip (1 track on one edge at 3.3), and 6 tracks on 5
+  edges in the partition, all with free tracks; both routers end clean.
 - The partition's 252 spare cells are 2.10% of its other cells, over the
-  plan's 2%, while the spare check passes. Global routing ends 6 tracks over
-  the adjusted capacity on 5 edges in the partition and 1 track on one
-  edge at the top, all with free tracks; both routers end clean.
-- The kit's extra DRC rules were not run on the 3.3 top, and `make port-seed2`
-  was not run again. The strict antenna deck passes on the release top GDS
-  (0 markers).
+  plan's 2%, while the spare check passes.
+- The kit's extra DRC rules were not run on the 3.4 top, and
+  `make port-seed2` was not run again. The strict antenna deck passes on the
+  3.4 top GDS (0 markers).
+- `ID` reads 0x4B480002 as in 3.3 and 3.3.1, so software cannot tell 3.4
+  from them.
 - Standing from earlier releases: the access hold proof needs core reset
   pulses with `pclk` running, the sign-off Liberty is optimistic on FIR paths,
   the partition's mutant 17 is caught only by its own testbench, unit miters
   hold the test enable at 0, and metal density is left to the chip.
 
-Each target below has its run in the release run of `68262db`: the sign-off
+Each target below has its run in the release run of `085955f`: the sign-off
 runs of `make signoff`, the own checks of `scripts/checks.mk` and the
 partition flow's clock figures. The timing, power and size figures equal
 those of the [sign-off record](runs/signoff.csv) of the same layout.
@@ -96,21 +101,21 @@ those of the [sign-off record](runs/signoff.csv) of the same layout.
 | Own checks | all pass | all pass | all pass | own checks |
 | Throughput (`FIGURE throughput_permille`) | 1000 | 1000 | 1000 | sign-off, test=workload |
 | Route latency (`FIGURE latency_cycles`), spread | <= 288, 0 cycles | 287, 0 | 287, 0 | sign-off, test=workload |
-| Clock period, slow corner | 7.14 ns | met, setup +0.278 ns | met, setup +0.796 ns | sign-off |
-| Hold, all corners and modes | >= 0 ns | +0.075 ns | +0.064 ns | sign-off |
-| Flat timing, budgets of specification 6 | >= 0 ns | setup +0.202 ns slow | hold +0.020 ns fast, budgets met | own checks |
-| Clock insertion delay, specification 11.2 | 2.40 ns goal, 2.5 ns limit | | 2.431 ns, goal missed | own checks |
-| Port-register skew | 300 ps | | 117 ps | own checks |
+| Clock period, slow corner | 7.14 ns | met, setup +0.278 ns | met, setup +0.483 ns | sign-off |
+| Hold, all corners and modes | >= 0 ns | +0.075 ns | +0.059 ns | sign-off |
+| Flat timing, budgets of specification 6 | >= 0 ns | setup +0.201 ns slow | hold +0.028 ns fast, budgets met | own checks |
+| Clock insertion delay, specification 11.2 | 2.40 ns goal, 2.5 ns limit | | 2.255 ns | own checks |
+| Port-register skew | 300 ps | | 101 ps | own checks |
 | Partition latest register behind `clk` | 1.00 ns | 0.868 ns | | flow |
 | Partition port registers' mean behind `clk` | 0.87 ns | 0.628 ns | | flow |
-| Power, workload (goal) | 22.5 mW, 140.0 mW | 20.29 mW | 129.73 mW | sign-off |
+| Power, workload (goal) | 22.5 mW, 140.0 mW | 20.29 mW | 130.00 mW | sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 99.4% | sign-off |
 | Mutants caught, all and control | 85%, 70% | 100% (96.7% by the own bench alone), 95.0% (survivor 107) | 93.3% (survivors 20, 28), 95.0% (survivor 104) | sign-off |
 | Netlist simulation | all runs pass | 22 of 22 | 24 of 24 | sign-off |
-| Static IR drop, VDD and VSS, worst | 1.0% / 2.0%, 3% summed | 0.159% | 0.443% | sign-off |
-| Global route overflow, router violations | 0 | 6 tracks on 5 Metal4 edges, open; 0 | 1 track on 1 edge, open; 0 | flow |
+| Static IR drop, VDD and VSS, worst | 1.0% / 2.0%, 3% summed | 0.159% | 0.441% | sign-off |
+| Global route overflow, router violations | 0 | 6 tracks on 5 Metal4 edges, open; 0 | 19 tracks on 19 edges, open; 0 | flow |
 | Partition utilization, placed | at most 55% | 53.8%, 54.4% with spares | | own checks |
-| Spare cells, reach | 1 to 2% of standard cells, 280 um, 450 um | 252 in 14 clusters, 2.10%, open; 234.8 um | 236 in 18 clusters, 1.50%; 363.0 um | own checks |
+| Spare cells, reach | 1 to 2% of standard cells, 280 um, 450 um | 252 in 14 clusters, 2.10%, open; 234.8 um | 247 in 18 clusters, 1.58%; 405.1 um | own checks |
 | Outline | 4.75 to 5.25:1, at most 4,550,000 um2 | 825.12 x 748.44 um | 4,761.6 x 948.78 um, 4,517,711 um2 | sign-off |
 | Reset crossings | none | none | none, 2 listed exceptions | own checks |
 
@@ -122,6 +127,7 @@ lock folder beside the checkout. The releases are listed below.
 
 | Release | Tag | Commit | What `make signoff` builds | State |
 |---|---|---|---|---|
+| 3.4 | `v3.4` | `085955f` | both levels from `rtl/`, the top laid out again from the mended hop sequencer, the partition as in 3.3 | signed off, both levels PASS at sign-off and release bars, every own check ([record](runs/release-3.4.rst)) |
 | 3.3.1 | `v3.3.1` | `68262db` | both levels from `rtl/`, the RTL and layout of 3.3, with the top's locked testbench as it now stands | signed off, both levels PASS at sign-off and release bars, every own check ([record](runs/release-3.3.1.rst)) |
 | 3.3 | `v3.3` | `434c0f8` | both levels from `rtl/`, the mended RTL | partition PASS at sign-off and release bars; top SIGNOFF OPEN with four items in `tb/pending` and FAIL at the release bars, so not signed off; every own check passes ([record](runs/release-3.3.rst)) |
 | 3.2 | `v3.2` | `d81ca2b` | both levels from `rtl/`, the 3.0 RTL | signed off, both levels PASS, every own check, extra DRC rules and strict antenna deck clean ([record](runs/release-3.2.rst)); CI passed on the commit before the tag |
@@ -161,10 +167,10 @@ line such as `13 passed, 0 failed`. Other entry points:
 | `make antenna-strict` | the kit's antenna deck with diffusion counted layer by layer, on the top's GDS |
 | `make eco` | the functional ECO of the patches in `eco/` on the routed build, its views, the top's GDS and the equivalence proof (`eco/README.rst`); it stops at once while `eco/` holds no patch |
 
-Release 3.3.1 has the new layout of 3.3 and uses no ECO stage. The functional
-ECO stage and the metal-only stage stay in the tree, outside `make signoff`
-and CI, and run as they were built at `v1.1` (`7566b2b`) and `v2.1`
-(`a08022e`).
+Release 3.4 is a new layout of the top, with the partition as in 3.3, and
+uses no ECO stage. The functional ECO stage and the metal-only stage stay in
+the tree, outside `make signoff` and CI, and run as they were built at `v1.1`
+(`7566b2b`) and `v2.1` (`a08022e`).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the synthesis, place-and-route, simulation and equivalence tools named with
