@@ -81,16 +81,16 @@ other three runs of the bench pass on both RTLs.
 3 Mend
 ======
 
-``hop_armed`` is gated with ``~slot_hop`` in ``rtl/bhs_hop_ctrl.sv``
-(commit ``d6ccad0``). The gate puts ``slot_hop``, the bus's own launch
-register, on the path back to that register; the top's worst setup path
-lies elsewhere (section 4), so this one has more slack. The record's late drop reached the bus only through
-``hop_armed``: the map load already waits for ``~slot_hop``, and the
-acceptance of new strobes and the promotion of the held hop already read the
-record as it stands after the launch. A count 0 that a realignment brings 1
-to 19 cycles after a launch is now passed over by the hop that became
-pending there, since its map load ends only in time for a launch 20 or more
-cycles after (specification section 10).
+``hop_armed`` is gated with ``~slot_hop`` in ``rtl/bhs_hop_ctrl.sv`` (commit
+``d6ccad0``). The gate puts ``slot_hop``, the bus's own launch register, on
+the path back to that register; the top's worst setup path lies elsewhere
+(section 4), so this one has more slack. The record's late drop reached the
+bus only through ``hop_armed``: the map load already waits for
+``~slot_hop``, and the acceptance of new strobes and the promotion of the
+held hop already read the record as it stands after the launch. A count 0
+that a realignment brings 1 to 19 cycles after a launch is now passed over
+by the hop that became pending there, since its map load ends only in time
+for a launch 20 or more cycles after (specification section 10).
 
 4 Layout
 ========
@@ -163,10 +163,11 @@ The own checks of the release run give, among others:
 =============  =================================================================
 Check          Result in the release run
 =============  =================================================================
-bench          16 of 16 items: the 12 runs of the locked bench, the 4 runs of
-               the reset and realignment bench as extra bench, the instance,
+bench          16 of 16 items: the 12 runs of the locked bench, the instance,
                both clock periods and the reset share
-coverage       100% of lines (966 of 966), 99.4% of branches (350 of 352)
+coverage       100% of lines (966 of 966), 99.4% of branches (350 of 352),
+               with the 4 runs of the reset and realignment bench as extra
+               bench, each ``BENCH PASS``
 mutants        all: 93.3%, 28 of 30 caught; control: 95.0%, 19 of 20 caught,
                1 set aside by rule
 gatesim        24 of 24: the 12 runs on the synthesized and on the final
@@ -205,8 +206,8 @@ the release run's, gives ``antenna (strict) PASS 0 markers``.
 =============
 
 - ``HOP_STATUS`` reads the records as they stand, so a read sampled in the
-  cycle after a launch still shows the launched hop pending, or the promoted
-  hop held. The interface gives no cycle for that, and no test reads it.
+  cycle after a launch still shows the launched hop pending, and a held
+  hop still held. The interface gives no cycle for that, and no test reads it.
 - ``realign_launch`` covers one realignment distance, one cycle. Other
   distances (2 to 40, 50, 64, 100, 150, 200 and 255 cycles) were simulated
   once on the 3.3.1 RTL outside the repository, when the load rule of

@@ -45,9 +45,9 @@ Closed at 3.4:
   `realign_launch` of `tb/bhs_reset_hop_tb.sv` fails on the RTL of 3.3.1
   (`e785a6c`, 56 errors in both simulators) and passes now; it is a CI step
   and part of the top's sign-off.
-- Both levels are signed off with the top's locked bench (12 runs) and the
-  reset and realignment bench (4 runs), coverage, mutants and netlist
-  simulation.
+- Both levels are signed off: the top's locked bench (12 runs), coverage and
+  mutants with the reset and realignment bench (4 runs) as extra bench, and
+  netlist simulation.
 - The clock insertion delay is 2.255 ns, under the 2.40 ns goal of 3.2
   (2.431 ns at 3.3).
 - Release 3.3's mends stand: a read cut by a core reset, a hop pending at a
