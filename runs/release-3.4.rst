@@ -196,11 +196,26 @@ answers (``runs/release-3.3.1.rst`` section 3). The sign-off's runs of the
 reset and realignment bench are built without ``HOP_PROBE``, so the mutants
 meet ``realign_launch`` through the registers only.
 
-7 Strict antenna deck
-=====================
+7 Strict antenna deck and second placement
+==========================================
 
 ``make antenna-strict`` on the top GDS of the working build, which equals
 the release run's, gives ``antenna (strict) PASS 0 markers``.
+
+``make port-seed2`` at ``dcd43c9`` builds the partition on a second global
+placement with every other setting of the release. Its flow clock figures
+(0.05 ns pin slew) against the release placement's are listed below.
+
+===================================  =================  =================
+Figure                               Release placement  Second placement
+===================================  =================  =================
+latest register                      0.868 ns           0.867 ns
+port registers' mean                 0.628 ns           0.631 ns
+post-route stage setup, hold (flow)  0.224, 0.085 ns    0.263, 0.091 ns
+===================================  =================  =================
+
+Both stay under the 1.00 ns and 0.87 ns goals and within 0.04 ns of each
+other.
 
 8 Not checked
 =============
@@ -213,5 +228,4 @@ the release run's, gives ``antenna (strict) PASS 0 markers``.
   once on the 3.3.1 RTL outside the repository, when the load rule of
   specification section 10 was written, and no bench of the repository has
   them; the ``realign`` run keeps port 1 100 cycles behind.
-- ``make port-seed2`` was not run on 3.4; the partition's layout is that of
-  3.3.
+- The kit's extra DRC rules were not run on the 3.4 top.
