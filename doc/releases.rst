@@ -54,7 +54,7 @@ scan structure, outline, floorplan, power grid, clock structure and limits
 are those of 3.3. The changes are listed below.
 
 - A pending hop is not armed while its own ``bus_hop`` is high. Its record
-  leaves at the edge after the launch, and until now a count 0 that a
+  leaves at the edge after the launch, and in 3.3 and 3.3.1 a count 0 that a
   realignment brought in that cycle launched ``bus_hop`` a second time, which
   dropped a hop that had become pending at the first launch, held or newly
   strobed. Such a count 0 is now passed over like one 2 to 19 cycles after
@@ -186,8 +186,8 @@ branches, mutants are caught at 93.3% (survivors 20 and 28, answered by the
 own proofs) and 95.0% in control logic (survivor 104 unanswered), and the
 netlist simulation passes 24 of 24. The open items of 3.3 other than the
 top's verdict stand. A fault of both releases was found later: a count 0
-that a realignment brings in the cycle after a ``bus_hop`` launch launches
-``bus_hop`` again, and a held hop is then lost. Release 3.4 mends it
+that a realignment brought in the cycle after a ``bus_hop`` launch launched
+``bus_hop`` again, and a held hop was then lost. Release 3.4 mends it
 (section 2).
 
 4 Release 3.2
