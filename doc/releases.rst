@@ -94,6 +94,11 @@ Metal4 edges.
 - Both levels give SIGNOFF PASS, 31 passed each, also at the release bars,
   and every own check passes.
 - The insertion delay is under the 2.40 ns goal again.
+- The kit's extra DRC rules and the strict antenna deck pass on the 3.4 top
+  GDS, and the partition on a second global placement (``make
+  port-seed2``) has its latest register 0.867 ns and its port registers'
+  mean 0.631 ns behind ``clk`` (0.868 and 0.628 ns on the release
+  placement).
 
 2.4 Open or weaker at 3.4
 -------------------------
@@ -106,11 +111,6 @@ Metal4 edges.
 - Global routing of the top ends 19 tracks over the adjusted capacity on 19
   edges of the bus strip, all with free tracks, and the router ends clean.
 - Top control mutant 104 survives, unanswered.
-- The kit's extra DRC rules were not run on the 3.4 top. The strict antenna
-  deck passes on the 3.4 top GDS (0 markers), and the partition on a second
-  global placement (``make port-seed2``) has its latest register 0.867 ns
-  and its port registers' mean 0.631 ns behind ``clk`` (0.868 and 0.628 ns
-  on the release placement).
 - ``ID`` reads 0x4B480002 as in 3.3 and 3.3.1.
 
 3 Releases 3.3 and 3.3.1

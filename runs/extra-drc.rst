@@ -202,3 +202,29 @@ Not checked
 Metal density. Chip integration runs its own DRC on the assembled chip
 (integration notes, section 11). The stricter antenna deck ran on the top
 of release 2.0 (``runs/antenna-strict.rst``).
+
+Release 3.4
+-----------
+
+The kit's extra rules (``make extra-drc``, 4 threads) ran on the top GDS of
+the working build of ``b078d22``, which ``strmcmp`` finds equal to the top
+GDS of the 3.4 release run (clean checkout of ``085955f``). The drc check
+passed after 6,624 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6624 s
+           note: black boxes, not checked inside: bhs_port (passed in build/bhs_port/signoff/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The raw report of part ``extra5`` holds four ``M4.d`` markers of 0.2 x
+0.52 um (0.104 um2), one in each partition's footprint at (507.26, 744.705)
+um of the partition, 3.7 um under its north edge. The command does not
+count markers inside a black box whose own run passed, and the partition's
+own sign-off DRC passes. The merged Metal4 check of the whole hierarchy
+passes in the same build (0 of 18,027 polygons under 0.144 um2). Merged
+over the flattened top GDS of the release run, by a KLayout region query
+around each marker that is not kept in the repository, the Metal4 polygon
+at each marker holds 0.1449 um2, so the markers come from the command's
+black-box layout, as in release 1.1.

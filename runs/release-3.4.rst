@@ -71,7 +71,9 @@ RTL                             With probe      Without probe
 3.4 (``d6ccad0``)               pass            pass
 ==============================  ==============  ==============
 
-The counts are equal in both simulators. On the 3.3.1 RTL every case showed
+The counts are equal in both simulators. On the mended RTL,
+``make bench`` passes all 33 runs (the top's 12 and the reset and
+realignment bench's 4 in both simulators, and the partition's bench). On the 3.3.1 RTL every case showed
 ``bus_hop`` at X and X + 1, and the six held cases before and at P lost
 their hop (8 errors each with the probe: the monitor, ``HOP_STATUS``, five
 map reads and the launch list). The cases at P + 1, P + 3, P - 64 and the lone
@@ -102,7 +104,8 @@ netlist and database equal those of the 3.3.1 release run byte for byte.
 
 The top's global routing ends 19 tracks over the adjusted capacity on 19
 horizontal edges of the bus strip near x = 2,930 to 2,945 um, y = 800 to
-830 um, each one track over and all with free tracks (1 track on one edge
+830 um, just above the middle of ``u_port2``'s north edge, each one track
+over and all with free tracks (1 track on one edge
 at 3.3). The detailed router ends with no violation, and the routing check
 of the sign-off passes.
 
@@ -196,11 +199,14 @@ answers (``runs/release-3.3.1.rst`` section 3). The sign-off's runs of the
 reset and realignment bench are built without ``HOP_PROBE``, so the mutants
 meet ``realign_launch`` through the registers only.
 
-7 Strict antenna deck and second placement
-==========================================
+7 Extra DRC rules, strict antenna deck and second placement
+===========================================================
 
-``make antenna-strict`` on the top GDS of the working build, which equals
-the release run's, gives ``antenna (strict) PASS 0 markers``.
+``make extra-drc`` (4 threads) on the top GDS of the working build, which
+equals the release run's, passes after 6,624 s; the raw report's four
+``M4.d`` markers lie inside the partitions' footprints (``runs/extra-drc.rst``).
+``make antenna-strict`` on the same GDS gives ``antenna (strict) PASS 0
+markers``.
 
 ``make port-seed2`` at ``dcd43c9`` builds the partition on a second global
 placement with every other setting of the release. Its flow clock figures
@@ -228,4 +234,3 @@ other.
   once on the 3.3.1 RTL outside the repository, when the load rule of
   specification section 10 was written, and no bench of the repository has
   them; the ``realign`` run keeps port 1 100 cycles behind.
-- The kit's extra DRC rules were not run on the 3.4 top.

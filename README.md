@@ -50,6 +50,8 @@ Closed at 3.4:
   netlist simulation.
 - The clock insertion delay is 2.255 ns, under the 2.40 ns goal of 3.2
   (2.431 ns at 3.3).
+- The kit's extra DRC rules (`make extra-drc`, 6,624 s) and the strict
+  antenna deck (0 markers) pass on the 3.4 top GDS.
 - The partition on a second global placement (`make port-seed2` at
   `dcd43c9`) has its latest register 0.867 ns and its port registers' mean
   0.631 ns behind `clk`, against 0.868 and 0.628 ns on the release
@@ -84,8 +86,6 @@ Open or weaker at 3.4:
   edges in the partition, all with free tracks; both routers end clean.
 - The partition's 252 spare cells are 2.10% of its other cells, over the
   plan's 2%, while the spare check passes.
-- The kit's extra DRC rules were not run on the 3.4 top. The strict antenna
-  deck passes on the 3.4 top GDS (0 markers).
 - `ID` reads 0x4B480002 as in 3.3 and 3.3.1, so software cannot tell 3.4
   from them.
 - Standing from earlier releases: the access hold proof needs core reset
